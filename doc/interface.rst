@@ -1,0 +1,409 @@
+Interface
+=========
+
+This page gives everything that is visible at the ports and registers of
+``inter``. It is complete enough to write a testbench from. The arithmetic that
+turns PUs into vectors and samples is in the specification, under
+"Function".
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 850 MHz (1.176 ns). Every port except ``apb_*`` is sampled
+       and driven on its rising edge.
+   * - ``rst_n``
+     - in
+     - Core reset, active low, asserted asynchronously, released through a
+       two-flop synchronizer. It is also the ARESETn of the AXI link.
+   * - ``apb_clk``
+     - in
+     - APB clock, 100 MHz, asynchronous to ``clk``.
+   * - ``apb_rst_n``
+     - in
+     - APB reset, active low, asserted asynchronously, released through a
+       two-flop synchronizer in the ``apb_clk`` domain.
+
+Every output is driven from a register. Every input is registered before
+any logic. The only gate after an output register is the AND with the
+domain's synchronized reset, so that ``pu_ready``, ``axi_arvalid``,
+``axi_rready``, ``pred_valid``, ``mv_valid`` and ``apb_pready`` fall as soon
+as the reset pin asserts, in the same cycle.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Description
+   * - ``pu_valid``, ``pu_ready``
+     - 1
+     - in, out
+     - PU input handshake. A PU is taken on a rising edge of ``clk`` with both
+       high.
+   * - ``pu_data``
+     - 128
+     - in
+     - One PU, format below.
+   * - ``axi_araddr``
+     - 40
+     - out
+     - Byte address of a burst, aligned to its size.
+   * - ``axi_arid``
+     - 2
+     - out
+     - 0 luma line, 1 chroma line, 2 collocated motion.
+   * - ``axi_arlen``
+     - 8
+     - out
+     - 7 (luma, collocated) or 3 (chroma).
+   * - ``axi_arsize``, ``axi_arburst``
+     - 3, 2
+     - out
+     - Always 4 (16 bytes) and 1 (INCR).
+   * - ``axi_arlock``, ``axi_arcache``, ``axi_arprot``, ``axi_arqos``
+     - 1, 4, 3, 4
+     - out
+     - Always 0, 4'b0011, 0 and 0.
+   * - ``axi_arvalid``, ``axi_arready``
+     - 1
+     - out, in
+     - Read address handshake.
+   * - ``axi_rdata``
+     - 128
+     - in
+     - Read data beat.
+   * - ``axi_rid``, ``axi_rresp``, ``axi_rlast``
+     - 2, 2, 1
+     - in
+     - Beat ID, response and last flag. ``axi_rresp`` is not used: the data are
+       taken as returned.
+   * - ``axi_rvalid``, ``axi_rready``
+     - 1
+     - in, out
+     - Read data handshake.
+   * - ``pred_valid``, ``pred_ready``
+     - 1
+     - out, in
+     - Prediction output handshake.
+   * - ``pred_data``
+     - 128
+     - out
+     - Eight 10-bit samples, sample *k* in bits ``16k+9:16k``, bits
+       ``16k+15:16k+10`` zero.
+   * - ``mv_valid``, ``mv_ready``
+     - 1
+     - out, in
+     - Vector output handshake.
+   * - ``mv_data``
+     - 64
+     - out
+     - One vector word, format below.
+   * - ``apb_paddr`` ... ``apb_pslverr``
+     - 
+     - 
+     - APB4 slave on ``apb_clk``. Every access has exactly one wait state:
+       ``apb_pready`` is low in the first cycle of the access phase and high
+       in the second, with ``apb_prdata`` and ``apb_pslverr``. ``apb_pprot``
+       is not used.
+   * - ``scan_en``, ``test_mode``
+     - 1
+     - in
+     - Both 0 in functional mode. In scan shift both are 1.
+   * - ``scan_in``, ``scan_out``
+     - 16
+     - in, out
+     - Scan chain ends. ``scan_out`` is 0 in the RTL and is connected when the
+       chains are stitched.
+
+The AXI link allows up to 8 outstanding reads per ID. Reads of one ID return
+in order. Beats of different IDs may interleave in any way, and the block
+takes them as they come. ``axi_rready`` is high whenever the block is out of
+reset and its fill buffer has room, so the fabric must not rely on it being
+high all the time.
+
+PU format
+---------
+
+Software and the entropy decoder deliver the PUs of a picture in decoding
+order: LCUs of 64x64 luma samples in raster order, and inside an LCU the PUs
+in z-scan order. Every 8x8 luma block of the picture is covered by exactly
+one PU, intra PUs included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 8:0
+     - ``x8``
+     - Left edge in units of 8 luma samples.
+   * - 17:9
+     - ``y8``
+     - Top edge in units of 8 luma samples.
+   * - 19:18
+     - ``wlog``
+     - Width is ``8 << wlog`` (8 to 64).
+   * - 21:20
+     - ``hlog``
+     - Height is ``8 << hlog`` (8 to 64).
+   * - 24:22
+     - ``mode``
+     - 0 intra, 1 forward (list 0), 2 backward (list 1), 3 bi-predicted,
+       4 symmetric, 5 dual hypothesis, 6 skip or direct. 7 is not used.
+   * - 26:25
+     - ``ref0``
+     - Reference index of the first hypothesis in its list.
+   * - 28:27
+     - ``ref1``
+     - Reference index of the second hypothesis (bi-predicted and dual
+       hypothesis only).
+   * - 29
+     - ``pic_start``
+     - First PU of a picture.
+   * - 30
+     - ``pic_end``
+     - Last PU of a picture.
+   * - 31
+     - 
+     - Zero.
+   * - 47:32, 63:48
+     - ``mvd0x``, ``mvd0y``
+     - Vector difference of the first hypothesis, quarter luma samples,
+       two's complement.
+   * - 79:64, 95:80
+     - ``mvd1x``, ``mvd1y``
+     - Vector difference of the second hypothesis (bi-predicted only).
+   * - 127:96
+     - 
+     - Zero.
+
+A PU must lie inside the picture, and its position must be a multiple of its
+size in each direction, as the quadtree gives. Symmetric and direct PUs are
+for B pictures, dual hypothesis PUs for P pictures (``ref1`` differs from
+``ref0``). A PU outside these rules gives an undefined prediction but never
+stalls the block.
+
+Vector output format
+--------------------
+
+Every PU gives one vector word per hypothesis, in PU order: one word for an
+intra, forward, backward or P-picture skip PU, two words for the other modes
+(hypothesis 0 first).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15:0
+     - ``mvx``
+     - Horizontal vector, quarter luma samples (0 for intra).
+   * - 31:16
+     - ``mvy``
+     - Vertical vector.
+   * - 33:32
+     - ``ref``
+     - Reference index in the list.
+   * - 34
+     - ``list``
+     - 0 for list 0 (forward), 1 for list 1 (backward).
+   * - 35
+     - ``last``
+     - Last word of the PU.
+   * - 36
+     - ``intra``
+     - Intra PU, no prediction follows.
+   * - 37
+     - ``hyp``
+     - Hypothesis index (0 or 1).
+   * - 46:38
+     - ``x8``
+     - PU position, as in the input.
+   * - 55:47
+     - ``y8``
+     - 
+   * - 57:56
+     - ``wlog``
+     - PU size, as in the input.
+   * - 59:58
+     - ``hlog``
+     - 
+   * - 63:60
+     - 
+     - Zero.
+
+Prediction output order
+-----------------------
+
+Intra PUs give no prediction. Every other PU is split into processing units
+of at most 32x32 luma samples in raster order, and each unit into tiles of
+at most 16x16 in raster order. A tile is ``tw`` x ``th`` luma samples
+(``tw`` and ``th`` are 8 or 16) and ``tw/2`` x ``th/2`` chroma samples of
+each component. For each tile the block sends its luma beats and then its
+chroma beats:
+
+#. Luma, in strips of four columns from left to right. Each beat holds two
+   rows of a strip: samples 0 to 3 are row *r*, columns ``4s`` to ``4s+3``,
+   and samples 4 to 7 are row *r+1*. A 16x16 tile gives 32 beats.
+#. Chroma, row by row from the top, with Cb and Cr interleaved
+   (``Cb0 Cr0 Cb1 Cr1 ...``). Each beat holds four pairs of one row. A chroma
+   row of 8 pairs gives two beats, one of 4 pairs gives one beat.
+
+The two output ports are independent. Each keeps PU order, but the block
+gives no order between a PU's vector words and its prediction beats.
+
+Registers
+---------
+
+The APB address is a byte address; registers are 32 bits wide at word
+addresses, and ``apb_pstrb`` selects the bytes written. Unmapped addresses
+read as 0 and ignore writes. Registers marked *config* have no reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - ``CTRL``
+     - W
+     - Bit 0: writing 1 requests a commit. Reads as 0.
+   * - 0x004
+     - ``STATUS``
+     - R
+     - Bit 0: commit pending. Bit 1: core busy. Bits 15:8: pictures whose
+       last PU has passed vector derivation since the core reset, modulo 256.
+   * - 0x008
+     - ``PIC_SIZE``
+     - config
+     - Bits 12:0 width, bits 28:16 height, in luma samples, multiples of 8,
+       width at most 3840 and height at most 2176.
+   * - 0x00C
+     - ``PIC_TYPE``
+     - config
+     - Bit 0: 1 for a B picture.
+   * - 0x010
+     - ``STRIDE``
+     - config
+     - Bits 8:0 luma lines per line row, bits 24:16 chroma lines per line row.
+   * - 0x014
+     - ``LCU_STRIDE``
+     - config
+     - Bits 5:0: LCUs per LCU row of the collocated field.
+   * - 0x018
+     - ``DIST``
+     - config
+     - Picture distance of each reference, 4 bits each, 1 to 15. Bits
+       ``4i+3:4i`` list 0 index *i*, bits ``16+4i+3:16+4i`` list 1 index *i*.
+   * - 0x01C
+     - ``REFMAP``
+     - config
+     - Reference buffer of each reference, 2 bits each. Bits ``2i+1:2i`` list 0
+       index *i*, bits ``8+2i+1:8+2i`` list 1 index *i*.
+   * - 0x020, 0x024
+     - ``COL_BASE``
+     - config
+     - Byte address of the collocated field, bits 31:0 and 39:32. 128-byte
+       aligned.
+   * - 0x040 + 8b, 0x044 + 8b
+     - ``LUMA_BASE[b]``
+     - config
+     - Luma byte address of reference buffer *b* (0 to 3), bits 31:0 and
+       39:32. 128-byte aligned.
+   * - 0x060 + 8b, 0x064 + 8b
+     - ``CHROMA_BASE[b]``
+     - config
+     - Chroma byte address of reference buffer *b*, 64-byte aligned.
+   * - 0x080 + 4d
+     - ``RECIP[d]``
+     - config
+     - Bits 12:0: reciprocal of distance *d* (0 to 15), normally
+       ``round(4096 / d)``. The block uses the value as written.
+
+Commit
+~~~~~~
+
+The core works on shadow copies of the config registers. You write the
+config registers, then write 1 to ``CTRL`` bit 0. The request crosses to the
+core, which takes it when it is between pictures: the pipeline behind the PU
+FIFO is empty, no AXI read is outstanding, and the PU FIFO is empty or holds
+at its head the first PU of a picture, waiting for this commit. The core then
+copies every config register in one cycle, clears every cache tag and the
+collocated store, and acknowledges. ``STATUS`` bit 0 is
+high from the ``CTRL`` write until the acknowledge has returned to the APB
+side. A write to a config register while a commit is pending is dropped and
+answered with ``apb_pslverr``. A second write to ``CTRL`` while pending is
+ignored without an error.
+
+The first PU of a picture (``pic_start``) waits until the core has taken a
+commit after the previous picture's first PU. After a core reset,
+``pu_ready`` stays low until the core has taken a commit.
+
+Collisions and ordering
+-----------------------
+
+The table lists each place where two requests can meet on one address or
+resource, and the outcome.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two tiles need the same cache entry with different tags
+     - Tiles run in order. The later tile's fill of that entry waits until
+       the earlier tile's horizontal pass has finished reading. No sample of
+       the earlier tile changes.
+   * - Two tiles need the same line (same tag)
+     - The later tile hits, or waits for the fill that is already in flight.
+       The line is fetched once.
+   * - Fill beats against a running horizontal pass
+     - The pass has priority on every bank. Fill beats wait in the fill
+       buffer and are written in cycles that the pass leaves free. Output
+       data and order do not change, only timing.
+   * - AXI beats of IDs 0, 1 and 2 interleaved
+     - Each beat is routed by ``axi_rid``. Per ID the bursts return in the
+       order requested. Any interleaving gives the same outputs.
+   * - APB write to a config register while a commit is pending
+     - Dropped, ``apb_pslverr`` is 1 in that access.
+   * - Commit requested while PUs are in flight
+     - Taken only when the core is between pictures and idle. The PUs in
+       flight use the old configuration.
+   * - Reference buffer reused at a new base address after a commit
+     - Every tag is cleared at the commit, so no line of the old picture is
+       used.
+   * - Collocated read and prefetch write on the one collocated SRAM
+     - The read has priority. A PU whose LCU is not yet resident waits before
+       decoding.
+   * - Above-row SRAM write of an LCU's last column and the next LCU's
+       strip load
+     - The strip is loaded first when the next LCU is in the same LCU row;
+       otherwise the bottom row is written first.
+   * - Core reset alone (``rst_n``), mid-traffic
+     - Pipelines, FIFOs, tags and shadow registers clear. PUs inside are lost,
+       outstanding AXI reads are dropped by the fabric (the same reset), and
+       ``pu_ready`` stays low until the next commit. The APB side keeps its
+       registers and a pending commit request, which the core then takes.
+   * - APB reset alone (``apb_rst_n``), mid-traffic
+     - The APB bus state, the commit request and ``STATUS`` clear. Config
+       registers keep their values. A commit that the core has not yet taken
+       is cancelled. The core keeps working on its shadow copy.
+   * - Access in the first cycle after a reset ends
+     - Accepted normally: a PU when ``pu_ready`` is high, an APB access in its
+       first ``apb_clk`` cycle after ``apb_rst_n`` rises.

@@ -1,0 +1,433 @@
+Specification
+=============
+
+``inter`` is the inter-prediction partition of an AVS2 UHD video decoder. It
+takes prediction units (PUs) from the entropy decoder, derives their motion
+vectors, fetches the reference samples through a 2-D tiled cache backed by an
+AXI4 read master, interpolates luma and chroma, averages the two hypotheses
+of a bi-predicted PU, and sends predicted samples and vectors to the
+reconstruction partition. It is one flat block on ASAP7, clocked at 850 MHz
+(1.176 ns) at the slow corner (SS, 0.63 V, 100 C), with 13 single-port SRAM
+macros.
+
+The ports, formats, registers and ordering rules are in :doc:`interface`. The
+cache protocol is in :doc:`cache_protocol`, and the floorplan, power grid
+and clock tree in :doc:`physical`.
+
+Function
+--------
+
+This section defines the output of the block exactly. The Python reference
+model (``model/inter_model.py``) implements it, and the testbench compares
+the RTL with the model's outputs. The processes follow the AVS2 video
+standard (GB/T 33475.2, *Information technology -- High efficiency
+coding of media -- Part 2: Video*, also IEEE Std 1857.4, *Second-Generation
+IEEE 1857 Video Coding*), in its clauses on motion vector prediction, the
+temporal direct and symmetric modes, luma and chroma sample interpolation, and
+bi-prediction. The standard's text was not at hand when this section was
+written, so the rules below are the project's own statement of those
+processes. They are what the model and the RTL implement, and they have not
+been compared with the standard's reference decoder.
+
+Notation: ``>>`` is an arithmetic shift, ``clip16(v)`` limits *v* to
+-32768..32767, ``neg16(v)`` is ``clip16(-v)`` and ``clip10(v)`` limits *v* to
+0..1023. *W* and *H* are the picture width and height in luma samples. A
+reference picture has the size of the current one.
+
+Motion field
+~~~~~~~~~~~~
+
+The block keeps the motion of the current picture at 8x8 granularity, as far
+as the derivation needs it. Each 8x8 entry holds, for list 0 and list 1, a
+valid bit, a reference index and a vector. When a PU's vectors are derived,
+every 8x8 block of the PU gets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - List 0 entry
+     - List 1 entry
+   * - intra
+     - invalid
+     - invalid
+   * - forward
+     - ``ref0``, ``mv0``
+     - invalid
+   * - backward
+     - invalid
+     - ``ref0``, ``mv0``
+   * - bi-predicted
+     - ``ref0``, ``mv0``
+     - ``ref1``, ``mv1``
+   * - symmetric
+     - ``ref0``, ``mv0``
+     - 0, ``mv1``
+   * - dual hypothesis
+     - ``ref0``, ``mv0``
+     - invalid
+   * - skip or direct, P picture
+     - 0, ``mv0``
+     - invalid
+   * - skip or direct, B picture
+     - 0, ``mv0``
+     - 0, ``mv1``
+
+Neighbors
+~~~~~~~~~
+
+For a PU at ``(x8, y8)`` of ``w8 x h8`` 8x8 blocks, the neighbors are the 8x8
+blocks A ``(x8-1, y8)`` on the left, B ``(x8, y8-1)`` above, C
+``(x8+w8, y8-1)`` above right and D ``(x8-1, y8-1)`` above left. A block is
+inside if ``0 <= x < W/8`` and ``0 <= y < H/8``. A, B and D are available when
+inside. C is available when inside and already decoded: a C in the LCU row
+above is decoded, a C right of the current LCU is not, and a C inside the
+current LCU is decoded when an earlier PU of that LCU covers it. When C is not
+available, D takes its place (and its availability). An intra neighbor is
+available but has no motion.
+
+Scaling
+~~~~~~~
+
+There is no divider. A vector is scaled from a source distance *s* to a
+target distance *t* by the factor ``f(t, s) = min(65535, t * RECIP[s])`` and
+
+``scale(m, f) = clip16((m * f + 2048) >> 12)``
+
+applied to each component. *t* and *s* are 4-bit picture distances from the
+``DIST`` register, so the factor is a product of a 4-bit and a 13-bit value,
+and every scaling is a 16 by 16 bit multiply.
+
+Vector prediction
+~~~~~~~~~~~~~~~~~
+
+The predictor ``MVP(X, r)`` for list *X* and reference index *r* has target
+distance ``t = DIST[X][r]``. Each of A, B and C (or D in its place) is a
+candidate when it is available and its list *X* entry is valid. A candidate
+with reference index *r* gives its vector as it is. One with another index
+*q* gives ``scale(mv, f(t, DIST[X][q]))``. With no candidate the predictor is
+(0, 0); with one it is that candidate's vector; with two or three it is the
+median of the three values in each component, where a non-candidate counts as
+(0, 0).
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Hypothesis 0
+     - Hypothesis 1
+   * - forward
+     - list 0, ``ref0``, ``clip16(MVP(0, ref0) + mvd0)``
+     - none
+   * - backward
+     - list 1, ``ref0``, ``clip16(MVP(1, ref0) + mvd0)``
+     - none
+   * - bi-predicted
+     - list 0, ``ref0``, ``clip16(MVP(0, ref0) + mvd0)``
+     - list 1, ``ref1``, ``clip16(MVP(1, ref1) + mvd1)``
+   * - symmetric
+     - as bi-predicted
+     - list 1, index 0, ``neg16(scale(mv0, f(DIST[1][0], DIST[0][ref0])))``
+   * - dual hypothesis
+     - as bi-predicted
+     - list 0, ``ref1``, ``scale(mv0, f(DIST[0][ref1], DIST[0][ref0]))``
+   * - skip or direct, P picture
+     - list 0, index 0, ``MVP(0, 0)``
+     - none
+   * - skip or direct, B picture
+     - list 0, index 0, ``scale(mvc, f(DIST[0][0], dc))``
+     - list 1, index 0, ``neg16(scale(mvc, f(DIST[1][0], dc)))``
+
+In a B-picture direct PU, ``mvc`` and ``dc`` are the vector and reference
+distance of the collocated entry of the 16x16 block that holds the PU's
+top-left sample. When that entry is not valid (intra), both vectors are
+(0, 0). The sums in the table are taken per component.
+
+Collocated field
+~~~~~~~~~~~~~~~~
+
+The collocated picture's motion is stored in memory as one 64-bit entry per
+16x16 block: ``mvx`` in bits 15:0, ``mvy`` in 31:16, the distance ``dc`` in
+35:32 and a valid bit in 36. The entries of an LCU are 128 contiguous bytes in
+raster order, and LCU ``(lx, ly)`` starts at ``COL_BASE + (ly * LCU_STRIDE +
+lx) * 128``.
+
+Reference storage
+~~~~~~~~~~~~~~~~~
+
+Each reference buffer *b* has a luma and a chroma plane, stored in lines.
+Samples are 16 bits, with the 10-bit value in the low bits.
+
+* A luma line is 16 x 4 samples, 128 bytes, one 8-beat burst. Line ``(lx,
+  ly)`` starts at ``LUMA_BASE[b] + (ly * luma_stride + lx) * 128``. Beat *k*
+  holds row ``k >> 1`` of the line, columns ``8 * (k & 1)`` to ``+7``, column
+  *j* of the beat in bits ``16j+9:16j``.
+* A chroma line is 4 Cb/Cr pairs x 4 rows, 64 bytes, one 4-beat burst. Line
+  ``(cx, cy)`` starts at ``CHROMA_BASE[b] + (cy * chroma_stride + cx) * 64``.
+  Beat *k* holds row *k* as ``Cb0 Cr0 Cb1 Cr1 Cb2 Cr2 Cb3 Cr3``.
+
+The luma and chroma strides are in lines, from the ``STRIDE`` register.
+Bits 15:10 of every stored sample are ignored.
+
+Interpolation
+~~~~~~~~~~~~~
+
+A hypothesis with list *X*, index *r* and vector ``(mvx, mvy)`` reads
+reference buffer ``REFMAP[X][r]``. A sample outside the picture takes the
+value of the nearest sample inside (coordinates are clamped to 0..W-1 and
+0..H-1, or 0..W/2-1 and 0..H/2-1 for chroma).
+
+Luma, for PU sample ``(x, y)``: ``ix = x + (mvx >> 2)``, ``fx = mvx & 3``,
+and likewise ``iy`` and ``fy``. With *R* the clamped reference sample,
+
+* ``h(X, Y) = (sum over k of CL[fx][k] * R(X - 3 + k, Y)) >> 2`` when ``fx``
+  is not 0, else ``R(X, Y) << 4``;
+* ``p = clip16((sum over k of CL[fy][k] * h(ix, iy - 3 + k)) >> 6)`` when
+  ``fy`` is not 0, else ``h(ix, iy)``.
+
+Chroma, for sample ``(x, y)`` of the Cb or Cr plane: ``ix = x + (mvx >> 3)``,
+``fx = mvx & 7`` (the luma vector in eighths of a chroma sample), likewise
+``iy`` and ``fy``, and the same two steps with the 4-tap ``CC`` over
+``X - 1 + k`` and ``iy - 1 + k``.
+
+.. list-table:: Luma filter ``CL``
+   :header-rows: 1
+
+   * - Position
+     - Taps 0 to 7
+   * - 1/4
+     - -1, 4, -10, 57, 19, -7, 3, -1
+   * - 1/2
+     - -1, 4, -11, 40, 40, -11, 4, -1
+   * - 3/4
+     - -1, 3, -7, 19, 57, -10, 4, -1
+
+.. list-table:: Chroma filter ``CC``
+   :header-rows: 1
+
+   * - Position
+     - Taps 0 to 3
+   * - 1/8
+     - -4, 62, 6, 0
+   * - 2/8
+     - -6, 56, 15, -1
+   * - 3/8
+     - -5, 47, 25, -3
+   * - 4/8
+     - -4, 36, 36, -4
+   * - 5/8
+     - -3, 25, 47, -5
+   * - 6/8
+     - -1, 15, 56, -6
+   * - 7/8
+     - 0, 6, 62, -4
+
+The horizontal result fits 16 bits (luma -6138 to 22506). The vertical sum
+can pass 16 bits for extreme patterns, so *p* is saturated. Only the
+fractional position in use is computed.
+
+Final samples
+~~~~~~~~~~~~~
+
+A PU with one hypothesis gives ``clip10((p0 + 8) >> 4)``, one with two gives
+``clip10((p0 + p1 + 16) >> 5)``.
+
+Architecture
+------------
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit (module)
+     - Job
+   * - PU input (``inter_pu_input``)
+     - Input register, skid buffer, field decode, PU FIFO of 4 entries,
+       bypassed when empty.
+   * - Configuration (``inter_config``)
+     - Commit handshake in the core, shadow registers, status crossing.
+   * - APB slave (``inter_apb``)
+     - APB4 register file in the ``apb_clk`` domain, commit request.
+   * - Vector derivation (``inter_mv_derive``)
+     - Motion field of the current LCU, above strip, vector prediction and
+       modes, scaling multipliers, the two above-row SRAMs, vector FIFO.
+   * - Collocated prefetch (``inter_col_prefetch``)
+     - Collocated SRAM, prefetch of the current LCU and the next seven over
+       AXI ID 2, scale factors stored with each entry.
+   * - Block scheduler (``inter_scheduler``)
+     - Split into units and tiles, hypothesis order, tile windows.
+   * - Reference cache (``inter_ref_cache``)
+     - Tags in flops, single-cycle window lookup, miss list, fill buffer,
+       the six cache SRAMs, window row reader.
+   * - AXI read master (``inter_axi_master``)
+     - AR arbitration between IDs 0, 1 and 2, R beats routed by ID, at most 8
+       reads outstanding per ID.
+   * - Luma crossbar (``inter_luma_xbar``)
+     - Aligns the bank words of a window row to the window, with edge
+       replication.
+   * - Luma filter (``inter_luma_filter``)
+     - ``LANES`` lanes of the 8-tap filter, horizontal pass into a
+       ping-pong pair of SRAMs, vertical pass out of the other.
+   * - Chroma filter (``inter_chroma_filter``)
+     - ``LANES`` lanes of the 4-tap filter on interleaved Cb/Cr, with a
+       three-row register line buffer between the passes.
+   * - Bi-prediction (``inter_bipred``)
+     - First-hypothesis SRAMs, averaging, rounding and clipping.
+   * - Outputs (``inter_out_packer``, ``inter_fifo``)
+     - Beat packing in output order, prediction FIFO and port registers.
+   * - Wrappers
+     - ``inter_sram``, ``inter_clock_gate``, ``inter_sync``,
+       ``inter_reset_sync``.
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+``clk`` runs everything but the APB slave, which runs on ``apb_clk``. Each
+reset pin asserts asynchronously and is released through ``inter_reset_sync``
+in its own domain. Behind it the core logic uses a synchronous reset, so
+that every core flop can become a scan flop. Each handshake output is ANDed
+with its domain's synchronized reset, which asserts together with the pin,
+so that no transfer completes on the edge at which a reset begins.
+
+The config registers cross to the core as held data, qualified by the commit
+handshake: the request level and the acknowledge level each pass a two-flop
+``inter_sync``, and the APB side drops writes to the config registers while
+a request is open, so the data are stable whenever the core copies them. The
+core's busy flag passes one synchronizer, and its picture counter crosses in
+Gray code, one synchronizer per bit.
+
+Pipeline of a direct PU
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A B-picture direct PU must reach its first cache lookup within 8 cycles of
+the input register. The stages are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - C0
+     - Input register. The PU FIFO is bypassed when empty.
+   * - C1
+     - Decode. The collocated address goes straight into the macro (this
+       wrapper alone has no input register).
+   * - C2
+     - SRAM read into the wrapper's output register.
+   * - C3, C4
+     - The two stages of the scaling multiply, with the factors stored in the
+       entry.
+   * - C5
+     - Vector plus PU position gives the first tile's window.
+   * - C6
+     - Expected tag of every entry, compare and hit decision.
+
+Two cycles are spare. The prefetch must have the PU's LCU resident. A late
+prefetch stalls the PU ahead of C1, outside the eight cycles.
+
+A miss found at C6 is queued at C7, wins the AR arbitration at C8 (ID 0 and
+1 come before ID 2) and is in the ``axi_arvalid`` register at C9. Seen at the
+ports, a direct PU taken on an idle block with a cold cache and its LCU
+resident raises ``axi_arvalid`` within 10 ``clk`` edges of its ``pu_valid``
+and ``pu_ready`` edge.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper instance
+     - Macro
+     - Use
+   * - ``u_ref_cache.u_luma_bank0`` to ``3``
+     - ``fakeram_256x64``
+     - Luma cache banks, interleaved by 4-sample column group
+   * - ``u_ref_cache.u_chroma_bank0``, ``1``
+     - ``fakeram7_128x64``
+     - Chroma cache banks, interleaved by word column
+   * - ``u_col_prefetch.u_col_ram``
+     - ``fakeram7_128x64``
+     - Collocated motion, 8 LCUs of 16 entries
+   * - ``u_mv_derive.u_above_even``, ``u_above_odd``
+     - ``fakeram_256x128``
+     - Above-row motion of even and odd 8-sample columns, 480 columns
+   * - ``u_luma_filter.u_hpass_ram0``, ``1``
+     - ``fakeram_256x64``
+     - Horizontal-pass results, ping-pong by tile, 92 of 256 words used
+   * - ``u_bipred.u_hyp_luma_ram``
+     - ``fakeram_256x64``
+     - First hypothesis, 32x32 luma at 16 bits
+   * - ``u_bipred.u_hyp_chroma_ram``
+     - ``fakeram7_128x64``
+     - First hypothesis, 2 x 16x16 chroma at 16 bits
+
+Every wrapper registers the request and the read data beside the macro, so a
+read issued in cycle *n* is available in cycle *n+3* (*n+2* for the
+collocated SRAM). The macros' shipped Liberty is typical only, so they carry
+a 10% derate in every corner. The project's own plain-overwrite models of the
+three macros (``sim/``) are used in RTL and netlist simulation, because the
+shipped models OR new data into old.
+
+Reference cache
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - Luma
+     - Chroma
+   * - Line
+     - 16 x 4 samples
+     - 4 x 4 pairs
+   * - Entries
+     - 64
+     - 32
+   * - Index
+     - hypothesis, line row mod 8, line column mod 4
+     - hypothesis, line row mod 4, line column mod 4
+   * - Tag
+     - reference buffer, line row / 8, line column / 4
+     - reference buffer, line row / 4, line column / 4
+   * - Bank address
+     - index x 4 + row in line
+     - index x 4 + row in line
+   * - Window of a tile
+     - 23 x 23 samples, at most 3 x 7 lines
+     - 11 x 11 pairs, at most 4 x 4 lines
+
+The window of a tile at luma position ``(tx, ty)`` with vector ``(mvx, mvy)``
+starts at ``(tx + (mvx >> 2) - 3, ty + (mvy >> 2) - 3)`` for luma and at
+``(tx/2 + (mvx >> 3) - 1, ty/2 + (mvy >> 3) - 1)`` in pairs for chroma. Its
+size is fixed, whatever the fractional position, so that every tile takes
+the same pass time. The window is clamped to the picture before lines are
+computed, and the row reader replicates edge samples for positions outside.
+
+A tile window never holds two lines with one index, so the lookup compares
+every entry against the tag that the window expects at that index, masks the
+entries outside the window, and reduces to one hit bit in one cycle. The
+hypothesis bit keeps the two hypotheses of a block apart. A dual-hypothesis
+block takes both vectors from list 0, so the index uses the hypothesis and
+not the list, and the reference-buffer tag tells the pictures apart.
+
+Throughput
+~~~~~~~~~~
+
+On cache hits, a tile's luma horizontal pass takes 23 rows of 16 outputs,
+92 cycles at 4 lanes, and the vertical pass reads the 92 words of the other
+horizontal-pass SRAM in the same time. A bi-predicted 16x16 block is two
+tiles, 184 cycles, against the limit of 200. Chroma (11 rows of 8 pairs,
+44 cycles per pass at 4 lanes) runs beside it on its own lanes. ``LANES`` = 4
+is the least that meets the throughput and the most that the 64-bit banks
+and horizontal-pass SRAMs can feed. The RTL takes ``LANES`` from 2 to 4, with
+the pass times scaling as ``4 / LANES``.
+
+A 32x32 bi-predicted unit has a 39-row window per hypothesis, more than the
+32 rows that the cache holds per hypothesis, so its lower tiles refetch some
+lines in each hypothesis. This costs throughput on large blocks only.
