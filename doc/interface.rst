@@ -190,6 +190,10 @@ one PU, intra PUs included.
      - 
      - Zero.
 
+Fields that a mode does not use are ignored: ``ref1`` outside bi-predicted
+and dual hypothesis PUs, ``mvd1`` outside bi-predicted PUs, ``ref0`` and
+``mvd0`` of skip or direct PUs, and every mode field of an intra PU.
+
 A PU must lie inside the picture, and its position must be a multiple of its
 size in each direction, as the quadtree gives. Symmetric and direct PUs are
 for B pictures, dual hypothesis PUs for P pictures (``ref1`` differs from
@@ -201,7 +205,8 @@ Vector output format
 
 Every PU gives one vector word per hypothesis, in PU order: one word for an
 intra, forward, backward or P-picture skip PU, two words for the other modes
-(hypothesis 0 first).
+(hypothesis 0 first). The word of an intra PU has only ``intra``, ``last``,
+the position and the size set, and every other field zero.
 
 .. list-table::
    :header-rows: 1
@@ -341,9 +346,11 @@ Commit
 
 The core works on shadow copies of the config registers. You write the
 config registers, then write 1 to ``CTRL`` bit 0. The request crosses to the
-core, which takes it when it is between pictures: the pipeline behind the PU
-FIFO is empty, no AXI read is outstanding, and the PU FIFO is empty or holds
-at its head the first PU of a picture, waiting for this commit. The core then
+core, which takes it when it is between pictures: no PU has been taken since
+the core reset, or the last PU taken had ``pic_end``, and that PU has left the
+pipeline, no AXI read is outstanding, and the PU FIFO is empty or holds at its
+head the first PU of a picture, waiting for this commit. A PU FIFO that runs
+empty in the middle of a picture is not between pictures. The core then
 copies every config register in one cycle, clears every cache tag and the
 collocated store, and acknowledges. ``STATUS`` bit 0 is
 high from the ``CTRL`` write until the acknowledge has returned to the APB

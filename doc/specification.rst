@@ -430,4 +430,12 @@ the pass times scaling as ``4 / LANES``.
 
 A 32x32 bi-predicted unit has a 39-row window per hypothesis, more than the
 32 rows that the cache holds per hypothesis, so its lower tiles refetch some
-lines in each hypothesis. This costs throughput on large blocks only.
+lines in each hypothesis. Chroma refetches too, because the unit's window of
+19 x 19 pairs is larger than the 16 x 16 pairs held per hypothesis. At best a
+32x32 bi-predicted unit refetches 24 luma and 36 chroma lines, 336 beats. This
+costs throughput on large blocks only.
+
+A symmetric block's second vector mirrors the first, so its two windows move
+apart from block to block and cannot stay resident. A dual-hypothesis block
+with equal distances keeps both windows at one place in two buffers, and hits
+once the cache is warm.

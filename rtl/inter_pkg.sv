@@ -35,7 +35,7 @@ package inter_pkg;
     logic [8:0]             luma_stride;
     logic [8:0]             chroma_stride;
     logic [5:0]             lcu_stride;
-    logic [1:0][3:0][3:0]   dist;
+    logic [1:0][3:0][3:0]   ref_dist;
     logic [1:0][3:0][1:0]   refmap;
     logic [39:0]            col_base;
     logic [3:0][39:0]       luma_base;

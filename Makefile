@@ -1,0 +1,33 @@
+# edelweiss-inter
+SHELL := /bin/bash
+export TMPDIR := /tmp
+
+PYTHON ?= /usr/bin/python3
+SIGNOFF ?= signoff
+CONFIG := signoff/inter.toml
+
+.PHONY: all ci lock function signoff clean
+
+all: place
+
+include model/model.mk
+include model/murphi/murphi.mk
+include tb/tb.mk
+include flow/flow.mk
+
+# Project checks on the sources
+lock:
+	$(SIGNOFF) lock
+
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+# Continuous integration: sources, then the flow through placement
+ci: model-test cases-check function place flow-gate early check-floorplan
+
+# Full sign-off from a clean checkout (hours, outside CI)
+signoff: final
+	$(SIGNOFF) run $(CONFIG)
+
+clean:
+	rm -rf build/*

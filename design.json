@@ -1,0 +1,34 @@
+{
+  "top": "inter",
+  "files": [
+    "rtl/inter_pkg.sv",
+    "rtl/inter_sync.sv",
+    "rtl/inter_reset_sync.sv",
+    "rtl/inter_clock_gate.sv",
+    "rtl/inter_sram.sv",
+    "rtl/inter_fifo.sv",
+    "rtl/inter.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
+    {"port": "apb_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "inter_tb",
+    "files": ["tb/inter_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/inter_model.py",
+  "macros": ["fakeram_256x64", "fakeram7_128x64", "fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_bi_block_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,144 @@
+Design review
+=============
+
+The plan was reviewed before design work by engineers who had no part in it
+and were given only the requirements and the plan. Each finding below was
+shown with a concrete failing case. The fix is now part of the specification,
+and the last column names the testbench run (``+test=NAME``), model or flow
+run that covers it. A run that is listed but does not pass yet is shown in
+the README's table of open items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR1
+     - A commit for the next picture reuses reference buffer 0 at a new base
+       address. The first tile finds every tag resident and reads the old
+       picture. A commit taken mid-picture mixes two pictures' reciprocals
+       and bases.
+     - serious
+     - A commit is taken only between pictures, with the pipeline and AXI
+       reads empty. It clears every tag valid bit. The first PU of a picture
+       waits for a newer commit.
+     - ``commit``
+   * - DR2
+     - ``apb_rst_n`` asserts while the core copies the registers after a
+       commit, and the core copies defaults. After an APB reset and then a
+       core reset, the core would fetch defaults.
+     - serious
+     - Config registers have no reset. ``apb_rst_n`` resets only bus state,
+       the commit request and status. The core copies once, on the
+       synchronized request. After a core reset ``pu_ready`` waits for the
+       next commit. A config write while a commit is pending gets
+       ``apb_pslverr``.
+     - ``apb_reset``, ``core_reset``, ``commit``
+   * - DR3
+     - LCU *k* writes its bottom motion to column 8k+7 of the above-row SRAM,
+       and LCU *k+1* then reads its above-left neighbor from that column and
+       gets the wrong row.
+     - serious
+     - Each LCU loads its above strip (columns 8k-1 to 8k+8) into registers
+       at its start. The last column's write waits until the next LCU in the
+       same row has loaded its strip.
+     - ``wide``
+   * - DR4
+     - ``rst_n`` falls mid-cycle while ``pu_valid`` and ``pu_ready`` are high.
+       The synchronous-reset ``pu_ready`` stays high to the next edge, and the
+       PU is dropped. The same holds for ``axi_rready`` and ``apb_pready``.
+     - serious
+     - Every ready and valid output is ANDed with its domain's synchronized
+       reset, which asserts asynchronously.
+     - ``core_reset``, ``apb_reset``
+   * - DR5
+     - The horizontal pass reads all four luma banks in every cycle, so a fill
+       beat either stalls it or waits for the pass to end.
+     - serious
+     - The pass reads each window row once into a row register, at most two
+       reads per bank per four-cycle row. Fills are written from a fill
+       buffer in the free cycles, the pass first.
+     - Murphi pipeline model (``make model``), ``fill_pass``
+   * - DR6
+     - With input and output registers on the collocated SRAM and a reciprocal
+       that depends on the collocated entry, the lookup lands at C8 or C9
+       against the 8-cycle limit.
+     - serious
+     - FIFO bypass when empty, no input register on the collocated wrapper,
+       scale factors stored with each entry, tag compare in one cycle. Lookup
+       at C6.
+     - RTL assertion in ``inter`` and port-level bound in ``direct``; placed
+       timing of the path at SS
+   * - DR7
+     - A dual-hypothesis block takes both vectors from list 0. With the cache
+       indexed by list, both windows map to the same entries and a warm
+       block never hits.
+     - serious
+     - The cache is indexed by hypothesis, and the reference-buffer tag
+       tells the pictures apart.
+     - ``dual_sym``
+   * - DR8
+     - The shipped ``fakeram_256x64`` and ``fakeram_256x128`` models OR new
+       data into old, so a rewritten word reads wrong.
+     - serious
+     - Plain-overwrite models of all three macros on their LEF pins, used in
+       RTL and netlist simulation.
+     - every testbench run (the cache banks are rewritten in ``modes`` and
+       ``fill_pass``)
+   * - DR9
+     - The limits leave clock transition at 80 ps at SS and FF and accept a
+       slow corner without the aging derate.
+     - serious
+     - The grade script writes ``set_max_transition`` of 50 ps on clock paths
+       and the aged slow-corner derates into the SDC.
+     - placement run (SDC as read), and the aged reports of the sign-off run
+   * - DR10
+     - An ICGx1 reaches 50 ps of transition at about 3 fF at SS, so a gate
+       driving a register group is far over the limit.
+     - serious
+     - Larger ICGs or a leaf buffer behind each gate, with free leaves at the
+       same depth.
+     - clock-tree report at both corners (clock tree stage)
+   * - DR11
+     - An RVT or LVT clock tree from the southwest pin is over the 350 ps
+       insertion limit.
+     - serious
+     - SLVT clock buffers and gates, first trunk buffer within 50 um of the
+       pin, budget of 75, 100 and 100 ps for trunk, H-tree and leaf.
+     - insertion-delay script at SS (clock tree stage)
+   * - DR12
+     - The cell estimate had no hold buffers for the SRAM inputs and scan
+       paths.
+     - minor
+     - About 15% carried in the estimate, rows left free at the SRAM pin
+       edges.
+     - cell count of the first synthesis and placement
+   * - DR13
+     - The luma column is 84 um of banks, a 14 um gap and a 42 um SRAM, and
+       the crossbar reaches about 84 um.
+     - minor
+     - Floorplan band restated with those heights.
+     - floorplan run and layout picture
+   * - DR14
+     - A core reset alone with reads outstanding: a late beat from a fabric
+       that was not reset would fill the first new miss's line.
+     - minor
+     - ``rst_n`` is the link's ARESETn (integration notes). The testbench's
+       AXI model drops its reads at ``rst_n``.
+     - ``core_reset``
+   * - DR15
+     - A 32x32 bi-predicted unit's 39-row window exceeds the 32 rows held per
+       hypothesis, so its lower tiles refetch lines.
+     - minor
+     - Kept. It costs throughput on large blocks only. The specification
+       gives the figure.
+     - ``large``
+   * - DR16
+     - The horizontal-pass SRAMs hold one tile, 92 of 256 words.
+     - minor
+     - Kept. The memory sizes are the requirements'.
+     - none needed
