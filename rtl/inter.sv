@@ -183,8 +183,9 @@ module inter #(
   assign pu_ready = pu_ready_q & core_rst_n;
 
   // Vector derivation and collocated prefetch
-  logic [11:0] cur_lcu;
-  logic        col_resident;
+  logic [11:0]       cur_lcu;
+  logic [2:0][11:0]  lcu_choice;
+  logic [2:0]        col_resident;
   logic        col_rd_req;
   logic [6:0]  col_rd_addr;
   logic [63:0] col_rd_data;
@@ -207,6 +208,7 @@ module inter #(
     .pic_started  (pic_started),
     .pic_ended    (pic_ended),
     .cur_lcu      (cur_lcu),
+    .lcu_choice   (lcu_choice),
     .col_resident (col_resident),
     .col_rd_req   (col_rd_req),
     .col_rd_addr  (col_rd_addr),
@@ -238,6 +240,7 @@ module inter #(
     .cfg          (cfg),
     .commit_pulse (commit_pulse),
     .cur_lcu      (cur_lcu),
+    .lcu_choice   (lcu_choice),
     .resident     (col_resident),
     .rd_req       (col_rd_req),
     .rd_addr      (col_rd_addr),

@@ -1,0 +1,95 @@
+// Chroma 4-tap filter lane
+module inter_chroma_tap #(
+  parameter int IW        = 10,
+  parameter bit SIGNED_IN = 1'b0,
+  parameter int SW        = 18
+) (
+  input  logic                 clk,
+  input  logic [3:0][IW-1:0]   taps,
+  input  logic                 mirror,
+  input  logic [1:0]           position,
+  output logic signed [SW-1:0] sum
+);
+
+  logic [SW-1:0]         x [4];
+  logic [10:0][SW-1:0]   operands;
+  logic [SW-1:0]         partial_sum;
+  logic [SW-1:0]         partial_carry;
+  logic [SW-1:0]         partial_sum_q;
+  logic [SW-1:0]         partial_carry_q;
+
+  // Extend and mirror the taps (positions 5/8 to 7/8 are 3/8 to 1/8 reversed)
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      if (SIGNED_IN)
+        x[k] = SW'($signed(mirror ? taps[3-k] : taps[k]));
+      else
+        x[k] = SW'({1'b0, mirror ? taps[3-k] : taps[k]});
+    end
+  end
+
+  // Select the shifted operands of the position in use.
+  // 1/8: -4 62 6 0, 2/8: -6 56 15 -1, 3/8: -5 47 25 -3, 4/8: -4 36 36 -4.
+  // A negated operand is its one's complement; the last operand adds one
+  // for each of them.
+  always_comb begin
+    operands[0]  = ~(x[0] << 2);
+    operands[1]  = '0;
+    operands[2]  = x[1] << 6;
+    operands[3]  = ~(x[1] << 1);
+    operands[4]  = '0;
+    operands[5]  = x[2] << 4;
+    operands[6]  = x[2] << 1;
+    operands[7]  = '0;
+    operands[8]  = '0;
+    operands[9]  = '0;
+    operands[10] = SW'(2);
+    case (position)
+      2'd0: begin
+        operands[5]  = x[2] << 2;
+      end
+      2'd1: begin
+        operands[1]  = ~(x[0] << 1);
+        operands[3]  = ~(x[1] << 3);
+        operands[6]  = ~x[2];
+        operands[8]  = ~x[3];
+        operands[10] = SW'(5);
+      end
+      2'd2: begin
+        operands[1]  = ~x[0];
+        operands[3]  = ~(x[1] << 4);
+        operands[4]  = ~x[1];
+        operands[6]  = x[2] << 3;
+        operands[7]  = x[2];
+        operands[8]  = ~(x[3] << 2);
+        operands[9]  = x[3];
+        operands[10] = SW'(5);
+      end
+      default: begin
+        operands[2]  = x[1] << 5;
+        operands[3]  = x[1] << 2;
+        operands[5]  = x[2] << 5;
+        operands[6]  = x[2] << 2;
+        operands[8]  = ~(x[3] << 2);
+      end
+    endcase
+  end
+
+  // Reduce to two words; the carries propagate in the next stage
+  inter_csa_tree #(
+    .N (11),
+    .W (SW)
+  ) u_tree (
+    .operands (operands),
+    .sum      (partial_sum),
+    .carry    (partial_carry)
+  );
+
+  always_ff @(posedge clk) begin
+    partial_sum_q   <= partial_sum;
+    partial_carry_q <= partial_carry;
+  end
+
+  assign sum = partial_sum_q + partial_carry_q;
+
+endmodule

@@ -1,0 +1,111 @@
+// Commit handshake and shadow configuration
+module inter_config
+  import inter_pkg::*;
+(
+  input  logic       clk,
+  input  logic       rst,
+
+  // Commit handshake with the APB side
+  input  cfg_t       cfg_raw,
+  input  logic       commit_req,
+  output logic       commit_ack,
+
+  // Work state of the core
+  input  logic       derive_idle,
+  input  logic       prefetch_idle,
+  input  logic       fetch_idle,
+  input  logic       filter_idle,
+  input  logic       fifo_empty,
+  input  logic       head_pic_start,
+  input  logic       pic_started,
+  input  logic       pic_ended,
+
+  // Shadow configuration and picture state
+  output cfg_t       cfg,
+  output logic       commit_pulse,
+  output logic       configured,
+  output logic       fresh,
+  output logic       busy,
+  output logic [7:0] pic_count_gray
+);
+
+  logic       request_sync;
+  logic       blocks_idle;
+  logic       between_pictures;
+  logic       take;
+  logic       in_picture_q;
+  logic [7:0] pic_count_q;
+  logic [7:0] pic_count_next;
+
+  // Synchronize the request level
+  inter_sync u_request_sync (
+    .clk      (clk),
+    .rst      (rst),
+    .async_in (commit_req),
+    .sync_out (request_sync)
+  );
+
+  // Take a commit between pictures with every block idle; a picture that
+  // has started is finished first, unless its successor already waits
+  assign blocks_idle      = derive_idle & prefetch_idle & fetch_idle & filter_idle;
+  assign between_pictures = (fifo_empty & ~in_picture_q) | (head_pic_start & ~fresh);
+  assign take             = request_sync & ~commit_ack & blocks_idle & between_pictures;
+
+  always_ff @(posedge clk) begin
+    if (take)
+      cfg <= cfg_raw;
+  end
+
+  // Acknowledge until the request falls
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      commit_ack   <= 1'b0;
+      commit_pulse <= 1'b0;
+      configured   <= 1'b0;
+    end else begin
+      commit_pulse <= take;
+      if (take)
+        commit_ack <= 1'b1;
+      else if (!request_sync)
+        commit_ack <= 1'b0;
+      if (take)
+        configured <= 1'b1;
+    end
+  end
+
+  // Release the first PU of a picture one cycle after the pulse, so that no
+  // PU enters decode while the blocks restart
+  always_ff @(posedge clk) begin
+    if (rst)
+      fresh <= 1'b0;
+    else if (commit_pulse)
+      fresh <= 1'b1;
+    else if (pic_started)
+      fresh <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      in_picture_q <= 1'b0;
+    else if (pic_started)
+      in_picture_q <= 1'b1;
+    else if (pic_ended)
+      in_picture_q <= 1'b0;
+  end
+
+  // Count finished pictures in Gray code for the APB side
+  assign pic_count_next = pic_count_q + 8'(pic_ended);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pic_count_q    <= 8'd0;
+      pic_count_gray <= 8'd0;
+      busy           <= 1'b0;
+    end else begin
+      pic_count_q    <= pic_count_next;
+      pic_count_gray <= pic_count_next ^ (pic_count_next >> 1);
+      busy           <= ~(blocks_idle & fifo_empty);
+    end
+  end
+
+endmodule

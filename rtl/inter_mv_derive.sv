@@ -1,0 +1,1053 @@
+// Motion vector derivation
+module inter_mv_derive
+  import inter_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  cfg_t        cfg,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        commit_pulse,
+  input  logic        fresh,
+
+  // PUs from the input FIFO head
+  input  logic        pu_valid,
+  output logic        pu_ready,
+  input  pu_cmd_t     pu_cmd,
+
+  output logic        pic_started,
+  output logic        pic_ended,
+
+  // Collocated store: the LCU entering decode, the three LCUs it can be,
+  // and whether each of those is resident
+  output logic [11:0]      cur_lcu,
+  output logic [2:0][11:0] lcu_choice,
+  input  logic [2:0]       col_resident,
+  output logic        col_rd_req,
+  output logic [6:0]  col_rd_addr,
+  input  logic [63:0] col_rd_data,
+  input  logic        col_rd_valid,
+
+  // Predicted blocks toward the scheduler
+  output logic        blk_valid,
+  input  logic        blk_ready,
+  output blk_cmd_t    blk,
+
+  // Vector output
+  output logic        mv_valid_q,
+  input  logic        mv_ready,
+  output logic [63:0] mv_data_q,
+
+  output logic        idle
+);
+
+  typedef struct packed {
+    logic        valid;
+    logic [1:0]  refidx;
+    logic [15:0] mvy;
+    logic [15:0] mvx;
+  } list_motion_t;
+
+  typedef struct packed {
+    list_motion_t l1;
+    list_motion_t l0;
+  } motion_t;
+
+  typedef enum logic [2:0] {
+    SEQ_IDLE,
+    SEQ_WRITE,
+    SEQ_READ,
+    SEQ_LAST,
+    SEQ_WAIT
+  } seq_t;
+
+  // Entry numbers of the neighbor store
+  localparam logic [5:0] BASE_COLUMN = 6'd8;
+  localparam logic [5:0] BASE_DIAG   = 6'd16;
+  localparam logic [5:0] BASE_STRIP  = 6'd30;
+
+  function automatic logic [15:0] clip16(input logic [16:0] value);
+    if (!value[16] && value[15])
+      return 16'h7FFF;
+    else if (value[16] && !value[15])
+      return 16'h8000;
+    else
+      return value[15:0];
+  endfunction
+
+  // Compare as signed by flipping the sign bits
+  function automatic logic [15:0] median3(input logic [15:0] a, input logic [15:0] b, input logic [15:0] c);
+    logic ab;
+    logic bc;
+    logic ac;
+    ab = {~a[15], a[14:0]} < {~b[15], b[14:0]};
+    bc = {~b[15], b[14:0]} < {~c[15], c[14:0]};
+    ac = {~a[15], a[14:0]} < {~c[15], c[14:0]};
+    if (ab)
+      return bc ? b : (ac ? c : a);
+    else
+      return ac ? a : (bc ? c : b);
+  endfunction
+
+  // Flatten the configuration tables, so that every simulator can index
+  // them by a variable
+  logic [207:0] recip_flat;
+  logic [31:0]  dist_flat;
+  logic [15:0]  refmap_flat;
+  logic [12:0]  recip_table  [16];
+  logic [3:0]   dist_table   [2][4];
+  logic [1:0]   refmap_table [2][4];
+
+  assign recip_flat  = cfg.recip;
+  assign dist_flat   = cfg.ref_dist;
+  assign refmap_flat = cfg.refmap;
+
+  for (genvar d = 0; d < 16; d++) begin : g_recip_table
+    assign recip_table[d] = recip_flat[13 * d +: 13];
+  end
+
+  for (genvar l = 0; l < 2; l++) begin : g_list_table
+    for (genvar i = 0; i < 4; i++) begin : g_index_table
+      assign dist_table[l][i]   = dist_flat[16 * l + 4 * i +: 4];
+      assign refmap_table[l][i] = refmap_flat[8 * l + 2 * i +: 2];
+    end
+  end
+
+  // PU intake and LCU tracking
+  logic        active_q;
+  // The picture start flag is used at intake only
+  /* verilator lint_off UNUSEDSIGNAL */
+  pu_cmd_t     cmd_q;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        direct_q;
+  logic        intra_q;
+  logic        two_q;
+
+  logic        started_q;
+  logic [5:0]  lcu_x_q;
+  logic [5:0]  lcu_y_q;
+  logic [11:0] lcu_index_q;
+  logic [11:0] index_right_q;
+  logic [11:0] index_down_q;
+
+  logic [5:0]  head_x;
+  logic [5:0]  head_y;
+  logic        head_direct;
+  logic        head_intra;
+  logic        head_same;
+  logic        head_same_row;
+  logic [11:0] head_lcu;
+  logic        head_resident;
+  logic [11:0] stride_step;
+  logic        accept;
+  logic        new_lcu;
+  logic        done;
+
+  assign head_x        = pu_cmd.x8[8:3];
+  assign head_y        = pu_cmd.y8[8:3];
+  assign head_direct   = (pu_cmd.mode == MODE_DIRECT) & cfg.b_picture;
+  // Mode 7 is not defined; it is taken as intra so that it never stalls
+  assign head_intra    = (pu_cmd.mode == MODE_INTRA) | (pu_cmd.mode == 3'd7);
+  assign head_same     = started_q & (head_x == lcu_x_q) & (head_y == lcu_y_q);
+  assign head_same_row = head_y == lcu_y_q;
+
+  // Index the head's LCU from the running LCU count; the residency of all
+  // three choices is looked up in parallel to keep it off the C1 path
+  assign lcu_choice[0] = lcu_index_q;
+  assign lcu_choice[1] = index_right_q;
+  assign lcu_choice[2] = index_down_q;
+
+  always_comb begin
+    if (!started_q || head_same) begin
+      head_lcu      = lcu_index_q;
+      head_resident = col_resident[0];
+    end else if (head_same_row) begin
+      head_lcu      = index_right_q;
+      head_resident = col_resident[1];
+    end else begin
+      head_lcu      = index_down_q;
+      head_resident = col_resident[2];
+    end
+  end
+
+  assign cur_lcu = pu_valid ? head_lcu : lcu_index_q;
+
+  // Take one PU at a time; a temporal PU also needs its LCU and the block
+  // register, because its vectors go out at a fixed cycle
+  assign accept = pu_valid & ~active_q & ~commit_pulse & (~pu_cmd.pic_start | fresh)
+                  & (~head_direct | (head_resident & ~blk_valid));
+
+  assign pu_ready    = accept;
+  assign new_lcu     = ~head_same;
+  assign pic_started = accept & pu_cmd.pic_start;
+
+  // Read the collocated entry straight from the head register
+  assign col_rd_req  = accept & head_direct;
+  assign col_rd_addr = {head_lcu[2:0], pu_cmd.y8[2:1], pu_cmd.x8[2:1]};
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      active_q <= 1'b0;
+    else if (accept)
+      active_q <= 1'b1;
+    else if (done)
+      active_q <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      cmd_q    <= pu_cmd;
+      direct_q <= head_direct;
+      intra_q  <= head_intra;
+      two_q    <= (pu_cmd.mode == MODE_BI) | (pu_cmd.mode == MODE_SYM) | (pu_cmd.mode == MODE_DUAL) | head_direct;
+    end
+  end
+
+  // Track the LCU; the index below stays ahead of the current one even
+  // for a malformed stream, so that the prefetch never waits on the past
+  assign stride_step = (cfg.lcu_stride == 6'd0) ? 12'd1 : {6'd0, cfg.lcu_stride};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      started_q   <= 1'b0;
+      lcu_index_q <= 12'd0;
+    end else if (commit_pulse) begin
+      started_q   <= 1'b0;
+      lcu_index_q <= 12'd0;
+    end else if (accept && new_lcu) begin
+      started_q   <= 1'b1;
+      lcu_index_q <= head_lcu;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept && new_lcu) begin
+      lcu_x_q       <= head_x;
+      lcu_y_q       <= head_y;
+      index_right_q <= head_lcu + 12'd1;
+      if (!started_q || !head_same_row)
+        index_down_q <= head_lcu + stride_step;
+      else if (index_down_q <= head_lcu)
+        index_down_q <= head_lcu + 12'd1;
+    end
+  end
+
+  // Neighbor store: the last entry of each row and column of the LCU, the
+  // above-left entry of each open corner by diagonal, and the above strip
+
+  motion_t     row_last_q [8];
+  motion_t     column_last_q  [8];
+  motion_t     diagonal_q    [14];
+  motion_t     strip_q   [10];
+  logic [3:0]  height_q  [8];
+  motion_t     entries   [40];
+  logic [5:0]  port_index;
+  motion_t     port_entry;
+
+  for (genvar i = 0; i < 8; i++) begin : g_entry_rows
+    assign entries[i]     = row_last_q[i];
+    assign entries[8 + i] = column_last_q[i];
+  end
+
+  for (genvar i = 0; i < 14; i++) begin : g_entry_diagonal
+    assign entries[16 + i] = diagonal_q[i];
+  end
+
+  for (genvar i = 0; i < 10; i++) begin : g_entry_strip
+    assign entries[30 + i] = strip_q[i];
+  end
+
+  assign port_entry = entries[port_index];
+
+  // PU geometry inside the LCU
+  logic [2:0]  pos_x;
+  logic [2:0]  pos_y;
+  logic [3:0]  size_w;
+  logic [3:0]  size_h;
+  logic [3:0]  right_x;
+  logic [3:0]  below_y;
+  logic        avail_a;
+  logic        avail_b;
+  logic        avail_c;
+  logic        avail_d;
+  logic        c_inside;
+  logic        c_decoded;
+  logic [5:0]  index_a;
+  logic [5:0]  index_b;
+  logic [5:0]  index_c;
+  logic [5:0]  index_d;
+  logic [5:0]  index_cd;
+  logic        avail_cd;
+
+  assign pos_x   = cmd_q.x8[2:0];
+  assign pos_y   = cmd_q.y8[2:0];
+  assign size_w  = 4'd1 << cmd_q.wlog;
+  assign size_h  = 4'd1 << cmd_q.hlog;
+  assign right_x = {1'b0, pos_x} + size_w;
+  assign below_y = {1'b0, pos_y} + size_h;
+
+  // Find the neighbors; the row above the LCU comes from the strip
+  assign avail_a   = cmd_q.x8 != 9'd0;
+  assign avail_b   = cmd_q.y8 != 9'd0;
+  assign avail_d   = avail_a & avail_b;
+  assign c_inside  = avail_b & (({1'b0, cmd_q.x8} + {6'd0, size_w}) < cfg.width[12:3]);
+  assign c_decoded = (pos_y == 3'd0) | (~right_x[3] & (height_q[right_x[2:0]] >= {1'b0, pos_y}));
+  assign avail_c   = c_inside & c_decoded;
+
+  assign index_a  = {3'd0, pos_y};
+  assign index_b  = (pos_y == 3'd0) ? BASE_STRIP + 6'd1 + {3'd0, pos_x} : BASE_COLUMN + {3'd0, pos_x};
+  assign index_c  = (pos_y == 3'd0) ? BASE_STRIP + 6'd1 + {2'd0, right_x} : BASE_COLUMN + {3'd0, right_x[2:0]};
+  assign index_d  = (pos_y == 3'd0) ? BASE_STRIP + {3'd0, pos_x} : BASE_DIAG + 6'd7 + {3'd0, pos_x} - {3'd0, pos_y};
+  assign index_cd = avail_c ? index_c : index_d;
+  assign avail_cd = avail_c | avail_d;
+
+  // LCU start: write the previous LCU's bottom row, load the new strip
+
+  seq_t        seq_q;
+  logic [2:0]  seq_column_q;
+  logic [2:0]  seq_last_column_q;
+  logic [2:0]  seq_read_q;
+  logic [2:0]  seq_return_q;
+  logic        seq_hold_q;
+  logic        seq_strip_q;
+  logic [5:0]  prev_x_q;
+  logic [5:0]  strip_x_q;
+  logic        seq_busy;
+  logic        seq_writing;
+  logic        strip_needed;
+  logic        hold_last;
+
+  logic        even_req;
+  logic        even_we;
+  logic [7:0]  even_addr;
+  logic        odd_req;
+  logic        odd_we;
+  logic [7:0]  odd_addr;
+  logic [7:0]  write_addr;
+  logic [7:0]  strip_addr;
+  logic [127:0] row_wdata;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [127:0] even_rdata;
+  logic [127:0] odd_rdata;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        even_rvalid;
+  logic        odd_rvalid;
+
+  assign strip_needed = head_y != 6'd0;
+  assign hold_last    = started_q & head_same_row & strip_needed;
+  assign seq_busy     = seq_q != SEQ_IDLE;
+  assign seq_writing  = (seq_q == SEQ_WRITE) | (seq_q == SEQ_LAST);
+
+  // Hold back the last column while the next LCU of the row still has to
+  // read it as its above-left neighbor
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seq_q <= SEQ_IDLE;
+    end else if (accept && new_lcu) begin
+      if (started_q)
+        seq_q <= SEQ_WRITE;
+      else if (strip_needed)
+        seq_q <= SEQ_READ;
+      else
+        seq_q <= SEQ_IDLE;
+    end else begin
+      case (seq_q)
+        SEQ_WRITE: begin
+          if (seq_column_q == seq_last_column_q && seq_strip_q)
+            seq_q <= SEQ_READ;
+          else if (seq_column_q == seq_last_column_q)
+            seq_q <= SEQ_IDLE;
+        end
+        SEQ_READ: begin
+          if (seq_read_q == 3'd4 && seq_hold_q)
+            seq_q <= SEQ_LAST;
+          else if (seq_read_q == 3'd4)
+            seq_q <= SEQ_WAIT;
+        end
+        SEQ_LAST: begin
+          seq_q <= SEQ_WAIT;
+        end
+        SEQ_WAIT: begin
+          if (seq_return_q == 3'd5)
+            seq_q <= SEQ_IDLE;
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept && new_lcu) begin
+      seq_column_q      <= 3'd0;
+      seq_last_column_q <= hold_last ? 3'd6 : 3'd7;
+      seq_read_q        <= 3'd0;
+      seq_hold_q        <= hold_last;
+      seq_strip_q       <= strip_needed;
+      prev_x_q          <= lcu_x_q;
+      strip_x_q         <= head_x;
+    end else begin
+      if (seq_q == SEQ_WRITE)
+        seq_column_q <= seq_column_q + 3'd1;
+      if (seq_q == SEQ_READ && seq_read_q == 3'd4)
+        seq_column_q <= 3'd7;
+      if (seq_q == SEQ_READ)
+        seq_read_q <= seq_read_q + 3'd1;
+    end
+  end
+
+  // Column c of the LCU lives in bank c[0] at entry 4 * lcu_x + c[2:1];
+  // the strip reads entries 4 * lcu_x .. + 4 of the even bank and one
+  // below that of the odd bank
+  assign write_addr = {prev_x_q, seq_column_q[2:1]};
+  assign strip_addr = {strip_x_q, 2'd0} + {5'd0, seq_read_q};
+  assign row_wdata  = {58'd0, port_entry};
+
+  assign even_req  = (seq_writing & ~seq_column_q[0]) | (seq_q == SEQ_READ);
+  assign even_we   = seq_writing;
+  assign even_addr = seq_writing ? write_addr : strip_addr;
+  assign odd_req   = (seq_writing & seq_column_q[0]) | (seq_q == SEQ_READ);
+  assign odd_we    = seq_writing;
+  assign odd_addr  = seq_writing ? write_addr : strip_addr - 8'd1;
+
+  inter_sram #(
+    .DEPTH (256),
+    .WIDTH (128)
+  ) u_above_even (
+    .clk    (clk),
+    .rst    (rst),
+    .req    (even_req),
+    .we     (even_we),
+    .addr   (even_addr),
+    .wdata  (row_wdata),
+    .rdata  (even_rdata),
+    .rvalid (even_rvalid)
+  );
+
+  inter_sram #(
+    .DEPTH (256),
+    .WIDTH (128)
+  ) u_above_odd (
+    .clk    (clk),
+    .rst    (rst),
+    .req    (odd_req),
+    .we     (odd_we),
+    .addr   (odd_addr),
+    .wdata  (row_wdata),
+    .rdata  (odd_rdata),
+    .rvalid (odd_rvalid)
+  );
+
+  // Fill the strip as the reads return, both banks together
+  always_ff @(posedge clk) begin
+    if (accept && new_lcu)
+      seq_return_q <= 3'd0;
+    else if (even_rvalid)
+      seq_return_q <= seq_return_q + 3'd1;
+  end
+
+  for (genvar j = 0; j < 5; j++) begin : g_strip
+    always_ff @(posedge clk) begin
+      if (even_rvalid && seq_return_q == 3'(j)) begin
+        strip_q[2 * j + 1] <= even_rdata[69:0];
+        strip_q[2 * j]     <= odd_rdata[69:0];
+      end
+    end
+  end
+
+  // Spatial prediction: read, factor, two scaling stages, median, add
+
+  logic        spatial_started_q;
+  logic        issuing_q;
+  logic        issue_job_q;
+  logic [1:0]  issue_n_q;
+  logic        spatial_go;
+  logic        issue_list;
+  list_motion_t issue_motion;
+  logic [5:0]  issue_index;
+  logic        issue_avail;
+
+  logic        job_list   [2];
+  logic [1:0]  job_target [2];
+  logic [15:0] job_mvd_x  [2];
+  logic [15:0] job_mvd_y  [2];
+  logic        is_bi;
+  logic        is_sym;
+  logic        is_dual;
+
+  assign is_bi   = cmd_q.mode == MODE_BI;
+  assign is_sym  = cmd_q.mode == MODE_SYM;
+  assign is_dual = cmd_q.mode == MODE_DUAL;
+
+  assign job_list[0]   = cmd_q.mode == MODE_L1;
+  assign job_list[1]   = 1'b1;
+  assign job_target[0] = (cmd_q.mode == MODE_DIRECT) ? 2'd0 : cmd_q.ref0;
+  assign job_target[1] = cmd_q.ref1;
+  assign job_mvd_x[0]  = (cmd_q.mode == MODE_DIRECT) ? 16'd0 : cmd_q.mvd0x;
+  assign job_mvd_y[0]  = (cmd_q.mode == MODE_DIRECT) ? 16'd0 : cmd_q.mvd0y;
+  assign job_mvd_x[1]  = cmd_q.mvd1x;
+  assign job_mvd_y[1]  = cmd_q.mvd1y;
+
+  assign spatial_go = active_q & ~direct_q & ~intra_q & ~spatial_started_q & ~seq_busy;
+
+  // Issue A, B and C (or D) for each list in use
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issuing_q <= 1'b0;
+    end else if (spatial_go) begin
+      issuing_q <= 1'b1;
+    end else if (issuing_q && issue_n_q == 2'd2 && (issue_job_q || !is_bi)) begin
+      issuing_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept)
+      spatial_started_q <= 1'b0;
+    else if (spatial_go)
+      spatial_started_q <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (spatial_go) begin
+      issue_job_q <= 1'b0;
+      issue_n_q   <= 2'd0;
+    end else if (issuing_q) begin
+      if (issue_n_q == 2'd2) begin
+        issue_job_q <= 1'b1;
+        issue_n_q   <= 2'd0;
+      end else begin
+        issue_n_q <= issue_n_q + 2'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    case (issue_n_q)
+      2'd0: begin
+        issue_index = index_a;
+        issue_avail = avail_a;
+      end
+      2'd1: begin
+        issue_index = index_b;
+        issue_avail = avail_b;
+      end
+      default: begin
+        issue_index = index_cd;
+        issue_avail = avail_cd;
+      end
+    endcase
+  end
+
+  // Address stage: register the neighbor's entry number ahead of the read
+  logic        a_valid_q;
+  logic        a_job_q;
+  logic [1:0]  a_n_q;
+  logic [5:0]  a_index_q;
+  logic        a_avail_q;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      a_valid_q <= 1'b0;
+    else
+      a_valid_q <= issuing_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (issuing_q) begin
+      a_job_q   <= issue_job_q;
+      a_n_q     <= issue_n_q;
+      a_index_q <= issue_index;
+      a_avail_q <= issue_avail;
+    end
+  end
+
+  assign issue_list   = job_list[a_job_q];
+  assign issue_motion = issue_list ? port_entry.l1 : port_entry.l0;
+
+  // Read stage; look up the candidate's own distance here, off the factor
+  // stage
+  logic        r_valid_q;
+  logic        r_job_q;
+  logic [1:0]  r_n_q;
+  logic        r_candidate_q;
+  logic        r_keep_q;
+  logic [3:0]  r_dist_q;
+  logic [15:0] r_mvx_q;
+  logic [15:0] r_mvy_q;
+  logic        issue_candidate;
+
+  assign issue_candidate = a_avail_q & issue_motion.valid;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      r_valid_q <= 1'b0;
+    else
+      r_valid_q <= a_valid_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (a_valid_q) begin
+      r_job_q       <= a_job_q;
+      r_n_q         <= a_n_q;
+      r_candidate_q <= issue_candidate;
+      r_keep_q      <= ~issue_candidate | (issue_motion.refidx == job_target[a_job_q]);
+      r_dist_q      <= dist_table[issue_list][issue_motion.refidx];
+      r_mvx_q       <= issue_motion.mvx;
+      r_mvy_q       <= issue_motion.mvy;
+    end
+  end
+
+  // Factor stage, also entered by the second vector of symmetric and
+  // dual-hypothesis PUs
+  logic        second_go_q;
+  logic        r_list;
+  logic [3:0]  target_dist;
+  logic [3:0]  source_dist;
+  logic [12:0] source_recip;
+  logic [15:0] factor;
+  logic        keep;
+  logic [15:0] result0_x_q;
+  logic [15:0] result0_y_q;
+  logic [15:0] result1_x_q;
+  logic [15:0] result1_y_q;
+
+  assign r_list = job_list[r_job_q];
+
+  always_comb begin
+    if (second_go_q) begin
+      target_dist = is_sym ? dist_table[1][0] : dist_table[0][cmd_q.ref1];
+      source_dist = dist_table[0][cmd_q.ref0];
+    end else begin
+      target_dist = dist_table[r_list][job_target[r_job_q]];
+      source_dist = r_dist_q;
+    end
+  end
+
+  assign source_recip = recip_table[source_dist];
+
+  inter_mv_factor u_factor (
+    .distance (target_dist),
+    .recip    (source_recip),
+    .factor   (factor)
+  );
+
+  // A candidate with the target index, or none at all, passes unscaled:
+  // a factor of 4096 reproduces the vector exactly
+  assign keep = ~second_go_q & r_keep_q;
+
+  logic        f_valid_q;
+  logic        f_second_q;
+  logic        f_job_q;
+  logic [1:0]  f_n_q;
+  logic        f_candidate_q;
+  logic [15:0] f_mx_q;
+  logic [15:0] f_my_q;
+  logic [15:0] f_factor_q;
+  logic        f_negate_q;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      f_valid_q <= 1'b0;
+    else
+      f_valid_q <= r_valid_q | second_go_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (r_valid_q || second_go_q) begin
+      f_second_q <= second_go_q;
+      f_job_q    <= r_job_q;
+      f_n_q      <= r_n_q;
+      f_candidate_q   <= r_candidate_q;
+      f_mx_q     <= second_go_q ? (is_sym ? ~result0_x_q : result0_x_q) : (r_candidate_q ? r_mvx_q : 16'd0);
+      f_my_q     <= second_go_q ? (is_sym ? ~result0_y_q : result0_y_q) : (r_candidate_q ? r_mvy_q : 16'd0);
+      f_factor_q <= keep ? 16'd4096 : factor;
+      f_negate_q <= second_go_q & is_sym;
+    end
+  end
+
+  // Scaling lanes: 0 and 1 are shared with the temporal path, 2 and 3
+  // serve it alone; a negated scaling takes the one's complement
+  logic        d2_q;
+  logic        d3_q;
+  logic        d4_q;
+  logic [15:0] col_mvx;
+  logic [15:0] col_mvy;
+  logic [15:0] col_factor_fwd;
+  logic [15:0] col_factor_bwd;
+  logic [15:0] lane_operand [4];
+  logic [15:0] lane_factor [4];
+  logic        lane_negate [4];
+  logic [15:0] scaled      [4];
+
+  assign col_mvx        = col_rd_data[15:0];
+  assign col_mvy        = col_rd_data[31:16];
+  assign col_factor_fwd = col_rd_data[47:32];
+  assign col_factor_bwd = col_rd_data[63:48];
+
+  assign lane_operand[0] = d3_q ? col_mvx : f_mx_q;
+  assign lane_operand[1] = d3_q ? col_mvy : f_my_q;
+  assign lane_operand[2] = ~col_mvx;
+  assign lane_operand[3] = ~col_mvy;
+  assign lane_factor[0] = d3_q ? col_factor_fwd : f_factor_q;
+  assign lane_factor[1] = d3_q ? col_factor_fwd : f_factor_q;
+  assign lane_factor[2] = col_factor_bwd;
+  assign lane_factor[3] = col_factor_bwd;
+  assign lane_negate[0] = ~d3_q & f_negate_q;
+  assign lane_negate[1] = ~d3_q & f_negate_q;
+  assign lane_negate[2] = 1'b1;
+  assign lane_negate[3] = 1'b1;
+
+  for (genvar k = 0; k < 4; k++) begin : g_lane
+    inter_mv_scale u_scale (
+      .clk     (clk),
+      .operand (lane_operand[k]),
+      .factor  (lane_factor[k]),
+      .negate  (lane_negate[k]),
+      .scaled  (scaled[k])
+    );
+  end
+
+  logic        s1_valid_q;
+  logic        s1_second_q;
+  logic        s1_job_q;
+  logic [1:0]  s1_n_q;
+  logic        s1_candidate_q;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      s1_valid_q <= 1'b0;
+    else
+      s1_valid_q <= f_valid_q;
+  end
+
+  always_ff @(posedge clk) begin
+    s1_second_q <= f_second_q;
+    s1_job_q    <= f_job_q;
+    s1_n_q      <= f_n_q;
+    s1_candidate_q   <= f_candidate_q;
+  end
+
+  // Collect the three candidates of a list
+  logic [15:0] candidate_x_q [3];
+  logic [15:0] candidate_y_q [3];
+  logic [2:0]  candidate_q;
+  logic        med_go_q;
+  logic        med_job_q;
+  logic        candidate_last;
+
+  assign candidate_last = s1_valid_q & ~s1_second_q & (s1_n_q == 2'd2);
+
+  always_ff @(posedge clk) begin
+    if (s1_valid_q && !s1_second_q) begin
+      candidate_x_q[s1_n_q] <= scaled[0];
+      candidate_y_q[s1_n_q] <= scaled[1];
+      candidate_q[s1_n_q]   <= s1_candidate_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      med_go_q <= 1'b0;
+    else
+      med_go_q <= candidate_last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (candidate_last)
+      med_job_q <= s1_job_q;
+  end
+
+  // Median of three, or the single candidate; a non-candidate is zero
+  logic [1:0]  candidate_count;
+  logic [15:0] mvp_x;
+  logic [15:0] mvp_y;
+  logic [15:0] mvp_x_q;
+  logic [15:0] mvp_y_q;
+  logic        add_go_q;
+  logic        add_job_q;
+
+  assign candidate_count = 2'(candidate_q[0]) + 2'(candidate_q[1]) + 2'(candidate_q[2]);
+
+  always_comb begin
+    if (candidate_count == 2'd0) begin
+      mvp_x = 16'd0;
+      mvp_y = 16'd0;
+    end else if (candidate_count == 2'd1) begin
+      mvp_x = candidate_x_q[0] | candidate_x_q[1] | candidate_x_q[2];
+      mvp_y = candidate_y_q[0] | candidate_y_q[1] | candidate_y_q[2];
+    end else begin
+      mvp_x = median3(candidate_x_q[0], candidate_x_q[1], candidate_x_q[2]);
+      mvp_y = median3(candidate_y_q[0], candidate_y_q[1], candidate_y_q[2]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (med_go_q) begin
+      mvp_x_q   <= mvp_x;
+      mvp_y_q   <= mvp_y;
+      add_job_q <= med_job_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      add_go_q <= 1'b0;
+    else
+      add_go_q <= med_go_q;
+  end
+
+  // Add the vector difference
+  logic [15:0] sum_x;
+  logic [15:0] sum_y;
+  logic        need_second;
+  logic        spatial_done;
+
+  assign sum_x       = clip16({mvp_x_q[15], mvp_x_q} + {job_mvd_x[add_job_q][15], job_mvd_x[add_job_q]});
+  assign sum_y       = clip16({mvp_y_q[15], mvp_y_q} + {job_mvd_y[add_job_q][15], job_mvd_y[add_job_q]});
+  assign need_second = is_sym | is_dual;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      second_go_q <= 1'b0;
+    else
+      second_go_q <= add_go_q & ~add_job_q & need_second;
+  end
+
+  assign spatial_done = (add_go_q & (add_job_q | (~is_bi & ~need_second)))
+                   | (s1_valid_q & s1_second_q);
+
+  // Results, from the spatial stages or from the temporal lanes
+  always_ff @(posedge clk) begin
+    if (d4_q) begin
+      result0_x_q <= scaled[0];
+      result0_y_q <= scaled[1];
+    end else if (add_go_q && !add_job_q) begin
+      result0_x_q <= sum_x;
+      result0_y_q <= sum_y;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (d4_q || (s1_valid_q && s1_second_q)) begin
+      result1_x_q <= d4_q ? scaled[2] : scaled[0];
+      result1_y_q <= d4_q ? scaled[3] : scaled[1];
+    end else if (add_go_q && add_job_q) begin
+      result1_x_q <= sum_x;
+      result1_y_q <= sum_y;
+    end
+  end
+
+  // Temporal direct: C1 read, C2 macro, C3 and C4 scaling, block in C5
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      d2_q <= 1'b0;
+      d3_q <= 1'b0;
+      d4_q <= 1'b0;
+    end else begin
+      d2_q <= col_rd_req;
+      d3_q <= d2_q;
+      d4_q <= d3_q;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst) !d3_q || col_rd_valid);
+  assert property (@(posedge clk) disable iff (rst) even_rvalid == odd_rvalid);
+
+  // Completion: block, vector words and neighbor store update
+
+  logic        results_q;
+  logic        blk_done_q;
+  logic [1:0]  words_q;
+  logic [1:0]  word_total;
+  logic        words_done;
+  logic [1:0]  update_step_q;
+  logic        update_done_q;
+  logic        updating;
+  logic        blk_load;
+
+  always_ff @(posedge clk) begin
+    if (accept)
+      results_q <= head_intra;
+    else if (spatial_done || d4_q)
+      results_q <= 1'b1;
+  end
+
+  // Load the block register
+  assign blk_load = d4_q | (active_q & results_q & ~blk_done_q & ~blk_valid);
+
+  always_ff @(posedge clk) begin
+    if (accept)
+      blk_done_q <= head_intra;
+    else if (blk_load)
+      blk_done_q <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      blk_valid <= 1'b0;
+    else if (blk_load)
+      blk_valid <= 1'b1;
+    else if (blk_ready)
+      blk_valid <= 1'b0;
+  end
+
+  logic        word0_list;
+  logic [1:0]  word0_ref;
+  logic        word1_list;
+  logic [1:0]  word1_ref;
+
+  assign word0_list = cmd_q.mode == MODE_L1;
+  assign word0_ref  = (cmd_q.mode == MODE_DIRECT) ? 2'd0 : cmd_q.ref0;
+  assign word1_list = ~is_dual;
+  assign word1_ref  = (is_bi | is_dual) ? cmd_q.ref1 : 2'd0;
+
+  always_ff @(posedge clk) begin
+    if (blk_load) begin
+      blk.x8          <= cmd_q.x8;
+      blk.y8          <= cmd_q.y8;
+      blk.wlog        <= cmd_q.wlog;
+      blk.hlog        <= cmd_q.hlog;
+      blk.bi          <= two_q;
+      blk.hyp0.refbuf <= refmap_table[word0_list][word0_ref];
+      blk.hyp0.mvx    <= d4_q ? scaled[0] : result0_x_q;
+      blk.hyp0.mvy    <= d4_q ? scaled[1] : result0_y_q;
+      blk.hyp1.refbuf <= refmap_table[word1_list][word1_ref];
+      blk.hyp1.mvx    <= d4_q ? scaled[2] : result1_x_q;
+      blk.hyp1.mvy    <= d4_q ? scaled[3] : result1_y_q;
+    end
+  end
+
+  // Push the vector words, hypothesis 0 first
+  logic        word_push;
+  logic        word_ready;
+  logic        word_hyp;
+  logic [63:0] word;
+  logic        mv_empty;
+
+  assign word_total = two_q ? 2'd2 : 2'd1;
+  assign words_done = words_q == word_total;
+  assign word_push  = active_q & results_q & ~words_done;
+  assign word_hyp   = words_q[0];
+
+  assign word[15:0]  = intra_q ? 16'd0 : (word_hyp ? result1_x_q : result0_x_q);
+  assign word[31:16] = intra_q ? 16'd0 : (word_hyp ? result1_y_q : result0_y_q);
+  assign word[33:32] = word_hyp ? word1_ref : (intra_q ? 2'd0 : word0_ref);
+  assign word[34]    = word_hyp ? word1_list : word0_list;
+  assign word[35]    = word_hyp | ~two_q;
+  assign word[36]    = intra_q;
+  assign word[37]    = word_hyp;
+  assign word[46:38] = cmd_q.x8;
+  assign word[55:47] = cmd_q.y8;
+  assign word[57:56] = cmd_q.wlog;
+  assign word[59:58] = cmd_q.hlog;
+  assign word[63:60] = 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (accept)
+      words_q <= 2'd0;
+    else if (word_push && word_ready)
+      words_q <= words_q + 2'd1;
+  end
+
+  inter_fifo #(
+    .WIDTH (64),
+    .DEPTH (3)
+  ) u_mv_fifo (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (word_push),
+    .in_ready  (word_ready),
+    .in_data   (word),
+    .out_valid (mv_valid_q),
+    .out_ready (mv_ready),
+    .out_data  (mv_data_q),
+    .empty     (mv_empty)
+  );
+
+  // Update the neighbor store once the LCU start is over: first the two
+  // corners that the PU opens, from the old row and column entries, then
+  // its own rows and columns
+  motion_t     motion;
+  logic        corner_right;
+  logic        corner_below;
+  logic [3:0]  diagonal_right;
+  logic [3:0]  diagonal_below;
+  logic [3:0]  below_plus;
+  logic [7:0]  column_hit;
+  logic [7:0]  row_hit;
+
+  assign updating = active_q & results_q & ~seq_busy & ~update_done_q;
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      update_step_q <= 2'd0;
+      update_done_q <= 1'b0;
+    end else if (updating) begin
+      update_step_q <= update_step_q + 2'd1;
+      if (update_step_q == 2'd2)
+        update_done_q <= 1'b1;
+    end
+  end
+
+  assign motion.l0.valid  = ~intra_q & (cmd_q.mode != MODE_L1);
+  assign motion.l0.refidx = word0_ref;
+  assign motion.l0.mvx    = result0_x_q;
+  assign motion.l0.mvy    = result0_y_q;
+  assign motion.l1.valid  = (cmd_q.mode == MODE_L1) | is_bi | is_sym | direct_q;
+  assign motion.l1.refidx = is_bi ? cmd_q.ref1 : ((cmd_q.mode == MODE_L1) ? cmd_q.ref0 : 2'd0);
+  assign motion.l1.mvx    = (cmd_q.mode == MODE_L1) ? result0_x_q : result1_x_q;
+  assign motion.l1.mvy    = (cmd_q.mode == MODE_L1) ? result0_y_q : result1_y_q;
+
+  assign below_plus   = below_y + 4'd1;
+  assign column_hit   = (8'hFF << pos_x) & ~(8'hFF << right_x);
+  assign row_hit      = (8'hFF << pos_y) & ~(8'hFF << below_y);
+  assign corner_right = (pos_y != 3'd0) & ~right_x[3] & (height_q[right_x[2:0]] >= {1'b0, pos_y});
+  assign corner_below = ~below_y[3] & ((pos_x == 3'd0) | (height_q[pos_x - 3'd1] >= below_plus));
+  assign diagonal_right   = right_x + 4'd7 - {1'b0, pos_y};
+  assign diagonal_below   = {1'b0, pos_x} + 4'd7 - below_y;
+
+  // Share the read port between the LCU start, the update and the issue
+  always_comb begin
+    if (seq_writing)
+      port_index = BASE_COLUMN + {3'd0, seq_column_q};
+    else if (updating && update_step_q == 2'd0)
+      port_index = BASE_COLUMN + {2'd0, right_x} - 6'd1;
+    else if (updating && update_step_q == 2'd1)
+      port_index = {2'd0, below_y} - 6'd1;
+    else
+      port_index = a_index_q;
+  end
+
+  for (genvar i = 0; i < 14; i++) begin : g_diagonal
+    always_ff @(posedge clk) begin
+      if (updating && update_step_q == 2'd0 && corner_right && diagonal_right == 4'(i))
+        diagonal_q[i] <= port_entry;
+      if (updating && update_step_q == 2'd1 && corner_below && diagonal_below == 4'(i))
+        diagonal_q[i] <= port_entry;
+    end
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_field
+    always_ff @(posedge clk) begin
+      if (updating && update_step_q == 2'd2 && column_hit[i])
+        column_last_q[i] <= motion;
+      if (updating && update_step_q == 2'd2 && row_hit[i])
+        row_last_q[i] <= motion;
+    end
+
+    always_ff @(posedge clk) begin
+      if (accept && new_lcu)
+        height_q[i] <= 4'd0;
+      else if (updating && update_step_q == 2'd2 && column_hit[i])
+        height_q[i] <= below_y;
+    end
+  end
+
+  // Retire the PU
+  assign done      = active_q & results_q & blk_done_q & words_done & update_done_q;
+  assign pic_ended = done & cmd_q.pic_end;
+  assign idle      = ~active_q & ~blk_valid & mv_empty;
+
+endmodule
