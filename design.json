@@ -2,11 +2,35 @@
   "top": "inter",
   "files": [
     "rtl/inter_pkg.sv",
-    "rtl/inter_sync.sv",
-    "rtl/inter_reset_sync.sv",
-    "rtl/inter_clock_gate.sv",
-    "rtl/inter_sram.sv",
+    "rtl/inter_apb.sv",
+    "rtl/inter_axi_master.sv",
+    "rtl/inter_bipred.sv",
+    "rtl/inter_bipred_path.sv",
+    "rtl/inter_cache_chroma_reader.sv",
+    "rtl/inter_cache_chroma_xbar.sv",
+    "rtl/inter_cache_fill.sv",
+    "rtl/inter_cache_luma_reader.sv",
+    "rtl/inter_cache_miss.sv",
+    "rtl/inter_cache_tags.sv",
+    "rtl/inter_chroma_filter.sv",
+    "rtl/inter_chroma_tap.sv",
+    "rtl/inter_col_prefetch.sv",
+    "rtl/inter_config.sv",
+    "rtl/inter_csa_tree.sv",
     "rtl/inter_fifo.sv",
+    "rtl/inter_luma_filter.sv",
+    "rtl/inter_luma_tap.sv",
+    "rtl/inter_luma_xbar.sv",
+    "rtl/inter_mv_derive.sv",
+    "rtl/inter_mv_factor.sv",
+    "rtl/inter_mv_scale.sv",
+    "rtl/inter_out_packer.sv",
+    "rtl/inter_pu_input.sv",
+    "rtl/inter_ref_cache.sv",
+    "rtl/inter_reset_sync.sv",
+    "rtl/inter_scheduler.sv",
+    "rtl/inter_sram.sv",
+    "rtl/inter_sync.sv",
     "rtl/inter.sv"
   ],
   "inc": [],

@@ -281,8 +281,10 @@ Units
    * - Outputs (``inter_out_packer``, ``inter_fifo``)
      - Beat packing in output order, prediction FIFO and port registers.
    * - Wrappers
-     - ``inter_sram``, ``inter_clock_gate``, ``inter_sync``,
-       ``inter_reset_sync``.
+     - ``inter_sram``, ``inter_sync``, ``inter_reset_sync``. Clock gates
+       are not instantiated in the RTL: synthesis maps every register
+       enable that qualifies onto an ``ICGx1_ASAP7_75t_R`` with its test
+       enable on ``scan_en``.
 
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
