@@ -7,7 +7,7 @@ const
   TAGS: 2;
   BEATS: 2;
   READS: 2;
-  FILL_DEPTH: 1;
+  BUFFER: 2;
 
   -- One digit per cache line of a window: unused or one of the tags
   CHOICES: TAGS + 1;
@@ -16,7 +16,13 @@ const
   -- Collocated motion lives in slot 0 of ID 2.
   COLLOCATED: 2;
 
-  -- 0 is the design, the others are rejected variants that must fail
+  -- 0 is the design. Each other value breaks one rule and must fail:
+  -- 1 a request into the reading tile's window is not held
+  -- 2 a tile starts its pass on the tag compare alone, with lines in flight
+  -- 3 a commit keeps the tags
+  -- 4 a commit does not wait for the beat buffer to drain
+  -- 5 the fabric keeps its reads over a core reset
+  -- 6 one beat counter serves every ID
   VARIANT: 0;
 
 type
@@ -27,8 +33,8 @@ type
   beat_t: 0..BEATS-1;
   read_count_t: 0..READS;
   read_slot_t: 0..READS-1;
-  fill_count_t: 0..FILL_DEPTH;
-  fill_slot_t: 0..FILL_DEPTH-1;
+  buffer_count_t: 0..BUFFER;
+  buffer_slot_t: 0..BUFFER-1;
   window_code_t: 0..WINDOWS-1;
 
   word_t: record
@@ -39,10 +45,8 @@ type
     beat: beat_t;
   end;
 
-  line_state_t: enum { INVALID, PENDING, RESIDENT };
-
   entry_t: record
-    state: line_state_t;
+    valid: boolean;
     tag: tag_t;
     data: array [beat_t] of word_t;
   end;
@@ -72,16 +76,11 @@ type
     beat: beat_t;
   end;
 
-  fill_beat_t: record
+  buffered_beat_t: record
+    id: id_t;
     index: index_t;
     beat: beat_t;
-    last: boolean;
     data: word_t;
-  end;
-
-  fill_buffer_t: record
-    count: fill_count_t;
-    slot: array [fill_slot_t] of fill_beat_t;
   end;
 
 var
@@ -97,7 +96,8 @@ var
   master: array [id_t] of master_reads_t;
   master_beat: array [id_t] of beat_t;
   fabric: array [id_t] of fabric_reads_t;
-  fill: array [id_t] of fill_buffer_t;
+  buffer_count: buffer_count_t;
+  buffer: array [buffer_slot_t] of buffered_beat_t;
 
 -- Decode a window choice
 procedure decode_window(code: window_code_t; var window: window_t);
@@ -120,11 +120,13 @@ begin
   end;
 end;
 
-function uses_every_cache(code: window_code_t): boolean;
+-- Luma windows use one or two lines, chroma windows one line.
+function legal_window(code: window_code_t): boolean;
 var window: window_t;
 begin
   decode_window(code, window);
-  return forall c: cache_t do exists i: index_t do window[c][i].used end end;
+  return (window[0][0].used | window[0][1].used)
+       & (window[1][0].used != window[1][1].used);
 end;
 
 function owned_by_pass(id: id_t; i: index_t): boolean;
@@ -139,36 +141,47 @@ end;
 
 function holds_memory_line(id: id_t; i: index_t; t: tag_t): boolean;
 begin
-  return entry[id][i].state = RESIDENT
-       & entry[id][i].tag = t
-       & forall b: beat_t do is_memory_word(entry[id][i].data[b], id, i, t, b) end;
+  return forall b: beat_t do
+    !isundefined(entry[id][i].data[b].id) & is_memory_word(entry[id][i].data[b], id, i, t, b)
+  end;
 end;
 
-function line_ready(c: cache_t; i: index_t; t: tag_t): boolean;
+-- No cache line queued, in flight or buffered
+function cache_fills_done(): boolean;
 begin
-  if VARIANT = 2 then
-    return entry[c][i].state != INVALID & entry[c][i].tag = t;
-  end;
-  return entry[c][i].state = RESIDENT & entry[c][i].tag = t;
+  return (forall c: cache_t do
+            master[c].count = 0 & forall i: index_t do !missing[c][i] end
+          end)
+       & forall s: buffer_slot_t do s < buffer_count -> buffer[s].id = COLLOCATED end;
+end;
+
+function collocated_idle(): boolean;
+begin
+  return master[COLLOCATED].count = 0
+       & forall s: buffer_slot_t do s < buffer_count -> buffer[s].id != COLLOCATED end;
+end;
+
+function window_hits(window: window_t): boolean;
+begin
+  return forall c: cache_t do forall i: index_t do
+    window[c][i].used -> (entry[c][i].valid & entry[c][i].tag = window[c][i].tag)
+  end end;
 end;
 
 function drained(): boolean;
 begin
   return lookup_state = EMPTY
        & !pass_active
-       & (forall c: cache_t do forall i: index_t do !missing[c][i] end end)
-       & forall id: id_t do master[id].count = 0 & fill[id].count = 0 end;
+       & cache_fills_done()
+       & buffer_count = 0
+       & master[COLLOCATED].count = 0;
 end;
 
-procedure allocate(id: id_t; i: index_t; t: tag_t);
+procedure request(id: id_t; i: index_t);
 var line: request_t;
 begin
   line.index := i;
-  line.tag := t;
-
-  entry[id][i].state := PENDING;
-  entry[id][i].tag := t;
-  undefine entry[id][i].data;
+  line.tag := entry[id][i].tag;
 
   master[id].index[master[id].count] := i;
   master[id].count := master[id].count + 1;
@@ -181,7 +194,7 @@ procedure clear_tags();
 begin
   for id: id_t do
     for i: index_t do
-      entry[id][i].state := INVALID;
+      entry[id][i].valid := false;
       undefine entry[id][i].tag;
       undefine entry[id][i].data;
     end;
@@ -200,9 +213,9 @@ begin
     master[id].count := 0;
     undefine master[id].index;
     master_beat[id] := 0;
-    fill[id].count := 0;
-    undefine fill[id].slot;
   end;
+  buffer_count := 0;
+  undefine buffer;
   lookup_state := EMPTY;
   undefine lookup_window;
   pass_active := false;
@@ -230,7 +243,7 @@ end;
 -- Take the next tile from the scheduler
 ruleset code: window_code_t do
   rule "tile arrives"
-    lookup_state = EMPTY & !commit_needed & uses_every_cache(code)
+    lookup_state = EMPTY & !commit_needed & legal_window(code)
   ==>
   begin
     decode_window(code, lookup_window);
@@ -238,7 +251,7 @@ ruleset code: window_code_t do
   end;
 end;
 
--- Compare the window against the tags
+-- Compare the window against the tags, and allocate the missing lines
 rule "lookup"
   lookup_state = LOOKUP
 ==>
@@ -246,7 +259,9 @@ begin
   for c: cache_t do
     for i: index_t do
       if lookup_window[c][i].used then
-        if entry[c][i].state = INVALID | entry[c][i].tag != lookup_window[c][i].tag then
+        if !entry[c][i].valid | entry[c][i].tag != lookup_window[c][i].tag then
+          entry[c][i].valid := true;
+          entry[c][i].tag := lookup_window[c][i].tag;
           missing[c][i] := true;
         end;
       end;
@@ -263,7 +278,7 @@ ruleset c: cache_t; i: index_t do
     & (VARIANT = 1 | !owned_by_pass(c, i))
   ==>
   begin
-    allocate(c, i, lookup_window[c][i].tag);
+    request(c, i);
     missing[c][i] := false;
   end;
 end;
@@ -271,33 +286,35 @@ end;
 -- Prefetch collocated motion of one LCU
 ruleset t: tag_t do
   rule "collocated request"
-    !commit_needed
-    & entry[COLLOCATED][0].state != PENDING
-    & master[COLLOCATED].count < READS
+    !commit_needed & collocated_idle()
   ==>
   begin
-    allocate(COLLOCATED, 0, t);
+    entry[COLLOCATED][0].valid := false;
+    entry[COLLOCATED][0].tag := t;
+    undefine entry[COLLOCATED][0].data;
+    request(COLLOCATED, 0);
   end;
 end;
 
 -- Return one beat of the oldest read of an ID
 ruleset id: id_t do
   rule "read beat"
-    fabric[id].count > 0
-    & forall k: id_t do fill[k].count < FILL_DEPTH end
+    fabric[id].count > 0 & buffer_count < BUFFER
   ==>
-  var beat: fill_beat_t;
+  var beat: buffered_beat_t;
+  var last: boolean;
   var counter: id_t;
   begin
+    beat.id := id;
     beat.data.id := id;
     beat.data.index := fabric[id].line[0].index;
     beat.data.tag := fabric[id].line[0].tag;
     beat.data.picture := picture;
     beat.data.beat := fabric[id].beat;
-    beat.last := fabric[id].beat = BEATS - 1;
+    last := fabric[id].beat = BEATS - 1;
 
     -- advance the fabric
-    if beat.last then
+    if last then
       for s: read_slot_t do
         if s + 1 < fabric[id].count then
           fabric[id].line[s] := fabric[id].line[s + 1];
@@ -310,21 +327,21 @@ ruleset id: id_t do
       fabric[id].beat := fabric[id].beat + 1;
     end;
 
-    -- route by RID
+    -- route by RID to the oldest read of the ID
     if master[id].count = 0 then
       error "read beat on an ID with no read outstanding";
     end;
     counter := (VARIANT = 6) ? 0 : id;
-    if beat.last != (master_beat[counter] = BEATS - 1) then
+    if last != (master_beat[counter] = BEATS - 1) then
       error "last beat flag out of place";
     end;
     beat.index := master[id].index[0];
     beat.beat := master_beat[counter];
 
-    fill[id].slot[fill[id].count] := beat;
-    fill[id].count := fill[id].count + 1;
+    buffer[buffer_count] := beat;
+    buffer_count := buffer_count + 1;
 
-    if beat.last then
+    if last then
       for s: read_slot_t do
         if s + 1 < master[id].count then
           master[id].index[s] := master[id].index[s + 1];
@@ -340,46 +357,47 @@ ruleset id: id_t do
 end;
 
 -- Write the oldest buffered beat into its memory
-ruleset id: id_t do
-  rule "fill write"
-    fill[id].count > 0
-  ==>
-  var beat: fill_beat_t;
-  begin
-    beat := fill[id].slot[0];
+rule "fill write"
+  buffer_count > 0
+==>
+var beat: buffered_beat_t;
+begin
+  beat := buffer[0];
 
-    if entry[id][beat.index].state != PENDING then
-      error "fill write to a line that is not pending";
+  if beat.id = COLLOCATED then
+    if isundefined(entry[COLLOCATED][0].tag) then
+      error "collocated beat after the store was cleared";
     end;
-    if owned_by_pass(id, beat.index) then
-      error "fill write into the reading tile's window";
-    end;
-    if !is_memory_word(beat.data, id, beat.index, entry[id][beat.index].tag, beat.beat) then
-      error "fill data is not the memory's for the line's tag";
-    end;
-
-    entry[id][beat.index].data[beat.beat] := beat.data;
-    if beat.last then
-      entry[id][beat.index].state := RESIDENT;
-    end;
-
-    for s: fill_slot_t do
-      if s + 1 < fill[id].count then
-        fill[id].slot[s] := fill[id].slot[s + 1];
-      end;
-    end;
-    undefine fill[id].slot[fill[id].count - 1];
-    fill[id].count := fill[id].count - 1;
+  elsif !entry[beat.id][beat.index].valid then
+    error "fill write to a line that is not allocated";
   end;
+  if owned_by_pass(beat.id, beat.index) then
+    error "fill write into the reading tile's window";
+  end;
+  if !is_memory_word(beat.data, beat.id, beat.index, entry[beat.id][beat.index].tag, beat.beat) then
+    error "fill data is not the memory's for the line's tag";
+  end;
+
+  entry[beat.id][beat.index].data[beat.beat] := beat.data;
+  if beat.id = COLLOCATED & beat.beat = BEATS - 1 then
+    entry[COLLOCATED][0].valid := true;
+  end;
+
+  for s: buffer_slot_t do
+    if s + 1 < buffer_count then
+      buffer[s] := buffer[s + 1];
+    end;
+  end;
+  undefine buffer[buffer_count - 1];
+  buffer_count := buffer_count - 1;
 end;
 
--- Start the horizontal pass once the window is resident
+-- Start the horizontal pass once no line of the caches is in flight
 rule "pass start"
   lookup_state = FILLING
   & !pass_active
-  & forall c: cache_t do forall i: index_t do
-      lookup_window[c][i].used -> line_ready(c, i, lookup_window[c][i].tag)
-    end end
+  & (VARIANT = 2 -> window_hits(lookup_window))
+  & (VARIANT != 2 -> cache_fills_done())
 ==>
 begin
   pass_window := lookup_window;
@@ -400,10 +418,9 @@ end;
 rule "commit"
   lookup_state = EMPTY
   & !pass_active
-  & (forall c: cache_t do forall i: index_t do !missing[c][i] end end)
-  & forall id: id_t do
-      master[id].count = 0 & (VARIANT = 4 | fill[id].count = 0)
-    end
+  & cache_fills_done()
+  & master[COLLOCATED].count = 0
+  & (VARIANT = 4 | buffer_count = 0)
 ==>
 begin
   if VARIANT != 3 then
@@ -413,7 +430,8 @@ begin
   commit_needed := false;
 end;
 
--- Reset the core once, in mid-traffic
+-- Reset the core in mid-traffic. It may happen only once, so that a reset
+-- cannot hide a state that is stuck.
 rule "core reset"
   !reset_spent
 ==>
@@ -426,15 +444,41 @@ begin
   reset_spent := true;
 end;
 
-invariant "pass reads resident lines with the memory's data"
+invariant "pass reads the memory's data for its window"
   pass_active ->
     forall c: cache_t do forall i: index_t do
       pass_window[c][i].used -> holds_memory_line(c, i, pass_window[c][i].tag)
     end end;
 
-invariant "resident collocated motion is the memory's"
-  entry[COLLOCATED][0].state = RESIDENT ->
+invariant "no line of an earlier tile is in flight at a lookup"
+  lookup_state = LOOKUP -> cache_fills_done();
+
+invariant "valid collocated motion is the memory's"
+  entry[COLLOCATED][0].valid ->
     holds_memory_line(COLLOCATED, 0, entry[COLLOCATED][0].tag);
 
 liveness "pipeline drains"
   drained();
+
+-- Show that the requests collide
+cover "bursts of two IDs interleaved"
+  master_beat[0] != 0 & master_beat[1] != 0;
+
+cover "beats of three IDs buffered"
+  buffer_count = BUFFER & master_beat[COLLOCATED] != 0 & buffer[0].id != buffer[1].id;
+
+cover "two reads outstanding on one ID"
+  master[0].count = READS;
+
+cover "request held by the reading tile"
+  exists c: cache_t do exists i: index_t do missing[c][i] & owned_by_pass(c, i) end end;
+
+cover "line shared by the reading and the next tile"
+  lookup_state = FILLING & pass_active
+  & exists c: cache_t do exists i: index_t do
+      lookup_window[c][i].used & pass_window[c][i].used
+      & lookup_window[c][i].tag = pass_window[c][i].tag
+    end end;
+
+cover "collocated beat buffered during a pass"
+  pass_active & exists s: buffer_slot_t do s < buffer_count & buffer[s].id = COLLOCATED end;
