@@ -348,7 +348,9 @@ The core works on shadow copies of the config registers. You write the
 config registers, then write 1 to ``CTRL`` bit 0. The request crosses to the
 core, which takes it when it is between pictures: no PU has been taken since
 the core reset, or the last PU taken had ``pic_end``, and that PU has left the
-pipeline, no AXI read is outstanding, and the PU FIFO is empty or holds at its
+pipeline, no AXI read is outstanding and no returned beat is still waiting
+to be written (a collocated beat written after the commit would land in the
+cleared store), and the PU FIFO is empty or holds at its
 head the first PU of a picture, waiting for this commit. A PU FIFO that runs
 empty in the middle of a picture is not between pictures. The core then
 copies every config register in one cycle, clears every cache tag and the
@@ -378,8 +380,9 @@ resource, and the outcome.
        the earlier tile's horizontal pass has finished reading. No sample of
        the earlier tile changes.
    * - Two tiles need the same line (same tag)
-     - The later tile hits, or waits for the fill that is already in flight.
-       The line is fetched once.
+     - The later tile hits and the line is fetched once. A tile is looked up
+       only when no line of an earlier tile is still in flight, so the later
+       tile never waits on an earlier tile's fill.
    * - Fill beats against a running horizontal pass
      - The pass has priority on every bank. Fill beats wait in the fill
        buffer and are written in cycles that the pass leaves free. Output
