@@ -4,25 +4,25 @@ module inter_cache_fill #(
   parameter int BEAT_BITS = 3,
   parameter int LINES     = 8
 ) (
-  input  logic               clk,
-  input  logic               rst,
+  input  logic                 clk,
+  input  logic                 rst,
 
   // Lines requested on AXI, in order
-  input  logic               issue,
-  input  logic [ENTRY_W-1:0] issue_entry,
-  output logic               line_room,
+  input  logic                 issue,
+  input  logic [ENTRY_W-1:0]   issue_entry,
+  output logic                 line_room,
 
   // Beats from the read master
-  input  logic               beat_valid,
-  output logic               beat_ready,
+  input  logic                 beat_valid,
+  output logic                 beat_ready,
 
   // Bank write when the row reader leaves the beat's banks free
-  input  logic               slot_free,
-  output logic               write,
+  input  logic                 slot_free,
+  output logic                 write,
   output logic [BEAT_BITS-1:0] write_beat,
-  output logic [ENTRY_W-1:0] write_entry,
+  output logic [ENTRY_W-1:0]   write_entry,
 
-  output logic               empty
+  output logic                 empty
 );
 
   logic                 line_valid;

@@ -44,6 +44,17 @@ module inter_cache_miss #(
   localparam int LINE_W  = ROW_W + 9;
   localparam int STEP_W  = 12;
 
+  // Three terms into a sum and a carry word
+  function automatic logic [2*LINE_W-1:0] carry_save(input logic [LINE_W-1:0] a,
+                                                     input logic [LINE_W-1:0] b,
+                                                     input logic [LINE_W-1:0] c);
+    logic [LINE_W-1:0] sum;
+    logic [LINE_W-1:0] carry;
+    sum   = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    carry_save = {sum, carry};
+  endfunction
+
   logic [LINES-1:0]       missing_q;
   logic [LINES-1:0]       held_q;
   logic [LINES-1:0]       blocked;
@@ -52,6 +63,7 @@ module inter_cache_miss #(
   logic [STEP_W-1:0]      step_q [8];
   logic [11:0]            row_digits;
   logic [LINE_W-1:0]      line_first;
+  logic [LINE_W-1:0]      request_line;
   logic [39-LINE_SHIFT:0] base_q;
   logic [LINE_W-1:0]      row_offset;
   logic [WINDOW_ROWS-1:0] row_any;
@@ -69,6 +81,7 @@ module inter_cache_miss #(
   logic [LINE_W-1:0]      req_line_q;
   logic [ROW_BITS+2:0]    req_entry_q;
   logic [39-LINE_SHIFT:0] line_address;
+  logic                   line_carry;
 
   // Lines of the new window whose entries the reading tile still uses
   for (genvar wr = 0; wr < WINDOW_ROWS; wr++) begin : g_pass_row
@@ -167,13 +180,20 @@ module inter_cache_miss #(
     end
   end
 
-  // Line number of the window's first line, and the buffer base, at lookup
+  // Line number of the window's first line, and the buffer base, at lookup.
+  // The five terms go through carry-save adders into one fast add.
   assign row_digits = 12'(row_first);
-  assign line_first = LINE_W'(step_q[row_digits[2:0]])
-                    + (LINE_W'(step_q[row_digits[5:3]]) << 3)
-                    + (LINE_W'(step_q[row_digits[8:6]]) << 6)
-                    + (LINE_W'(step_q[row_digits[11:9]]) << 9)
-                    + LINE_W'(col_first);
+
+  always_comb begin
+    logic [LINE_W-1:0] sum;
+    logic [LINE_W-1:0] carry;
+    {sum, carry} = carry_save(LINE_W'(step_q[row_digits[2:0]]),
+                              LINE_W'(step_q[row_digits[5:3]]) << 3,
+                              LINE_W'(step_q[row_digits[8:6]]) << 6);
+    {sum, carry} = carry_save(sum, carry, LINE_W'(step_q[row_digits[11:9]]) << 9);
+    {sum, carry} = carry_save(sum, carry, LINE_W'(col_first));
+    line_first   = sum + carry;
+  end
 
   always_ff @(posedge clk) begin
     if (lookup) begin
@@ -190,6 +210,13 @@ module inter_cache_miss #(
     end
   end
 
+  always_comb begin
+    logic [LINE_W-1:0] sum;
+    logic [LINE_W-1:0] carry;
+    {sum, carry} = carry_save(line_base_q, row_offset, LINE_W'(pick_col));
+    request_line = sum + carry;
+  end
+
   // Request register: line number here, buffer base added on the way out
   always_ff @(posedge clk) begin
     if (rst)
@@ -202,14 +229,18 @@ module inter_cache_miss #(
 
   always_ff @(posedge clk) begin
     if (take) begin
-      req_line_q  <= line_base_q + row_offset + LINE_W'(pick_col);
+      req_line_q  <= request_line;
       req_entry_q <= {hyp,
                       row_first[ROW_BITS-1:0] + ROW_BITS'(pick_row),
                       col_first[1:0] + 2'(pick_col)};
     end
   end
 
-  assign line_address = base_q + (40-LINE_SHIFT)'(req_line_q);
+  // Add the line number to the low part of the base and select the high
+  // part by the carry, to keep the adder short
+  assign {line_carry, line_address[LINE_W-1:0]} = {1'b0, base_q[LINE_W-1:0]} + {1'b0, req_line_q};
+  assign line_address[39-LINE_SHIFT:LINE_W] = line_carry ? base_q[39-LINE_SHIFT:LINE_W] + 1'b1
+                                                         : base_q[39-LINE_SHIFT:LINE_W];
 
   assign ar_valid = req_valid_q & line_room;
   assign ar_addr  = {line_address, LINE_SHIFT'(0)};

@@ -183,7 +183,7 @@ module inter_ref_cache
     .miss      (chroma_miss)
   );
 
-  // Window of the tile being read, for holding back fills into it
+  // Window of the tile being read, whose entries no request may refill
   always_ff @(posedge clk) begin
     if (start) begin
       luma_pass_hyp_q   <= tile_desc.hyp;
@@ -302,7 +302,10 @@ module inter_ref_cache
     .empty       (chroma_fill_empty)
   );
 
-  // A looked-up tile enters the pass once its lines are resident and both readers are done
+  // A looked-up tile enters the pass once its misses are requested and
+  // filled and both readers have issued their last reads. The next tile is
+  // looked up only then, so a lookup never meets a line in flight and the
+  // tags need no pending state.
   assign tile_ready = tile_valid & ~tile_lookup
                     & luma_miss_empty & luma_fill_empty
                     & chroma_miss_empty & chroma_fill_empty

@@ -58,6 +58,9 @@ module inter_scheduler
   logic        hyp_q;
   logic        tile_col_q;
   logic        tile_row_q;
+  logic [11:0] next_pos_x_q;
+  logic [11:0] next_pos_y_q;
+  hyp_t        next_vector_q;
 
   blk_cmd_t    source;
   logic        unit_col;
@@ -88,6 +91,14 @@ module inter_scheduler
   logic signed [15:0] mv_luma_y;
   logic signed [15:0] mv_chroma_x;
   logic signed [15:0] mv_chroma_y;
+  logic signed [15:0] luma_x_start;
+  logic signed [15:0] luma_x_stop;
+  logic signed [15:0] luma_y_start;
+  logic signed [15:0] luma_y_stop;
+  logic signed [15:0] chroma_x_start;
+  logic signed [15:0] chroma_x_stop;
+  logic signed [15:0] chroma_y_start;
+  logic signed [15:0] chroma_y_stop;
   logic signed [15:0] luma_x;
   logic signed [15:0] luma_x_end;
   logic signed [15:0] luma_y;
@@ -151,28 +162,39 @@ module inter_scheduler
     end
   end
 
-  // Tile position: the offsets never overlap the set bits of an aligned PU
-  assign pos_x = {source.x8, 3'b000} | {6'b000000, unit_col, tile_col, 4'b0000};
-  assign pos_y = {source.y8, 3'b000} | {6'b000000, unit_row, tile_row, 4'b0000};
+  // Tile position and vector: the next tile's are kept ready in registers,
+  // so that the window adds start right after one multiplexer
+  assign pos_x  = busy_q ? next_pos_x_q : {blk.x8, 3'b000};
+  assign pos_y  = busy_q ? next_pos_y_q : {blk.y8, 3'b000};
+  assign vector = busy_q ? next_vector_q : blk.hyp0;
 
-  assign vector      = hyp ? source.hyp1 : source.hyp0;
   assign mv_luma_x   = signed'(vector.mvx) >>> 2;
   assign mv_luma_y   = signed'(vector.mvy) >>> 2;
   assign mv_chroma_x = signed'(vector.mvx) >>> 3;
   assign mv_chroma_y = signed'(vector.mvy) >>> 3;
 
-  // Windows of 23x23 samples and 11x11 pairs
+  // Windows of 23x23 samples and 11x11 pairs. The constant goes into the
+  // position first, so that each window edge is a single two-input add.
   assign chroma_width  = cfg_width >> 1;
   assign chroma_height = cfg_height >> 1;
 
-  assign luma_x       = signed'({4'b0000, pos_x}) + mv_luma_x - 16'sd3;
-  assign luma_x_end   = signed'({4'b0000, pos_x}) + mv_luma_x + 16'sd19;
-  assign luma_y       = signed'({4'b0000, pos_y}) + mv_luma_y - 16'sd3;
-  assign luma_y_end   = signed'({4'b0000, pos_y}) + mv_luma_y + 16'sd19;
-  assign chroma_x     = signed'({5'b00000, pos_x[11:1]}) + mv_chroma_x - 16'sd1;
-  assign chroma_x_end = signed'({5'b00000, pos_x[11:1]}) + mv_chroma_x + 16'sd9;
-  assign chroma_y     = signed'({5'b00000, pos_y[11:1]}) + mv_chroma_y - 16'sd1;
-  assign chroma_y_end = signed'({5'b00000, pos_y[11:1]}) + mv_chroma_y + 16'sd9;
+  assign luma_x_start   = signed'({4'b0000, pos_x}) - 16'sd3;
+  assign luma_x_stop    = signed'({4'b0000, pos_x}) + 16'sd19;
+  assign luma_y_start   = signed'({4'b0000, pos_y}) - 16'sd3;
+  assign luma_y_stop    = signed'({4'b0000, pos_y}) + 16'sd19;
+  assign chroma_x_start = signed'({5'b00000, pos_x[11:1]}) - 16'sd1;
+  assign chroma_x_stop  = signed'({5'b00000, pos_x[11:1]}) + 16'sd9;
+  assign chroma_y_start = signed'({5'b00000, pos_y[11:1]}) - 16'sd1;
+  assign chroma_y_stop  = signed'({5'b00000, pos_y[11:1]}) + 16'sd9;
+
+  assign luma_x       = luma_x_start + mv_luma_x;
+  assign luma_x_end   = luma_x_stop + mv_luma_x;
+  assign luma_y       = luma_y_start + mv_luma_y;
+  assign luma_y_end   = luma_y_stop + mv_luma_y;
+  assign chroma_x     = chroma_x_start + mv_chroma_x;
+  assign chroma_x_end = chroma_x_stop + mv_chroma_x;
+  assign chroma_y     = chroma_y_start + mv_chroma_y;
+  assign chroma_y_end = chroma_y_stop + mv_chroma_y;
 
   assign desc.hyp         = hyp;
   assign desc.bi          = source.bi;
@@ -217,6 +239,15 @@ module inter_scheduler
   always_ff @(posedge clk) begin
     if (blk_valid && blk_ready)
       block_q <= blk;
+  end
+
+  // Offsets of units and tiles never overlap the set bits of an aligned PU
+  always_ff @(posedge clk) begin
+    if (load) begin
+      next_pos_x_q  <= {source.x8, 3'b000} | {6'b000000, next_unit_col, next_tile_col, 4'b0000};
+      next_pos_y_q  <= {source.y8, 3'b000} | {6'b000000, next_unit_row, next_tile_row, 4'b0000};
+      next_vector_q <= next_hyp ? source.hyp1 : source.hyp0;
+    end
   end
 
   // Tile register, looked up in the cycle after it loads. The window ends
