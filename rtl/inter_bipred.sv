@@ -54,7 +54,7 @@ module inter_bipred
   logic        chroma_rvalid;
   logic        chroma_idle;
 
-  // First hypothesis, luma: slot * 64 + strip * 16 + row
+  // Luma first hypothesis (word slot * 64 + strip * 16 + row)
   inter_sram #(
     .DEPTH (256),
     .WIDTH (64)
@@ -69,7 +69,7 @@ module inter_bipred
     .rvalid (luma_rvalid)
   );
 
-  // First hypothesis, chroma: slot * 32 + row * 4 + transfer
+  // Chroma first hypothesis (word slot * 32 + row * 4 + transfer)
   inter_sram #(
     .DEPTH (128),
     .WIDTH (64)

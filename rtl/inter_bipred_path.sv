@@ -14,7 +14,7 @@ module inter_bipred_path
   input  logic            in_last,
   input  logic [63:0]     in_data,
 
-  // First-hypothesis SRAM, word = slot * 2**CW + transfer
+  // First-hypothesis SRAM (word slot * 2**CW + transfer)
   output logic            ram_req,
   output logic            ram_we,
   output logic [CW+1:0]   ram_addr,
@@ -142,8 +142,8 @@ module inter_bipred_path
     .empty     (first_empty)
   );
 
-  // Average two hypotheses as (p0 + p1 + 16) >> 5; one hypothesis as
-  // (p + 8) >> 4, which is (p + p + 16) >> 5
+  // Average two hypotheses as (p0 + p1 + 16) >> 5. One hypothesis gives
+  // (p + 8) >> 4, which equals (p + p + 16) >> 5, so both share one adder.
   for (genvar k = 0; k < 4; k++) begin : g_sample
     logic signed [15:0] second;
     logic signed [15:0] other;

@@ -14,7 +14,7 @@ module inter_chroma_filter
   input  tile_desc_t  ctile,
   input  logic        crow_last,
 
-  // Tile stream: a header carrying the descriptor, then 32 transfers of two pairs
+  // Tile stream (a descriptor header, then 32 transfers of two pairs)
   output logic        out_valid,
   input  logic        out_ready,
   output logic        out_head,
@@ -26,9 +26,14 @@ module inter_chroma_filter
 
   localparam int PHASES     = (4 + LANES - 1) / LANES;
   localparam int PW         = (PHASES > 1) ? $clog2(PHASES) : 1;
+
+  // Three entries give three quarters of the full rate, which is enough
+  // because a chroma tile needs 44 of the 92 cycles of a luma tile
   localparam int FIFO_DEPTH = 2;
   localparam int CAPACITY   = FIFO_DEPTH + 1;
   localparam int CW         = $clog2(CAPACITY + 1);
+
+  // Sum widths (horizontal -8184 to 73656, vertical within 80 * 2**15)
   localparam int HSW        = 18;
   localparam int VSW        = 23;
 
@@ -46,10 +51,10 @@ module inter_chroma_filter
   logic             win_done;
   logic             row_take;
   logic             win_mirror;
-  logic [1:0]       win_position;
+  logic [3:0]       win_position;
   logic             win_full;
   logic             win_ymirror;
-  logic [1:0]       win_yposition;
+  logic [3:0]       win_yposition;
   logic             win_yfull;
   logic [CW-1:0]    committed;
   logic             fifo_pop;
@@ -62,7 +67,7 @@ module inter_chroma_filter
   logic [PW-1:0]    hs1_phase;
   logic             hs1_full;
   logic             hs1_ymirror;
-  logic [1:0]       hs1_yposition;
+  logic [3:0]       hs1_yposition;
   logic             hs1_yfull;
   logic [LANES-1:0][9:0]  hs1_center;
   logic signed [HSW-1:0]  hsum [LANES];
@@ -73,13 +78,13 @@ module inter_chroma_filter
   logic             hs2_last;
   logic [PW-1:0]    hs2_phase;
   logic             hs2_ymirror;
-  logic [1:0]       hs2_yposition;
+  logic [3:0]       hs2_yposition;
   logic             hs2_yfull;
   logic [LANES-1:0][15:0] hs2_value;
   logic [3:0][15:0]       hgroup;
 
-  // Line buffer: three rows of four groups, the head group at index 0
-  logic [2:0][3:0][3:0][15:0] lines;
+  // Line buffer of three rows by four groups, head group at index 0
+  logic [3:0][15:0] lines [3][4];
 
   // Vertical lanes
   logic             vs1_valid;
@@ -98,8 +103,18 @@ module inter_chroma_filter
   logic [65:0]      fifo_out;
   logic             fifo_empty;
 
-  // Rows 3 to 10 give output rows 0 to 7; row 0 group 0 gives the header.
-  // Positions 5/8 to 7/8 use the 3/8 to 1/8 taps reversed.
+  // Positions 5/8 to 7/8 use the 3/8 to 1/8 taps reversed
+  function automatic logic [3:0] position_select(input logic [2:0] f);
+    case (f)
+      3'd1, 3'd7: return 4'b0001;
+      3'd2, 3'd6: return 4'b0010;
+      3'd3, 3'd5: return 4'b0100;
+      3'd4:       return 4'b1000;
+      default:    return 4'b0000;
+    endcase
+  endfunction
+
+  // Rows 3 to 10 give output rows 0 to 7, and row 0 group 0 the header
   assign win_last_phase = (win_phase == PW'(PHASES - 1));
   assign win_produce    = win_last_phase & ((win_row >= 4'd3) | ((win_row == 4'd0) & (win_group == 2'd0)));
   assign win_go         = win_valid & (~win_produce | (committed < CW'(CAPACITY)));
@@ -142,10 +157,10 @@ module inter_chroma_filter
       window        <= crow;
       win_tile      <= ctile;
       win_mirror    <= (ctile.chroma_fx > 3'd4);
-      win_position  <= (ctile.chroma_fx > 3'd4) ? 2'(3'd7 - ctile.chroma_fx) : 2'(ctile.chroma_fx - 3'd1);
+      win_position  <= position_select(ctile.chroma_fx);
       win_full      <= (ctile.chroma_fx == 3'd0);
       win_ymirror   <= (ctile.chroma_fy > 3'd4);
-      win_yposition <= (ctile.chroma_fy > 3'd4) ? 2'(3'd7 - ctile.chroma_fy) : 2'(ctile.chroma_fy - 3'd1);
+      win_yposition <= position_select(ctile.chroma_fy);
       win_yfull     <= (ctile.chroma_fy == 3'd0);
     end else if (win_go & win_last_phase) begin
       for (int i = 0; i < 18; i++)
@@ -153,7 +168,7 @@ module inter_chroma_filter
     end
   end
 
-  // Horizontal lanes: output sample s uses samples s, s+2, s+4 and s+6
+  // Horizontal lanes, output sample s using samples s, s+2, s+4 and s+6
   for (genvar lane = 0; lane < LANES; lane++) begin : g_hlane
     logic [3:0][9:0] taps;
 
@@ -258,7 +273,7 @@ module inter_chroma_filter
     end
   end
 
-  // Vertical lanes: taps are rows r-3, r-2, r-1 and the new row r
+  // Vertical lanes, taps being rows r-3, r-2, r-1 and the new row r
   for (genvar lane = 0; lane < LANES; lane++) begin : g_vlane
     logic [3:0][15:0] taps;
 

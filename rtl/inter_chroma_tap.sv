@@ -7,7 +7,7 @@ module inter_chroma_tap #(
   input  logic                 clk,
   input  logic [3:0][IW-1:0]   taps,
   input  logic                 mirror,
-  input  logic [1:0]           position,
+  input  logic [3:0]           position,
   output logic signed [SW-1:0] sum
 );
 
@@ -28,54 +28,32 @@ module inter_chroma_tap #(
     end
   end
 
-  // Select the shifted operands of the position in use.
+  // Select the shifted operands of the position in use (one-hot).
   // 1/8: -4 62 6 0, 2/8: -6 56 15 -1, 3/8: -5 47 25 -3, 4/8: -4 36 36 -4.
-  // A negated operand is its one's complement; the last operand adds one
+  // Negated operands are one's complements, and the last operand adds one
   // for each of them.
+  function automatic logic [SW-1:0] pick(input logic [3:0] select, input logic [SW-1:0] eighth,
+                                         input logic [SW-1:0] quarter, input logic [SW-1:0] three_eighths,
+                                         input logic [SW-1:0] half);
+    return ({SW{select[0]}} & eighth) | ({SW{select[1]}} & quarter)
+         | ({SW{select[2]}} & three_eighths) | ({SW{select[3]}} & half);
+  endfunction
+
   always_comb begin
     operands[0]  = ~(x[0] << 2);
-    operands[1]  = '0;
-    operands[2]  = x[1] << 6;
-    operands[3]  = ~(x[1] << 1);
-    operands[4]  = '0;
-    operands[5]  = x[2] << 4;
-    operands[6]  = x[2] << 1;
-    operands[7]  = '0;
-    operands[8]  = '0;
-    operands[9]  = '0;
-    operands[10] = SW'(2);
-    case (position)
-      2'd0: begin
-        operands[5]  = x[2] << 2;
-      end
-      2'd1: begin
-        operands[1]  = ~(x[0] << 1);
-        operands[3]  = ~(x[1] << 3);
-        operands[6]  = ~x[2];
-        operands[8]  = ~x[3];
-        operands[10] = SW'(5);
-      end
-      2'd2: begin
-        operands[1]  = ~x[0];
-        operands[3]  = ~(x[1] << 4);
-        operands[4]  = ~x[1];
-        operands[6]  = x[2] << 3;
-        operands[7]  = x[2];
-        operands[8]  = ~(x[3] << 2);
-        operands[9]  = x[3];
-        operands[10] = SW'(5);
-      end
-      default: begin
-        operands[2]  = x[1] << 5;
-        operands[3]  = x[1] << 2;
-        operands[5]  = x[2] << 5;
-        operands[6]  = x[2] << 2;
-        operands[8]  = ~(x[3] << 2);
-      end
-    endcase
+    operands[1]  = pick(position, '0, ~(x[0] << 1), ~x[0], '0);
+    operands[2]  = pick(position, x[1] << 6, x[1] << 6, x[1] << 6, x[1] << 5);
+    operands[3]  = pick(position, ~(x[1] << 1), ~(x[1] << 3), ~(x[1] << 4), x[1] << 2);
+    operands[4]  = pick(position, '0, '0, ~x[1], '0);
+    operands[5]  = pick(position, x[2] << 2, x[2] << 4, x[2] << 4, x[2] << 5);
+    operands[6]  = pick(position, x[2] << 1, ~x[2], x[2] << 3, x[2] << 2);
+    operands[7]  = pick(position, '0, '0, x[2], '0);
+    operands[8]  = pick(position, '0, ~x[3], ~(x[3] << 2), ~(x[3] << 2));
+    operands[9]  = pick(position, '0, '0, x[3], '0);
+    operands[10] = pick(position, SW'(2), SW'(5), SW'(5), SW'(2));
   end
 
-  // Reduce to two words; the carries propagate in the next stage
+  // Reduce to two words and leave the carries to the next stage
   inter_csa_tree #(
     .N (11),
     .W (SW)

@@ -14,7 +14,7 @@ module inter_luma_filter
   input  tile_desc_t  ltile,
   input  logic        lrow_last,
 
-  // Tile stream: a header carrying the descriptor, then 64 strip rows
+  // Tile stream (a descriptor header, then 64 strip rows)
   output logic        out_valid,
   input  logic        out_ready,
   output logic        out_head,
@@ -26,15 +26,18 @@ module inter_luma_filter
 
   localparam int PHASES     = (4 + LANES - 1) / LANES;
   localparam int PW         = (PHASES > 1) ? $clog2(PHASES) : 1;
+
+  // A result holds its entry for seven cycles from its read to its pop, so
+  // six entries and the head keep one read per cycle
   localparam int FIFO_DEPTH = 6;
   localparam int CAPACITY   = FIFO_DEPTH + 1;
   localparam int CW         = $clog2(CAPACITY + 1);
+
+  // Sum widths (horizontal -24552 to 90024, vertical within 112 * 2**15)
   localparam int HSW        = 18;
   localparam int VSW        = 23;
 
-  // ---------------------------------------------------------------------
   // Horizontal pass
-  // ---------------------------------------------------------------------
 
   logic [22:0][9:0] window;
   logic             win_valid;
@@ -93,7 +96,11 @@ module inter_luma_filter
   logic [63:0]      ram_rdata [2];
   logic [1:0]       ram_rvalid;
   logic [63:0]      newest;
-  logic [7:0][63:0] rows;
+  logic [63:0]      rows [8];
+  /* verilator lint_off UNUSEDSIGNAL */
+  tile_desc_t       early_tile;
+  /* verilator lint_on UNUSEDSIGNAL */
+  tile_desc_t       read_tile;
   tile_desc_t       vtile;
   logic             vmirror;
   logic             vhalf;
@@ -115,6 +122,8 @@ module inter_luma_filter
   logic [65:0]      fifo_out;
   logic             fifo_empty;
 
+  // A tile may take a bank in the cycle of the bank's last read, because its
+  // first write reaches the SRAM two cycles later
   assign win_last_phase = (win_phase == PW'(PHASES - 1));
   assign win_done       = win_valid & win_last_phase & (win_group == 2'd3);
   assign bank_free      = ~bank_busy[next_bank] | (vissue & vlast & (vbank == next_bank));
@@ -171,7 +180,7 @@ module inter_luma_filter
       bank_tile[next_bank] <= ltile;
   end
 
-  // Lanes
+  // Horizontal lanes
   for (genvar lane = 0; lane < LANES; lane++) begin : g_hlane
     logic [7:0][9:0] taps;
 
@@ -245,14 +254,12 @@ module inter_luma_filter
     end
   end
 
-  // Word address: group in bits 6:5, window row in bits 4:0
+  // Address words by group (bits 6:5) and window row (bits 4:0)
   assign hwrite      = hs1_valid & (hs1_phase == PW'(PHASES - 1));
   assign hwrite_end  = hwrite & (hs1_group == 2'd3) & (hs1_row == 5'd22);
   assign hwrite_addr = {1'b0, hs1_group, hs1_row};
 
-  // ---------------------------------------------------------------------
   // Vertical pass
-  // ---------------------------------------------------------------------
 
   assign vproduce   = (vrow >= 5'd7) | vhead;
   assign vhead      = (vstrip == 2'd0) & (vrow == 5'd0);
@@ -287,8 +294,8 @@ module inter_luma_filter
     end
   end
 
-  // Bank ownership: busy from the first row taken until the last read,
-  // ready from the last write until the last read
+  // Track bank ownership. A bank is busy from its first row until its last
+  // read, and ready from its last write until its last read.
   always_ff @(posedge clk) begin
     if (rst) begin
       bank_busy  <= '0;
@@ -349,8 +356,8 @@ module inter_luma_filter
     .rvalid (ram_rvalid[1])
   );
 
-  // Delay the read tokens: stage 2 meets the SRAM data, stage 3 is the tap
-  // stage and holds a word for its phases
+  // Delay the read tokens to the SRAM latency. Stage 3 is the tap stage and
+  // holds a word for its phases.
   assign tap_last_phase = (tap_phase == PW'(PHASES - 1));
 
   always_ff @(posedge clk) begin
@@ -405,20 +412,23 @@ module inter_luma_filter
   end
 
   // Take the direction before a tile's first word and the rest with it
+  assign early_tile = bank_tile[tok_bank[1]];
+  assign read_tile  = bank_tile[tok_bank[2]];
+
   always_ff @(posedge clk) begin
     if (tok_valid[1] & tok_head[1])
-      vmirror <= (bank_tile[tok_bank[1]].luma_fy == 2'd3);
+      vmirror <= (early_tile.luma_fy == 2'd3);
   end
 
   always_ff @(posedge clk) begin
     if (tok_valid[2] & tok_head[2]) begin
-      vtile <= bank_tile[tok_bank[2]];
-      vhalf <= (bank_tile[tok_bank[2]].luma_fy == 2'd2);
-      vfull <= (bank_tile[tok_bank[2]].luma_fy == 2'd0);
+      vtile <= read_tile;
+      vhalf <= (read_tile.luma_fy == 2'd2);
+      vfull <= (read_tile.luma_fy == 2'd0);
     end
   end
 
-  // Lanes: tap k of column c is window row (output row + k)
+  // Vertical lanes, tap k being window row (output row + k)
   for (genvar lane = 0; lane < LANES; lane++) begin : g_vlane
     logic [7:0][15:0] taps;
 
@@ -503,7 +513,7 @@ module inter_luma_filter
     end
   end
 
-  // Output FIFO; reads are issued only against free entries
+  // Output FIFO, with reads issued only against free entries
   assign fifo_in_valid = vs1_valid & (vs1_phase == PW'(PHASES - 1));
   assign fifo_in       = {vs1_head, vs1_last, vs1_head ? 64'(vtile) : pword};
 

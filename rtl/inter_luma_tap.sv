@@ -30,7 +30,7 @@ module inter_luma_tap #(
 
   // Select the shifted operands of the position in use.
   // 1/4: -1 4 -10 57 19 -7 3 -1, 1/2: -1 4 -11 40 40 -11 4 -1.
-  // A negated operand is its one's complement; the last operand adds one
+  // Negated operands are one's complements, and the last operand adds one
   // for each of them.
   always_comb begin
     operands[0]  = x[1] << 2;
@@ -51,7 +51,7 @@ module inter_luma_tap #(
     operands[15] = half ? SW'(8) : SW'(6);
   end
 
-  // Reduce to two words; the carries propagate in the next stage
+  // Reduce to two words and leave the carries to the next stage
   inter_csa_tree #(
     .N (16),
     .W (SW)

@@ -30,7 +30,7 @@ module inter_out_packer (
   localparam int OUT_DEPTH  = 1;
   localparam int HOLD_DEPTH = 15;
 
-  // Luma: strip in bits 5:4, row in bits 3:0
+  // Luma transfer count (strip in bits 5:4, row in bits 3:0)
   logic [5:0]  luma_count;
   logic [39:0] luma_pair;
   logic        luma_keep;
@@ -38,7 +38,7 @@ module inter_out_packer (
   logic        luma_take;
   logic        sending_chroma;
 
-  // Chroma: row in bits 4:2, transfer in bits 1:0
+  // Chroma transfer count (row in bits 4:2, transfer in bits 1:0)
   logic [4:0]  chroma_count;
   logic [39:0] chroma_pair;
   logic        chroma_keep;
@@ -125,7 +125,7 @@ module inter_out_packer (
       sending_chroma <= 1'b0;
   end
 
-  // Prediction FIFO; its head register drives the port
+  // Drive the port from the prediction FIFO's head register
   inter_fifo #(
     .WIDTH (80),
     .DEPTH (OUT_DEPTH)
