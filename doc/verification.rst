@@ -23,8 +23,9 @@ Structure
        feeder, output checkers, protocol checks, APB program interpreter,
        reset sequences, watchdog and figures.
    * - ``tb/axi_mem_model.sv``
-     - AXI4 read slave (``axi_mem_model``) with random latency, interleaved
-       IDs, back-pressure, and the request checks of the AXI link.
+     - AXI4 read slave (``axi_mem_model``) with random latency per ID,
+       interleaved IDs, fixed return orders, held beats, back-pressure, and
+       the request checks of the AXI link.
    * - ``tb/apb_master.sv``
      - APB4 master (``apb_master``) that runs one access at a time, and the
        checks of the APB slave outputs.
@@ -44,7 +45,8 @@ Running the bench
 per run with its run time and verdict, followed by any figure that the run
 printed. The log of each run is kept as ``build/tb/<run>.log``. To repeat one
 run, use ``make bench-one TEST=<run>``, and add plusargs with
-``TB_ARGS="+seed=7"``.
+``TB_ARGS="+seed=7"``. The longest run, ``commit``, takes about 22,600
+``clk`` cycles, and the twelve runs together take about 2 s of simulation.
 
 .. list-table:: Plusargs
    :header-rows: 1
@@ -80,7 +82,8 @@ Case files
 
 The reference model writes one folder per run, ``tests/cases/<run>/``. It
 holds one or more segments, ``seg0/``, ``seg1/`` and so on, which the bench
-runs in order without a reset between them, except in the core reset run.
+runs in order without a reset between them, except where a core reset
+record cuts a segment.
 Every file holds one hexadecimal word per line, without prefix. Empty lines
 and lines that begin with ``#`` or ``//`` are skipped. Any other line that is
 not a hexadecimal word fails the run, as do a missing file and a word count
@@ -110,8 +113,9 @@ that differs from ``counts.hex``.
      - The expected vector words in output order.
    * - ``col.hex``
      - 64 bits
-     - Collocated field entries. Entry *k* lies at byte address
-       ``COL_BASE + 8k``. The file may be left out when its count is 0.
+     - Collocated field entries. Entry *k* lies at byte address ``C + 8k``,
+       where *C* is the first ``COL_BASE`` that the segment's program
+       writes. The file may be left out when its count is 0.
 
 The bench checks that the files agree with each other: the PUs that are not
 intra must give as many prediction beats as ``pred.hex`` holds (a PU of
@@ -145,8 +149,8 @@ address and bits 31:0 the data.
    * - 0x06
      - Read the address and compare all 32 bits with the data.
 
-A run folder may also hold ``case.hex``, a few 32-bit words read by the
-``apb_reset``, ``core_reset`` and ``direct`` runs as described under each run.
+A run folder may also hold ``case.hex`` with the run parameters, described
+below under "Run parameters".
 
 The memory model serves every address from a fixed hash. The 16-bit word at
 the even byte address *a* holds
@@ -155,11 +159,81 @@ the even byte address *a* holds
 
 so sample *j* of the beat at the 16-byte aligned address *A* is
 ``hash16(A + 2j)``. The design uses bits 9:0 of each sample. The collocated
-region, from ``COL_BASE`` to ``COL_BASE + 8 * n_col``, returns the entries of
-``col.hex`` instead, two to a beat with the even entry in the low half. The
-bench takes ``COL_BASE`` from the last writes to 0x020 and 0x024 in the
-segment's program, and keeps the previous segment's value when there are
-none.
+region, from *C* to *C* + 8 * ``n_col``, returns the entries of ``col.hex``
+instead, two to a beat with the even entry in the low half. The bench takes
+*C* from the first writes to 0x020 and 0x024 in the segment's program, and
+keeps the previous segment's value when there are none. A later picture of
+the segment may move ``COL_BASE`` inside the region, so that several
+collocated fields are served at once.
+
+Run parameters
+~~~~~~~~~~~~~~
+
+``case.hex`` holds records of 32-bit words. Each record starts with a header
+word, bits 31:24 the kind, bits 23:16 the segment it applies to and bits 7:0
+the number of argument words that follow. A record of an unknown kind, with
+the wrong number of arguments or for a segment that the run does not have
+fails the run. The bench applies the records of a segment when the segment
+starts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 16 78
+
+   * - Kind
+     - Name
+     - Arguments and effect
+   * - 1
+     - idle PU
+     - PU index. The PU is sent only into an idle block and timed, as in
+       "Direct run".
+   * - 2
+     - APB reset
+     - APB operation index. ``apb_rst_n`` is pulsed after that operation, as
+       in "APB reset run".
+   * - 3
+     - core reset
+     - PUs accepted before the reset is armed, and the transfers that must be
+       open when ``rst_n`` falls: bit 0 an R beat, bit 1 a PU, bit 2 the
+       cycle after beat 3 of a luma read with reads of IDs 0, 1 and 2
+       outstanding. The segment ends at the reset, and the next one starts
+       with the held PU phase of "Core reset run".
+   * - 4
+     - AXI timing
+     - Read latency of IDs 0, 1 and 2 (one word each, lowest in bits 31:16,
+       highest in bits 15:0), ``axi_rvalid`` gaps and ``axi_arready`` low in
+       percent, return order, and the return patterns that the segment must
+       show. A segment without this record uses the run's presets.
+   * - 5
+     - held beat
+     - ID, bits 31:0 of the read's address, beat number, release, cycles,
+       vector word, guarded PU and flags. The first read of that ID and
+       address after the segment starts gets the hold. Release 0 lets the
+       beat go the given number of cycles after it would first have been
+       sent, release 1
+       that many cycles after the given vector word and every prediction
+       beat up to the end of its PU have been taken, and release 2 never
+       (the core reset drops the read). A guarded PU (all ones for none) must
+       not raise ``pred_valid`` before the held beat is taken. Flag bit 0
+       asks for the commit checks of "Cache scenarios".
+   * - 6
+     - PU gate
+     - PU index and APB operation index. The PU is not sent before that
+       operation has written ``CTRL`` (0x02, 0x05) or has ended (others).
+   * - 7
+     - AR guard
+     - Number of reads, start and end of an address range. No
+       ``axi_arvalid`` with an address in the range until that many reads of
+       IDs 0 and 1 of the segment have returned their last beat.
+   * - 8
+     - replay
+     - Source segment. Every address that the source segment read must be
+       read again in this segment.
+
+Without records, the ``direct`` run times every direct PU that starts a
+picture, the ``apb_reset`` run resets after every 0x05 and after the first
+0x03, and the ``core_reset`` run cuts ``seg0`` after half of its PUs with an
+R beat and a PU open.
 
 Stimulus
 --------
@@ -170,13 +244,35 @@ gaps. The APB program runs at the same time in the ``apb_clk`` domain, so PUs
 of the next picture wait at the design's input until their commit has been
 taken.
 
-The memory model accepts every request, gives each a random latency, and
-returns the reads of one ID in order. Each beat goes to a random ID among
-those whose latency has run out, so bursts of different IDs interleave beat
-by beat. ``axi_arready`` is random, and ``axi_rvalid`` has random gaps. The
-model drives ``axi_rvalid`` low and drops every outstanding read as soon as
-``rst_n`` falls, because ``rst_n`` is the ARESETn of the link, and it accepts
-requests again after the reset.
+The memory model accepts every request, gives each a random latency in the
+range of its ID, and returns the reads of one ID in order. Each beat goes to
+a random ID among those whose latency has run out, so bursts of different IDs
+interleave beat by beat. ``axi_arready`` is random, and ``axi_rvalid`` has
+random gaps. The model drives ``axi_rvalid`` low and drops every outstanding
+read as soon as ``rst_n`` falls, because ``rst_n`` is the ARESETn of the
+link, and it accepts requests again after the reset.
+
+An AXI timing record can replace the random choice of ID by a fixed order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Next beat
+   * - 0, random
+     - A random ID among those ready.
+   * - 1, switch
+     - Another ID than the last beat's whenever one is ready.
+   * - 2, round robin
+     - The next ready ID after the last beat's, in the order 0, 1, 2.
+   * - 3, chroma in luma
+     - Luma first, then collocated, then chroma, except that a whole chroma
+       burst is sent between beats 3 and 4 of a luma burst (once per luma
+       burst), and one chroma beat follows a luma beat 0 that directly
+       followed the last beat of the previous luma burst.
+
+A held beat stops only the later beats of its own ID, as the in-order return
+requires. Beats of the other IDs go on.
 
 ``pred_ready`` and ``mv_ready`` are random and independent.
 
@@ -215,7 +311,11 @@ requests again after the reset.
      - 8 to 60
 
 In ``stalls`` the model also switches to another ID at every beat when it
-can.
+can. A segment with an AXI timing record uses that record's latency, gaps,
+stalls and order instead of the table. The cache scenarios use the least
+latency (0 cycles, the first beat in the cycle after the AR transfer), no
+gaps and no ``axi_arready`` stalls, except S6 (0 to 2 cycles on IDs 0 and 1,
+24 to 48 on ID 2), S4 (0 to 4 cycles) and S7 (200 cycles).
 
 Checks in every run
 -------------------
@@ -244,6 +344,11 @@ Checks in every run
        ``axi_arburst`` 1, ``axi_arcache`` 4'b0011, and lock, prot and qos are 0.
        No ID has more than 8 reads outstanding. All reads have returned at
        the end of a segment.
+   * - ``axi_r*``
+     - The bench tracks the reads at the ports. No ``axi_rvalid`` on an ID
+       without a read accepted since the last core reset, and ``axi_rlast``
+       on the last beat of each read. Together these check that the memory
+       model drops its reads at ``rst_n``, as the fabric must.
    * - Core reset
      - While ``rst_n`` is low, ``pu_ready``, ``axi_arvalid``, ``axi_rready``,
        ``pred_valid`` and ``mv_valid`` are low at every ``clk`` edge, and
@@ -291,14 +396,15 @@ Runs
    * - ``commit``
      - Two pictures with the same reference buffer at different bases, a
        commit written while PUs are in flight, and a config write while the
-       commit is pending.
-     - The 0x04 write gets ``apb_pslverr``.
+       commit is pending. ``seg1`` moves the buffer and the collocated field
+       between two B pictures and sweeps the late collocated beat.
+     - The 0x04 write gets ``apb_pslverr``. See "Cache scenarios".
    * - ``apb_reset``
      - APB reset alone, mid-traffic and during a commit.
      - See "APB reset run".
    * - ``core_reset``
-     - Core reset alone during a transfer with reads outstanding. Needs
-       ``seg0`` and ``seg1``.
+     - Core reset alone during a transfer with reads outstanding, twice,
+       then the cut picture again.
      - See "Core reset run".
    * - ``wide``
      - Width 3840, two LCU rows, skip, direct and forward PUs at the top-left
@@ -306,8 +412,10 @@ Runs
      - None.
    * - ``fill_pass``
      - Windows that move so that each tile misses some lines while the
-       previous tile's pass runs.
-     - Prints ``FIGURE fill_pass_block_cycles N``.
+       previous tile's pass runs. ``seg1`` and ``seg2`` place two tiles on
+       the same cache entries.
+     - Prints ``FIGURE fill_pass_block_cycles N`` from ``seg0``. See "Cache
+       scenarios".
    * - ``dual_sym``
      - Dual-hypothesis (P picture) and symmetric (B picture) 16x16 blocks on a
        warm cache.
@@ -316,11 +424,13 @@ Runs
      - 32x32 bi-predicted units on a warm cache.
      - Prints ``FIGURE large_unit_cycles N``.
    * - ``direct``
-     - Temporal-direct PUs into an idle block with a cold cache.
-     - See "Direct run".
+     - Temporal-direct PUs into an idle block with a cold cache. ``seg1``
+       holds the last beat of a cold tile.
+     - See "Direct run" and "Cache scenarios".
    * - ``stalls``
-     - A mix of modes under heavy back-pressure on every port.
-     - None.
+     - A mix of modes under heavy back-pressure on every port. ``seg1`` and
+       ``seg2`` return one cold tile's reads in two fixed orders.
+     - See "Cache scenarios".
 
 Block time
 ~~~~~~~~~~
@@ -340,8 +450,8 @@ is the design's own block time.
 Direct run
 ~~~~~~~~~~
 
-``case.hex`` lists the indices of the PUs of ``seg0`` to time. Without it,
-every skip or direct PU that starts a picture is timed. The bench holds such
+The idle PU records of ``case.hex`` list the PUs of ``seg0`` to time. The
+bench holds such
 a PU until the block is idle: every earlier prediction beat and vector word
 has been taken, no read is outstanding, no AR has been taken for 400 cycles
 (so the collocated prefetch has finished), the APB program is waiting or has
@@ -355,10 +465,9 @@ timed.
 APB reset run
 ~~~~~~~~~~~~~
 
-``case.hex`` lists APB operation indices of ``seg0``. After each listed
-operation has completed, the bench applies one APB reset. Without
-``case.hex`` it applies one after every 0x05 and one after the first 0x03.
-The program should be written as if no reset happened.
+The APB reset records of ``case.hex`` list APB operations of ``seg0``. After
+each listed operation has completed, the bench applies one APB reset. The
+program should be written as if no reset happened.
 
 .. list-table::
    :header-rows: 1
@@ -398,10 +507,13 @@ The program should be written as if no reset happened.
 Core reset run
 ~~~~~~~~~~~~~~
 
-``case.hex`` word 0 is the number of ``seg0`` PUs after which the reset is
-armed (default: half of them). Word 1 selects the transfers that must be open
-when ``rst_n`` falls: bit 0 an R beat (``axi_rvalid`` and ``axi_rready``
-high), bit 1 a PU (``pu_valid`` and ``pu_ready`` high). The default is 3.
+A core reset record names the segment that the reset cuts, the number of
+its PUs after which the reset is armed and the transfers that must be open
+when ``rst_n`` falls. ``seg0`` is cut with an R beat (``axi_rvalid`` and
+``axi_rready`` high) and a PU (``pu_valid`` and ``pu_ready`` high) open.
+``seg1`` is cut in the cycle after beat 3 of a luma read, while reads of IDs
+0, 1 and 2 are outstanding. Its collocated read of LCU 1 is held, so that
+ID 2 is still open at that time. ``seg2`` is the cut picture again.
 
 .. list-table::
    :header-rows: 1
@@ -419,7 +531,8 @@ high), bit 1 a PU (``pu_valid`` and ``pu_ready`` high). The default is 3.
        transfer), pulls ``rst_n`` low 30% to 40% into the cycle. When
        ``pu_ready`` is high, it raises ``pu_valid`` with the next PU 20%
        into the cycle, so that the PU transfer is open when ``rst_n`` falls.
-       The log lists the open transfers.
+       For the luma beat trigger it waits up to 5,000 cycles for that cycle
+       alone. The log lists the open transfers and the reads per ID.
      - The five handshake outputs low 10 ps after the fall and at the next
        edge, so no transfer completes. The expectations of ``seg0`` beyond
        the beats and words already taken are dropped.
@@ -428,26 +541,131 @@ high), bit 1 a PU (``pu_valid`` and ``pu_ready`` high). The default is 3.
        reset.
      - The five handshake outputs low at every edge.
    * - Held PU
-     - Releases ``rst_n`` 65% into a cycle, offers the first PU of ``seg1``
-       and holds it for 64 cycles before starting the ``seg1`` program.
+     - Releases ``rst_n`` 65% into a cycle, offers the first PU of the next
+       segment and holds it for 64 cycles before starting that segment's
+       program.
      - ``pu_ready`` low until the program writes ``CTRL``, and no PU taken.
-       No prediction beat or vector word before the first PU is taken.
-   * - After the commit (``seg1``)
+       No prediction beat or vector word before the first PU is taken. No R
+       beat of a read issued before the reset.
+   * - After the commit
      - Keeps ``pu_valid`` high, so the PU is taken at the first edge with
        ``pu_ready`` high.
-     - Every beat and word of ``seg1`` and the counts, as in every run.
+     - Every beat and word of the segment and the counts, as in every run.
+       At the end of ``seg2``, every address that ``seg1`` read before its
+       reset has been read again, because the reset and the commit clear
+       every tag and the collocated store.
 
-``seg0`` must reach the arm point with its APB program finished or waiting
-in a 0x03, with no commit pending, because the APB side keeps a pending commit
-across a core reset and the core would take it. The bench stops the ``seg0``
-program at its next 0x03 or at its end.
+A segment that a reset cuts must reach the arm point with its APB program
+finished or waiting in a 0x03, with no commit pending, because the APB side
+keeps a pending commit across a core reset and the core would take it. The
+bench stops that program at its next 0x03 or at its end.
+
+Cache scenarios
+---------------
+
+The Murphi models of :doc:`cache_protocol` found one counterexample for each
+of their rejected variants. Each counterexample is a scenario of the bench,
+named S1 to S8 here. Positions are in luma samples and vectors in quarter
+samples. Reference buffers 0 and 1 have different bases, so the address hash
+gives them different content.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 13 12 35 35
+
+   * - Id
+     - Variant
+     - Run, segment
+     - Stimulus
+     - Check
+   * - S1
+     - messages 1, pipeline 1
+     - ``fill_pass`` ``seg1``, second picture
+     - P picture 256x128. PU A 16x16 at (64,64), forward, index 0 (buffer
+       0), vector (0,0). PU B 16x16 at (80,64), forward, index 1 (buffer 1),
+       vector (-64,0), so every line of B has the index of a line of A with
+       another tag. Every read at the least latency, beats back to back.
+     - Data. B's reads must wait for A's pass, because they would overwrite
+       A's window.
+   * - S2
+     - messages 2, pipeline 2
+     - ``direct`` ``seg1``
+     - Two P pictures 128x128, each after a commit, with one forward 16x16 PU
+       at (64,64), vector (1,1). Every read at the least latency, except
+       beat 7 of the tile's last luma line (first picture) or beat 3 of its
+       last chroma line (second picture, other buffer), held for 300 cycles.
+     - No ``pred_valid`` for the PU before the held beat is taken. Data.
+   * - S3
+     - messages 3
+     - ``commit`` ``seg1``, first two pictures
+     - Two B pictures 256x128 with the same PUs, direct PUs in LCUs 0 and 1.
+       ``LUMA_BASE[0]``, ``CHROMA_BASE[0]`` and ``COL_BASE`` move between
+       them.
+     - The second picture's vectors and samples come from the new field and
+       buffer.
+   * - S4
+     - messages 4
+     - ``commit`` ``seg1``, nine pairs of pictures
+     - Picture A, B 128x64, has a direct 16x16 PU at (0,0) and only intra PUs
+       in LCU 1. Its last PU waits until the commit for picture B has written
+       ``CTRL``. Beat 7 of the collocated read of A's LCU 1 is held until 0,
+       1, ... 8 cycles (one value per pair) after every output of A has been
+       taken. Picture B has a new ``COL_BASE`` and a direct PU at (64,0).
+     - The commit for B is written after the held read is requested. Every
+       ``STATUS`` read of it shows bit 0 high until the held beat is taken,
+       and it is still pending when the beat is taken. B's direct vectors
+       come from the new field.
+   * - S5
+     - messages 5
+     - ``core_reset`` ``seg1``, ``seg2``
+     - Core reset in the cycle after beat 3 of a luma read, with reads of IDs
+       0, 1 and 2 outstanding. After the reset, a commit and the same PUs.
+     - No R beat on an ID without a read since the reset. Every address read
+       before the reset is read again. Data. ``pu_ready`` low until the
+       commit.
+   * - S6
+     - messages 6
+     - ``stalls`` ``seg1``, ``seg2``
+     - B picture 256x128 with one forward 16x16 PU at (64,64), vector (1,1),
+       on a cold cache while the prefetch runs. Return order round robin
+       (``seg1``), and chroma in luma (``seg2``).
+     - Data. ``seg1`` must show three consecutive beats of IDs 0, 1 and 2.
+       ``seg2`` must show a whole chroma burst between luma beats 3 and 4,
+       and a luma last beat followed by the next luma beat 0 and a chroma
+       beat.
+   * - S7
+     - pipeline 3
+     - ``fill_pass`` ``seg2``
+     - S1's PUs on a cold cache, 200 cycles of latency on every read.
+     - No ``axi_arvalid`` with an address of buffer 1 before A's 34 reads
+       have returned their last beat. Data.
+   * - S8
+     - pipeline 4
+     - ``fill_pass`` ``seg1``, first picture
+     - P picture 256x128. A's window twice: first from the PU at (48,112)
+       with vector (64,-192), then from A at (64,64) with vector (0,0), which
+       hits. Then B at (80,64), vector (0,0), in the same buffer. Every read
+       at the least latency, beats back to back, so B's fill beats meet A's
+       pass.
+     - Data, and ``fill_pass_block_cycles`` is still printed.
+
+A scenario that is not reached fails its run: a held read that is never
+requested, a held beat that is taken before the bench releases it or never
+taken, a guarded address range that is never read, or a return pattern that
+does not occur. Each of these checks was seen to fail once on a bad input:
+a case with the wrong PU guarded, one more read required before the guarded
+range, a replay of the wrong segment, the two return orders swapped, a
+collocated beat released before the commit was written, a held address that
+is never read, a memory model that keeps its reads over the core reset, one
+that ignores held beats, a ``STATUS`` read forced to 0, and a collocated
+entry of picture B replaced by picture A's.
 
 What is not checked
 -------------------
 
-* The arbitration order between AXI IDs, the addresses of reads and the
-  number of reads are not checked, only their format and their outcome in
-  the outputs.
+* The arbitration order between AXI IDs and the number of reads are not
+  checked. Addresses are checked only where a scenario guards a range or
+  asks for a replay.
 * The order between a PU's vector words and its prediction beats is free,
   so it is not checked. Each port is checked in its own order.
 * ``axi_rresp`` is always 0, and ``scan_out``, ``scan_en`` and ``test_mode``

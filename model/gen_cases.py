@@ -6,6 +6,7 @@ import random
 import shutil
 import sys
 import time
+from dataclasses import dataclass
 from pathlib import Path
 
 sys.dont_write_bytecode = True
@@ -19,6 +20,40 @@ STANDARD_RECIP = [0] + [round(4096 / d) for d in range(1, 16)]
 
 # PUs of a picture that the testbench leaves out of its throughput figures
 WARMUP_PUS = 4
+
+# Record kinds of case.hex
+IDLE_PU = 1
+APB_RESET = 2
+CORE_RESET = 3
+AXI_TIMING = 4
+HELD_BEAT = 5
+PU_GATE = 6
+AR_GUARD = 7
+REPLAY = 8
+
+# Release of a held beat, and its flags
+AFTER_CYCLES = 0
+AFTER_OUTPUTS = 1
+AT_RESET = 2
+COMMIT_WAITS = 1
+NO_PU = 0xFFFFFFFF
+
+# Core reset triggers
+CUT_BEAT = 1
+CUT_PU = 2
+CUT_LUMA_BEAT3 = 4
+
+# AXI return orders, and the patterns that a segment must show
+RANDOM_ORDER = 0
+SWITCH_ORDER = 1
+ROUND_ROBIN = 2
+CHROMA_IN_LUMA = 3
+COVER_THREE_IDS = 1
+COVER_CHROMA_BURST = 2
+COVER_LAST_FIRST_CHROMA = 4
+
+# Least read latency on IDs 0, 1 and 2
+FASTEST = [(0, 0)] * 3
 
 
 # APB program words
@@ -137,13 +172,16 @@ class PictureBuilder:
 
 
 class Segment:
-    def __init__(self, col_base, col_entries=()):
+    """Part of a run. A segment that follows another starts from the registers that software wrote there."""
+
+    def __init__(self, col_base, col_entries=(), previous=None):
         self.apb = []
         self.configs = []
         self.builders = []
         self.col_base = col_base
         self.col_entries = list(col_entries)
-        self.written = {}
+        self.written = dict(previous.written) if previous else {}
+        self.col_written = False
 
     @property
     def pu_count(self):
@@ -154,18 +192,26 @@ class Segment:
 
     def configure(self, cfg, full=False):
         """Write the registers that differ from what software last wrote."""
-        assert cfg.col_base == self.col_base
         values = cfg.registers()
+        if cfg.col_base != self.col_base:
+            # the testbench places col.hex at the first COL_BASE of the segment
+            assert self.col_written and 0 < cfg.col_base - self.col_base < 8 * len(self.col_entries)
         for address in m.CONFIG_REGISTERS:
             if full or self.written.get(address) != values[address]:
                 self.apb.append(apb_write(address, values[address]))
                 self.written[address] = values[address]
+                self.col_written |= address in (m.COL_BASE, m.COL_BASE + 4)
+        previous = self.written.get(m.COL_BASE, 0) | self.written.get(m.COL_BASE + 4, 0) << 32
+        assert self.col_written or previous == self.col_base or not self.col_entries
 
     def picture(self, cfg, refs=(4, 4)):
         builder = PictureBuilder(cfg, self.memory(), refs)
         self.configs.append(cfg)
         self.builders.append(builder)
         return builder
+
+    def word_count(self):
+        return sum(max(1, len(hyps)) for builder in self.builders for hyps in builder.hyps)
 
     def pu_words(self):
         words = []
@@ -175,6 +221,81 @@ class Segment:
                 pu.pic_end = int(i == len(builder.pus) - 1)
                 words.append(pu.pack())
         return words
+
+
+# Run parameters
+@dataclass
+class Record:
+    kind: int
+    segment: int
+    args: list
+    note: str
+
+    def words(self):
+        assert all(0 <= arg < 1 << 32 for arg in self.args) and len(self.args) < 256
+        return [self.kind << 24 | self.segment << 16 | len(self.args)] + self.args
+
+
+def axi_timing(segment, latency, gap=0, arready_low=0, order=RANDOM_ORDER, cover=0, note=""):
+    """Read latency (lowest, highest) per ID 0, 1 and 2, R gaps and AR stalls in percent, return order."""
+    words = [low << 16 | high for low, high in latency]
+    return Record(AXI_TIMING, segment, words + [gap, arready_low, order, cover], note)
+
+
+def held_beat(segment, read_id, address, beat, release, cycles=0, word=0, pu=NO_PU, flags=0, note=""):
+    """Hold one beat of the read of that ID and address; identified by the low 32 address bits.
+
+    AFTER_CYCLES releases it that many cycles after it is due, AFTER_OUTPUTS that many cycles after
+    vector word `word` and every prediction beat up to the end of that word's PU have been taken.
+    """
+    assert address < 1 << 32
+    return Record(HELD_BEAT, segment, [read_id, address, beat, release, cycles, word, pu, flags], note)
+
+
+def luma_line_address(cfg, buffer, line):
+    x, y = line
+    return cfg.luma_base[buffer] + (y * cfg.luma_stride + x) * 128
+
+
+def chroma_line_address(cfg, buffer, line):
+    x, y = line
+    return cfg.chroma_base[buffer] + (y * cfg.chroma_stride + x) * 64
+
+
+def plane_ranges(cfg, buffer):
+    """Byte ranges of the luma and chroma planes of a reference buffer."""
+    luma = cfg.luma_stride * ((cfg.height + 3) // 4) * 128
+    chroma = cfg.chroma_stride * ((cfg.height // 2 + 3) // 4) * 64
+    return [(cfg.luma_base[buffer], cfg.luma_base[buffer] + luma),
+            (cfg.chroma_base[buffer], cfg.chroma_base[buffer] + chroma)]
+
+
+def sparse_picture(segment, cfg, refs, pus):
+    """Picture of the given inter PUs, in the largest intra CUs around them.
+
+    pus maps a position to (size, mode, options of PictureBuilder.add); a target vector in the
+    options must come out exactly. Returns the builder and the segment index of each given PU.
+    """
+    builder = segment.picture(cfg, refs)
+    first = segment.pu_count - len(builder.pus)
+    indices = {}
+
+    def split(x, y, size):
+        return any(x <= px < x + size and y <= py < y + size and wanted < size
+                   for (px, py), (wanted, _, _) in pus.items())
+
+    for x, y, size in coding_units(cfg.width, cfg.height, split):
+        if (x, y) not in pus:
+            builder.add(x, y, size, size, m.INTRA)
+            continue
+        wanted, mode, options = pus[(x, y)]
+        assert wanted == size
+        indices[(x, y)] = first + len(builder.pus)
+        hyps = builder.add(x, y, size, size, mode, **options)
+        for target, hyp in zip([options.get("mv0"), options.get("mv1")], hyps):
+            assert target is None or target == (hyp.mvx, hyp.mvy), (x, y, target, hyp)
+    assert len(indices) == len(pus)
+    return builder, indices
 
 
 # Stream legality
@@ -339,7 +460,7 @@ def case_workload(rng):
             mv1 = resident_target(rng, cfg, x, y, HOME_LUMA, HOME_CHROMA)
             builder.add(x, y, size, size, m.BI, 0, 0, mv0, mv1)
         if not misses_after(segment, WARMUP_PUS, segment.pu_count - 1):
-            return [segment], None
+            return [segment], []
     raise RuntimeError("no draw warms the cache in time")
 
 
@@ -354,7 +475,7 @@ def case_large(rng):
     for x, y, size in coding_units(192, 64, lambda x, y, s: s > 32):
         targets = [vector_to(x, y, 16, 8, rng.randint(0, 3), rng.randint(0, 3)) for _ in range(2)]
         builder.add(x, y, size, size, m.BI, 0, 0, *targets)
-    return [segment], None
+    return [segment], []
 
 
 def case_dual_sym(rng):
@@ -362,7 +483,7 @@ def case_dual_sym(rng):
     for _ in range(200):
         segment = dual_sym_segment(rng)
         if not misses_after(segment, WARMUP_PUS, len(segment.builders[0].pus) - 1):
-            return [segment], None
+            return [segment], []
     raise RuntimeError("no draw warms the cache in time")
 
 
@@ -418,7 +539,131 @@ def case_fill_pass(rng):
             mv0 = vector_to(x, y, 8 + 64 * far + rng.randint(0, 6), 8 + rng.randint(0, 6), rng.randint(0, 3),
                             rng.randint(0, 3))
             builder.add(x, y, size, size, m.FORWARD, rng.randint(0, 1), mv0=mv0)
-    return [segment], None
+    segments, records = held_window_segments(segment)
+    return [segment] + segments, records
+
+
+def held_window_segments(previous):
+    """Tile A's window twice, then tile B beside it; then B's lines all at A's indices, with fast and slow reads."""
+    bases = plane_bases(8)
+    cfg = picture_config(256, 128, 0, bases, dist=[[1, 2, 3, 4], [1, 1, 1, 1]])
+
+    # A from the last PU of the LCU before, A again (warm), then B beside it in the same buffer
+    near = Segment(bases[2], previous=previous)
+    near.configure(cfg)
+    near.apb.append(apb_commit())
+    sparse_picture(near, cfg, (2, 0), {
+        (48, 112): (16, m.FORWARD, dict(ref0=0, mv0=(64, -192))),
+        (64, 64): (16, m.FORWARD, dict(ref0=0, mv0=(0, 0))),
+        (80, 64): (16, m.FORWARD, dict(ref0=0, mv0=(0, 0))),
+    })
+
+    # every line of B lies at the index of a line of A, with another tag
+    held = {
+        (64, 64): (16, m.FORWARD, dict(ref0=0, mv0=(0, 0))),
+        (80, 64): (16, m.FORWARD, dict(ref0=1, mv0=(-64, 0))),
+    }
+    tile_a = CacheEstimate.lines(cfg, 64, 64, 0, 0)
+    tile_b = CacheEstimate.lines(cfg, 80, 64, -64, 0)
+    assert tile_a == tile_b and cfg.refmap[0][0] != cfg.refmap[0][1]
+    near.apb.append(apb_wait(near.pu_count))
+    near.apb.append(apb_commit())
+    sparse_picture(near, cfg, (2, 0), held)
+
+    # the same PUs on a cold cache with slow reads: B is looked up only when A's lines are in
+    slow = Segment(bases[2], previous=near)
+    slow.apb.append(apb_commit())
+    sparse_picture(slow, cfg, (2, 0), held)
+    reads = len(tile_a[0]) + len(tile_a[1])
+    records = [
+        axi_timing(1, FASTEST, note="segment 1: every read at the least latency, beats back to back"),
+        axi_timing(2, [(200, 200)] * 3, note="segment 2: 200 cycles of latency on every read"),
+    ]
+    for low, high in plane_ranges(cfg, cfg.refmap[0][1]):
+        records.append(Record(AR_GUARD, 2, [reads, low, high],
+                              f"segment 2: no read of 0x{low:x} to 0x{high:x} before A's {reads} reads are in"))
+    return [near, slow], records
+
+
+def replay_picture(segment, cfg, refs, source):
+    """The PUs of another picture, field for field."""
+    builder = segment.picture(cfg, refs)
+    for pu in source.pus:
+        builder.add(pu.x8 * 8, pu.y8 * 8, pu.w8 * 8, pu.h8 * 8, pu.mode, pu.ref0, pu.ref1,
+                    mvd0=pu.mvd0, mvd1=pu.mvd1)
+    return builder
+
+
+def cold_hold_segment(previous, index):
+    """One cold 16x16 tile per picture, each with the last beat of its last luma or chroma line held."""
+    bases = plane_bases(4)
+    segment = Segment(bases[2], previous=previous)
+    records = [axi_timing(index, FASTEST, note=f"segment {index}: every read at the least latency")]
+    for buffer, chroma in ((0, False), (1, True)):
+        cfg = picture_config(128, 128, 0, bases, refmap=[[buffer, 2, 3, 1 - buffer], [0, 0, 0, 0]])
+        if segment.builders:
+            segment.apb.append(apb_wait(segment.pu_count))
+        segment.configure(cfg)
+        segment.apb.append(apb_commit())
+        _, indices = sparse_picture(segment, cfg, (1, 0), {(64, 64): (16, m.FORWARD, dict(ref0=0, mv0=(1, 1)))})
+        luma, chroma_lines = CacheEstimate.lines(cfg, 64, 64, 1, 1)
+        if chroma:
+            read_id, beat, address = 1, 3, chroma_line_address(cfg, buffer, chroma_lines[-1])
+        else:
+            read_id, beat, address = 0, 7, luma_line_address(cfg, buffer, luma[-1])
+        pu = indices[(64, 64)]
+        records.append(held_beat(index, read_id, address, beat, AFTER_CYCLES, 300, pu=pu,
+                                 note=f"segment {index}: beat {beat} of the last line of PU {pu} (ID {read_id}) "
+                                      f"held for 300 cycles"))
+    return segment, records
+
+
+def commit_sweep(rng, segment, index, delays=range(9)):
+    """Pictures A and B per delay, appended to a segment: the commit for B is written before A's last
+    PU, and A's last collocated beat is held until that many cycles after A's outputs."""
+    bases = plane_bases(13)
+    field = 2 * 16
+    first = len(segment.col_entries)
+    entries = random_collocated(rng, 4 * len(delays), spread=96, valid=1.0)
+    records = [axi_timing(index, [(0, 4)] * 3, note=f"segment {index}: short latency, beats back to back")]
+
+    def config(number):
+        luma, chroma, _ = bases
+        return picture_config(128, 64, 1, (luma, chroma, segment.col_base + 8 * (first + field * number)),
+                              dist=[[2, 1, 1, 1], [3, 1, 1, 1]])
+
+    # Windows at the top edge keep the fills short: A's direct PU has an intra collocated block, and
+    # B's points upwards with a vector that differs from A's field at the same place.
+    for number in range(0, 2 * len(delays), 2):
+        entries[field * number] = 0
+        mvx, mvy = rng.randint(-40, 40), rng.randint(-64, -8)
+        entries[field * (number + 1) + 16] = 1 << 36 | 2 << 32 | (mvy & 0xFFFF) << 16 | (mvx & 0xFFFF)
+        assert entries[field * number + 16] != entries[field * (number + 1) + 16]
+    segment.col_entries += entries
+
+    for number, delay in enumerate(delays):
+        a_cfg = config(2 * number)
+        b_cfg = config(2 * number + 1)
+        segment.apb.append(apb_wait(segment.pu_count))
+        segment.configure(a_cfg)
+        segment.apb.append(apb_commit())
+        builder, _ = sparse_picture(segment, a_cfg, (1, 1), {(0, 0): (16, m.SKIP, {})})
+        last_pu = segment.pu_count - 1
+        last_word = segment.word_count() - 1
+        assert builder.pus[-1].mode == m.INTRA and builder.pus[-1].x8 >= 8
+
+        # commit for B written while A's last PU waits
+        segment.apb.append(apb_wait(last_pu))
+        segment.configure(b_cfg)
+        records.append(Record(PU_GATE, index, [last_pu, len(segment.apb)],
+                              f"segment {index}: PU {last_pu} waits for the CTRL write of APB op {len(segment.apb)}"))
+        segment.apb.append(apb_commit())
+        address = a_cfg.col_base + 128
+        records.append(held_beat(index, 2, address, 7, AFTER_OUTPUTS, delay, word=last_word, flags=COMMIT_WAITS,
+                                 note=f"segment {index}: last collocated beat of LCU 1 at 0x{address:x} held until "
+                                      f"{delay} cycles after the outputs up to vector word {last_word}"))
+        sparse_picture(segment, b_cfg, (1, 1), {(64, 0): (16, m.SKIP, {})})
+    return records
 
 
 def random_collocated(rng, lcus, spread=256, valid=0.8):
@@ -517,7 +762,7 @@ def case_modes(rng):
         segment = modes_segment(rng)
         modes, sizes = coverage([segment])
         if len(modes) == 8 and len(sizes) == len(INTER_SIZES) and estimate(segment)["cycles"] < 17000:
-            return [segment], None
+            return [segment], []
     raise RuntimeError("no draw covers every mode and size")
 
 
@@ -555,7 +800,7 @@ def case_edges(rng):
     for _ in range(200):
         segment = edges_segment(rng)
         if edges_covered(segment) and estimate(segment)["cycles"] < 17000:
-            return [segment], None
+            return [segment], []
     raise RuntimeError("no draw covers every edge")
 
 
@@ -701,7 +946,27 @@ def case_commit(rng):
         else:
             builder.add(x, y, w, h, m.FORWARD, pu.ref0, mv0=(hyps[0].mvx, hyps[0].mvy))
     assert len(builder.pus) == count
-    return [segment], None
+
+    # two B pictures with the same PUs; buffer 0 and the collocated field move between them
+    fields = Segment(col_base + 0x1000, random_collocated(rng, 16, spread=48, valid=0.9), segment)
+    third = picture_config(256, 128, 1, (moved[0], moved[1], fields.col_base), dist=[[2, 1, 3, 4], [1, 2, 1, 1]])
+    fourth = picture_config(256, 128, 1, ([0x01C0_0000] + luma[1:], [0x02C0_0000] + chroma[1:], fields.col_base + 1024),
+                            dist=[[2, 1, 3, 4], [1, 2, 1, 1]])
+    fields.configure(third)
+    fields.apb.append(apb_commit())
+    builder, _ = sparse_picture(fields, third, (2, 2), {
+        (0, 0): (16, m.SKIP, {}),
+        (64, 0): (16, m.SKIP, {}),
+        (80, 0): (16, m.FORWARD, dict(ref0=0, mv0=(13, 6))),
+        (112, 48): (16, m.SKIP, {}),
+    })
+    fields.apb.append(apb_wait(fields.pu_count))
+    fields.configure(fourth)
+    fields.apb.append(apb_commit())
+    replay_picture(fields, fourth, (2, 2), builder)
+
+    records = commit_sweep(rng, fields, 1)
+    return [segment, fields], records
 
 
 def case_apb_reset(rng):
@@ -731,7 +996,7 @@ def case_apb_reset(rng):
     segment.apb.append(apb_read_check(m.PIC_SIZE, second.registers()[m.PIC_SIZE]))
     segment.apb.append(apb_read_check(m.CHROMA_BASE, second.chroma_base[0]))
     warm_picture(rng, segment, second, ref1_share=0.3)
-    return [segment], resets
+    return [segment], [Record(APB_RESET, 0, [op], f"APB reset after APB op {op}") for op in resets]
 
 
 def case_core_reset(rng):
@@ -756,8 +1021,23 @@ def case_core_reset(rng):
     after.configure(cfg, full=True)
     after.apb.append(apb_commit())
     weights = {64: (0.6, 0.2), 32: (0.6, 0.2), 16: (0.5, 0.2), 8: (0.5, 0.2)}
-    random_picture(rng, after, cfg, (2, 2), weights, 24)
-    return [before, after], [6, 3]
+    builder = random_picture(rng, after, cfg, (2, 2), weights, 24)
+
+    # that picture is cut by a second reset while LCU 1's collocated read is held, then replayed
+    first_inter = next(i for i, pu in enumerate(builder.pus) if pu.mode != m.INTRA)
+    assert builder.pus[first_inter].x8 < 8
+    replay = Segment(bases[2], after.col_entries, after)
+    replay.apb.append(apb_commit())
+    replay_picture(replay, cfg, (2, 2), builder)
+    records = [
+        Record(CORE_RESET, 0, [6, CUT_BEAT | CUT_PU], "segment 0: core reset after 6 PUs, cutting an R beat and a PU"),
+        Record(CORE_RESET, 1, [first_inter + 1, CUT_LUMA_BEAT3],
+               f"segment 1: core reset after {first_inter + 1} PUs, after luma beat 3 with IDs 0, 1 and 2 open"),
+        held_beat(1, 2, cfg.col_base + 128, 0, AT_RESET,
+                  note="segment 1: LCU 1's collocated read held until the core reset"),
+        Record(REPLAY, 2, [1], "segment 2: every address read in segment 1 is read again"),
+    ]
+    return [before, after, replay], records
 
 
 def case_wide(rng):
@@ -810,7 +1090,7 @@ def case_wide(rng):
                 builder.add(x, y, size, size, m.FORWARD, 0, mv0=home())
         else:
             builder.add(x, y, size, size, m.INTRA)
-    return [segment], None
+    return [segment], []
 
 
 def case_direct(rng):
@@ -860,7 +1140,9 @@ def case_direct(rng):
             for h, hyp in enumerate(hyps):
                 for tx, ty in unit:
                     cache.tile(cfg, h, cfg.refmap[hyp.lst][hyp.ref], tx, ty, hyp.mvx, hyp.mvy)
-    return [segment], held
+    records = [Record(IDLE_PU, 0, [index], f"PU {index} sent into an idle block") for index in held]
+    late, late_records = cold_hold_segment(segment, 1)
+    return [segment, late], records + late_records
 
 
 def case_stalls(rng):
@@ -872,7 +1154,23 @@ def case_stalls(rng):
     segment.apb.append(apb_commit())
     weights = {64: (0.7, 0.1), 32: (0.65, 0.15), 16: (0.65, 0.15), 8: (0.65, 0.15)}
     random_picture(rng, segment, cfg, (2, 2), weights, 40)
-    return [segment], None
+
+    # one cold tile while the prefetch runs, under two fixed return orders
+    segments = [segment]
+    records = []
+    orders = [(ROUND_ROBIN, COVER_THREE_IDS, "round robin beat by beat"),
+              (CHROMA_IN_LUMA, COVER_CHROMA_BURST | COVER_LAST_FIRST_CHROMA, "chroma bursts and beats inside luma")]
+    for index, (order, cover, text) in enumerate(orders, 1):
+        bases = plane_bases(14 + index)
+        tile_cfg = picture_config(256, 128, 1, bases, dist=[[1, 2, 1, 1], [1, 2, 1, 1]])
+        interleaved = Segment(bases[2], random_collocated(rng, 8), segments[-1])
+        interleaved.configure(tile_cfg)
+        interleaved.apb.append(apb_commit())
+        sparse_picture(interleaved, tile_cfg, (1, 1), {(64, 64): (16, m.FORWARD, dict(ref0=0, mv0=(1, 1)))})
+        segments.append(interleaved)
+        records.append(axi_timing(index, [(0, 2), (0, 2), (24, 48)], order=order, cover=cover,
+                                  note=f"segment {index}: {text}"))
+    return segments, records
 
 
 CASES = {
@@ -890,12 +1188,6 @@ CASES = {
     "stalls": (case_stalls, 112),
 }
 
-PARAMETER_NAMES = {
-    "direct": "PUs sent only into an idle block",
-    "apb_reset": "APB operations followed by an APB reset",
-    "core_reset": "PUs of seg0 accepted before the core reset, then the transfers it may cut (1 R beat, 2 PU)",
-}
-
 
 # Output files
 def write_hex(path, words, digits):
@@ -905,18 +1197,19 @@ def write_hex(path, words, digits):
             handle.write(f"{word:0{digits}x}\n")
 
 
-def write_parameters(path, name, values):
+def write_records(path, records):
     with open(path, "w") as handle:
         handle.write(HEADER)
-        handle.write(f"// {PARAMETER_NAMES[name]}\n")
-        for value in values:
-            handle.write(f"{value:08x}\n")
+        for record in records:
+            handle.write(f"// {record.note}\n")
+            for word in record.words():
+                handle.write(f"{word:08x}\n")
 
 
 def generate(name, folder):
     function, seed = CASES[name]
     rng = random.Random(seed)
-    segments, parameters = function(rng)
+    segments, records = function(rng)
     shutil.rmtree(folder, ignore_errors=True)
     folder.mkdir(parents=True)
     report = []
@@ -937,8 +1230,10 @@ def generate(name, folder):
         write_hex(seg / "mv.hex", mv_words, 16)
         write_hex(seg / "col.hex", segment.col_entries, 16)
         report.append((k, counts, stats))
-    if parameters is not None:
-        write_parameters(folder / "case.hex", name, parameters)
+    for record in records:
+        assert record.segment < len(segments)
+    if records:
+        write_records(folder / "case.hex", records)
     return segments, report
 
 

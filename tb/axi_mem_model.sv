@@ -31,13 +31,37 @@ module axi_mem_model (
   localparam int COL_MAX = 32768;
   localparam int QUEUE_DEPTH = 16;
   localparam int ID_LIMIT = 8;
+  localparam int HOLD_MAX = 16;
 
-  // knobs, set by the testbench before the first reset and never reset here
+  // return orders
+  localparam int RANDOM_ORDER = 0;
+  localparam int SWITCH_ORDER = 1;
+  localparam int ROUND_ROBIN = 2;
+  localparam int CHROMA_IN_LUMA = 3;
+
+  // states of a held beat
+  localparam int HOLD_ARMED = 0;
+  localparam int HOLD_REQUESTED = 1;
+  localparam int HOLD_DUE = 2;
+  localparam int HOLD_TAKEN = 3;
+  localparam int HOLD_DROPPED = 4;
+
+  // knobs, set by the testbench between segments and never reset here
   int arready_low_pct;
   int rgap_pct;
-  int latency_min;
-  int latency_max;
-  logic switch_ids;
+  int latency_min [4];
+  int latency_max [4];
+  int order;
+
+  // Held beats: the testbench arms them and sets hold_release, the model holds the beat until then.
+  // A held beat stops the later beats of its ID only, as the in-order return requires.
+  int          hold_total;
+  int          hold_id      [HOLD_MAX];
+  logic [31:0] hold_address [HOLD_MAX];
+  int          hold_beat    [HOLD_MAX];
+  int          hold_state   [HOLD_MAX];
+  logic        hold_release [HOLD_MAX];
+  longint      hold_due_cycle [HOLD_MAX];
 
   // collocated region
   logic [39:0] col_base;
@@ -55,6 +79,7 @@ module axi_mem_model (
   logic [39:0] queue_addr  [4][QUEUE_DEPTH];
   logic [7:0]  queue_len   [4][QUEUE_DEPTH];
   longint      queue_ready [4][QUEUE_DEPTH];
+  int          queue_hold  [4][QUEUE_DEPTH];
   int          queue_head  [4];
   int          queue_count [4];
   int          queue_beat  [4];
@@ -63,6 +88,13 @@ module axi_mem_model (
   longint cycle;
   int     current_id;
   int     previous_id;
+
+  // state of the chroma-in-luma order
+  logic   insert_chroma;
+  logic   chroma_inserted;
+  logic   luma_follow;
+  logic   follow_offered;
+  logic   chroma_next;
 
   // previous AR sample for the hold checks
   logic        prev_arvalid;
@@ -83,6 +115,9 @@ module axi_mem_model (
     cycle = 0;
     current_id = 0;
     previous_id = 0;
+    hold_total = 0;
+    order = RANDOM_ORDER;
+    clear_order_state();
     prev_arvalid = 1'b0;
     prev_arready = 1'b0;
     prev_araddr = '0;
@@ -132,6 +167,56 @@ module axi_mem_model (
     $display("ERROR %.3f ns axi: %s", $realtime, message);
   endtask
 
+  function automatic void clear_order_state();
+    insert_chroma = 1'b0;
+    chroma_inserted = 1'b0;
+    luma_follow = 1'b0;
+    follow_offered = 1'b0;
+    chroma_next = 1'b0;
+  endfunction
+
+  // Arm a held beat before the read is requested
+  function automatic void hold(int id, logic [31:0] address, int beat);
+    if (hold_total < HOLD_MAX) begin
+      hold_id[hold_total] = id;
+      hold_address[hold_total] = address;
+      hold_beat[hold_total] = beat;
+      hold_state[hold_total] = HOLD_ARMED;
+      hold_release[hold_total] = 1'b0;
+      hold_due_cycle[hold_total] = -1;
+      hold_total = hold_total + 1;
+    end
+  endfunction
+
+  // The first armed hold of that ID and address belongs to a new read
+  function automatic int match_hold(int id, logic [39:0] address);
+    for (int k = 0; k < hold_total; k++) begin
+      if (hold_state[k] == HOLD_ARMED && hold_id[k] == id && hold_address[k] == address[31:0]) begin
+        hold_state[k] = HOLD_REQUESTED;
+        return k;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Is the next beat of this ID held? Marks the hold due when it first stops a beat.
+  function automatic logic beat_held(int id);
+    int k;
+    k = queue_hold[id][queue_head[id]];
+    if (k < 0 || queue_beat[id] != hold_beat[k] || hold_release[k]) begin
+      return 1'b0;
+    end
+    if (hold_state[k] == HOLD_REQUESTED) begin
+      hold_state[k] = HOLD_DUE;
+      hold_due_cycle[k] = cycle;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic logic id_ready(int id);
+    return queue_count[id] > 0 && queue_ready[id][queue_head[id]] <= cycle && !beat_held(id);
+  endfunction
+
   function automatic logic [7:0] expected_len(logic [1:0] id);
     return (id == 2'd1) ? 8'd3 : 8'd7;
   endfunction
@@ -162,13 +247,48 @@ module axi_mem_model (
     end
   endtask
 
+  // Luma first; a whole chroma burst between beats 3 and 4 of a luma burst, and one chroma beat after a luma
+  // burst's beat 0 that directly followed the previous burst's last beat
+  function automatic int pick_chroma_in_luma(logic [3:0] ready);
+    if (insert_chroma && ready[1]) begin
+      return 1;
+    end
+    if (luma_follow) begin
+      luma_follow = 1'b0;
+      if (ready[0]) begin
+        follow_offered = 1'b1;
+        return 0;
+      end
+    end
+    if (chroma_next) begin
+      chroma_next = 1'b0;
+      if (ready[1]) begin
+        return 1;
+      end
+    end
+    if (ready[0] && queue_beat[0] == 4 && ready[1] && queue_beat[1] == 0 && !chroma_inserted) begin
+      insert_chroma = 1'b1;
+      chroma_inserted = 1'b1;
+      return 1;
+    end
+    if (ready[0]) begin
+      return 0;
+    end
+    if (ready[2]) begin
+      return 2;
+    end
+    return ready[1] ? 1 : -1;
+  endfunction
+
   // Pick the ID of the next beat among the reads whose latency has run out
   function automatic int pick_id();
     int candidates [4];
     int total;
+    logic [3:0] ready;
     total = 0;
     for (int id = 0; id < 4; id++) begin
-      if (queue_count[id] > 0 && queue_ready[id][queue_head[id]] <= cycle) begin
+      ready[id] = id_ready(id);
+      if (ready[id]) begin
         candidates[total] = id;
         total = total + 1;
       end
@@ -176,7 +296,17 @@ module axi_mem_model (
     if (total == 0) begin
       return -1;
     end
-    if (switch_ids && total > 1) begin
+    if (order == CHROMA_IN_LUMA) begin
+      return pick_chroma_in_luma(ready);
+    end
+    if (order == ROUND_ROBIN) begin
+      for (int k = 1; k <= 4; k++) begin
+        if (ready[(previous_id + k) % 4]) begin
+          return (previous_id + k) % 4;
+        end
+      end
+    end
+    if (order == SWITCH_ORDER && total > 1) begin
       for (int k = 0; k < total; k++) begin
         if (candidates[k] != previous_id && $urandom_range(1) == 0) begin
           return candidates[k];
@@ -204,6 +334,12 @@ module axi_mem_model (
         queue_beat[id] = 0;
         last_ready[id] = 0;
       end
+      for (int k = 0; k < hold_total; k++) begin
+        if (hold_state[k] == HOLD_REQUESTED || hold_state[k] == HOLD_DUE) begin
+          hold_state[k] = HOLD_DROPPED;
+        end
+      end
+      clear_order_state();
       outstanding = 0;
       axi_rvalid <= 1'b0;
       axi_rlast <= 1'b0;
@@ -235,7 +371,7 @@ module axi_mem_model (
         id = int'(axi_arid);
         if (queue_count[id] < QUEUE_DEPTH) begin
           slot = (queue_head[id] + queue_count[id]) % QUEUE_DEPTH;
-          ready = cycle + longint'($urandom_range(latency_max, latency_min));
+          ready = cycle + longint'($urandom_range(latency_max[id], latency_min[id]));
           if (ready < last_ready[id]) begin
             ready = last_ready[id];
           end
@@ -243,6 +379,7 @@ module axi_mem_model (
           queue_addr[id][slot] = axi_araddr;
           queue_len[id][slot] = axi_arlen;
           queue_ready[id][slot] = ready;
+          queue_hold[id][slot] = match_hold(id, axi_araddr);
           queue_count[id] = queue_count[id] + 1;
           outstanding = outstanding + 1;
         end
@@ -252,9 +389,25 @@ module axi_mem_model (
 
       // retire the beat just taken
       if (axi_rvalid && axi_rready) begin
+        int k;
+        logic last;
         beats_sent = beats_sent + 1;
         previous_id = current_id;
-        if (queue_beat[current_id] == int'(queue_len[current_id][queue_head[current_id]])) begin
+        k = queue_hold[current_id][queue_head[current_id]];
+        if (k >= 0 && queue_beat[current_id] == hold_beat[k]) begin
+          hold_state[k] = HOLD_TAKEN;
+        end
+        last = queue_beat[current_id] == int'(queue_len[current_id][queue_head[current_id]]);
+        chroma_next = follow_offered && current_id == 0;
+        follow_offered = 1'b0;
+        luma_follow = current_id == 0 && last;
+        if (current_id == 0 && last) begin
+          chroma_inserted = 1'b0;
+        end
+        if (current_id == 1 && last) begin
+          insert_chroma = 1'b0;
+        end
+        if (last) begin
           queue_head[current_id] = (queue_head[current_id] + 1) % QUEUE_DEPTH;
           queue_count[current_id] = queue_count[current_id] - 1;
           queue_beat[current_id] = 0;

@@ -10,7 +10,10 @@ module inter_tb;
   localparam int MV_MAX = 131072;
   localparam int APB_MAX = 16384;
   localparam int COL_MAX = 32768;
-  localparam int CASE_MAX = 64;
+  localparam int CASE_MAX = 1024;
+  localparam int RECORD_MAX = 256;
+  localparam int HOLD_MAX = 16;
+  localparam int GUARD_MAX = 8;
 
   // timing of the bench
   localparam real    APB_PERIOD = 10.0;
@@ -23,6 +26,27 @@ module inter_tb;
   localparam longint DIRECT_BOUND = 10;
   localparam int     WARMUP_PUS = 4;
   localparam int     ERROR_LIMIT = 10;
+
+  // record kinds of case.hex
+  localparam int IDLE_PU = 1;
+  localparam int APB_RESET = 2;
+  localparam int CORE_RESET = 3;
+  localparam int AXI_TIMING = 4;
+  localparam int HELD_BEAT = 5;
+  localparam int PU_GATE = 6;
+  localparam int AR_GUARD = 7;
+  localparam int REPLAY = 8;
+
+  // release of a held beat, and its flag
+  localparam int AFTER_CYCLES = 0;
+  localparam int AFTER_OUTPUTS = 1;
+  localparam int AT_RESET = 2;
+  localparam int COMMIT_WAITS = 1;
+
+  // patterns that an AXI_TIMING record asks the R channel to show
+  localparam int COVER_THREE_IDS = 1;
+  localparam int COVER_CHROMA_BURST = 2;
+  localparam int COVER_LAST_FIRST_CHROMA = 4;
 
   // register addresses
   localparam logic [11:0] CTRL = 12'h000;
@@ -190,7 +214,12 @@ module inter_tb;
     .errors      (apb_errors)
   );
 
-  // run knobs
+  // run knobs, and the AXI presets that a segment without an AXI_TIMING record uses
+  int     preset_latency_min;
+  int     preset_latency_max;
+  int     preset_rgap_pct;
+  int     preset_arready_low_pct;
+  int     preset_order;
   int     pu_gap_pct;
   int     pu_gap_max;
   int     out_low_pct;
@@ -220,6 +249,11 @@ module inter_tb;
   longint       first_beat_cycle [PU_MAX];
   logic [31:0]  case_words [CASE_MAX];
   int           case_total;
+  int           record_total;
+  int           record_kind [RECORD_MAX];
+  int           record_segment [RECORD_MAX];
+  int           record_first [RECORD_MAX];
+  int           gate_op [PU_MAX];
   logic [63:0]  staging [PRED_MAX];
   logic [63:0]  staging_high [PRED_MAX];
 
@@ -253,6 +287,55 @@ module inter_tb;
   logic [31:0] config_value [64];
   logic        config_written [64];
   logic        apb_reset_after [APB_MAX];
+
+  // core reset of the segment
+  int     reset_arm;
+  int     reset_select;
+  logic   reset_done;
+  logic   after_reset;
+
+  // APB progress, for PUs that wait for a CTRL write
+  int     apb_progress;
+  logic   commit_open;
+  longint commit_write_cycle;
+
+  // held beats of the segment, as the bench sees them at the ports
+  int     hold_total;
+  int     hold_record [HOLD_MAX];
+  logic   hold_requested [HOLD_MAX];
+  logic   hold_taken [HOLD_MAX];
+  logic   hold_guard_failed [HOLD_MAX];
+  longint hold_request_cycle [HOLD_MAX];
+  longint hold_event_cycle [HOLD_MAX];
+
+  // reads that must not be requested early
+  int          guard_total;
+  int          guard_reads [GUARD_MAX];
+  logic [39:0] guard_low [GUARD_MAX];
+  logic [39:0] guard_high [GUARD_MAX];
+  int          guard_hits [GUARD_MAX];
+  logic        guard_failed [GUARD_MAX];
+
+  // read tracker at the AXI ports, restarted by every core reset
+  int          read_open [4];
+  int          read_beat [4];
+  int          read_head [4];
+  logic [39:0] read_address [4][16];
+  logic [7:0]  read_len [4][16];
+  longint      reads_done;
+  longint      beats_taken;
+  int          last_beat_id;
+  int          last_beat_number;
+  int          history_id [6];
+  int          history_beat [6];
+  bit          requested [longint];
+  int          replay_source;
+
+  // return patterns reached in the segment
+  int     cover_wanted;
+  int     cover_three_ids;
+  int     cover_chroma_burst;
+  int     cover_last_first_chroma;
 
   // direct PU timing
   int     direct_index;
@@ -404,14 +487,21 @@ module inter_tb;
     end
   endtask
 
-  // Scan the program for the collocated base
+  // Place col.hex at the first COL_BASE that the segment's program writes. Later pictures may move
+  // COL_BASE inside that region.
   task automatic find_col_base();
+    logic low_found;
+    logic high_found;
+    low_found = 1'b0;
+    high_found = 1'b0;
     for (int i = 0; i < apb_total; i++) begin
-      if (apb_words[i][63:56] == 8'h01 && apb_words[i][43:32] == COL_BASE_LOW) begin
+      if (apb_words[i][63:56] == 8'h01 && apb_words[i][43:32] == COL_BASE_LOW && !low_found) begin
         u_memory.col_base[31:0] = apb_words[i][31:0];
+        low_found = 1'b1;
       end
-      if (apb_words[i][63:56] == 8'h01 && apb_words[i][43:32] == COL_BASE_HIGH) begin
+      if (apb_words[i][63:56] == 8'h01 && apb_words[i][43:32] == COL_BASE_HIGH && !high_found) begin
         u_memory.col_base[39:32] = apb_words[i][7:0];
+        high_found = 1'b1;
       end
     end
   endtask
@@ -498,14 +588,58 @@ module inter_tb;
              index, apb_total, pu_total, pred_total, mv_total, col_total, u_memory.col_base);
   endtask
 
+  // Each record is a header (kind, segment, argument count) and its arguments
+  function automatic int record_length(int kind);
+    case (kind)
+      IDLE_PU, APB_RESET, REPLAY: return 1;
+      CORE_RESET, PU_GATE: return 2;
+      AR_GUARD: return 3;
+      AXI_TIMING: return 7;
+      HELD_BEAT: return 8;
+      default: return -1;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] argument(int record, int index);
+    return case_words[record_first[record] + index];
+  endfunction
+
+  function automatic int records_of(int kind);
+    int count;
+    count = 0;
+    for (int r = 0; r < record_total; r++) begin
+      if (record_kind[r] == kind) count = count + 1;
+    end
+    return count;
+  endfunction
+
   task automatic load_case_words();
     string path;
+    int k;
     path = {case_path, "/case.hex"};
     case_total = 0;
+    record_total = 0;
     if (file_exists(path)) begin
       read_words(path, 8, CASE_MAX, case_total);
-      for (int k = 0; k < case_total; k++) case_words[k] = staging[k][31:0];
-      $display("case.hex: %0d words", case_total);
+      for (int i = 0; i < case_total; i++) case_words[i] = staging[i][31:0];
+      k = 0;
+      while (k < case_total && !finished) begin
+        int kind;
+        int length;
+        kind = int'(case_words[k][31:24]);
+        length = int'(case_words[k][7:0]);
+        if (record_length(kind) < 0 || length != record_length(kind) || k + length >= case_total ||
+            record_total >= RECORD_MAX) begin
+          finish_run($sformatf("%s word %0d: record %08x does not parse", path, k, case_words[k]));
+          return;
+        end
+        record_kind[record_total] = kind;
+        record_segment[record_total] = int'(case_words[k][23:16]);
+        record_first[record_total] = k + 1;
+        record_total = record_total + 1;
+        k = k + 1 + length;
+      end
+      $display("case.hex: %0d records", record_total);
     end
   endtask
 
@@ -516,11 +650,11 @@ module inter_tb;
     out_low_pct = 20;
     out_stall_pct = 0;
     out_stall_len = 0;
-    u_memory.arready_low_pct = 25;
-    u_memory.rgap_pct = 25;
-    u_memory.latency_min = 8;
-    u_memory.latency_max = 60;
-    u_memory.switch_ids = 1'b0;
+    preset_arready_low_pct = 25;
+    preset_rgap_pct = 25;
+    preset_latency_min = 8;
+    preset_latency_max = 60;
+    preset_order = u_memory.RANDOM_ORDER;
     measure_modes = 0;
     measure_wlog = 1;
     figure_name = "";
@@ -530,10 +664,10 @@ module inter_tb;
         pu_gap_pct = 5;
         pu_gap_max = 2;
         out_low_pct = 3;
-        u_memory.arready_low_pct = 5;
-        u_memory.rgap_pct = 5;
-        u_memory.latency_min = 8;
-        u_memory.latency_max = 24;
+        preset_arready_low_pct = 5;
+        preset_rgap_pct = 5;
+        preset_latency_min = 8;
+        preset_latency_max = 24;
       end
       "core_reset": begin
         pu_gap_pct = 0;
@@ -544,11 +678,11 @@ module inter_tb;
         out_low_pct = 60;
         out_stall_pct = 2;
         out_stall_len = 40;
-        u_memory.arready_low_pct = 60;
-        u_memory.rgap_pct = 60;
-        u_memory.latency_min = 20;
-        u_memory.latency_max = 250;
-        u_memory.switch_ids = 1'b1;
+        preset_arready_low_pct = 60;
+        preset_rgap_pct = 60;
+        preset_latency_min = 20;
+        preset_latency_max = 250;
+        preset_order = u_memory.SWITCH_ORDER;
       end
       default: ;
     endcase
@@ -573,6 +707,35 @@ module inter_tb;
       end
       default: ;
     endcase
+  endtask
+
+  // AXI knobs of a segment: the run's presets, or its AXI_TIMING record
+  task automatic apply_timing(int index);
+    for (int id = 0; id < 4; id++) begin
+      u_memory.latency_min[id] = preset_latency_min;
+      u_memory.latency_max[id] = preset_latency_max;
+    end
+    u_memory.rgap_pct = preset_rgap_pct;
+    u_memory.arready_low_pct = preset_arready_low_pct;
+    u_memory.order = preset_order;
+    cover_wanted = 0;
+    for (int r = 0; r < record_total; r++) begin
+      if (record_kind[r] == AXI_TIMING && record_segment[r] == index) begin
+        for (int id = 0; id < 3; id++) begin
+          u_memory.latency_min[id] = int'(argument(r, id) >> 16);
+          u_memory.latency_max[id] = int'(argument(r, id) & 32'hFFFF);
+        end
+        u_memory.rgap_pct = int'(argument(r, 3));
+        u_memory.arready_low_pct = int'(argument(r, 4));
+        u_memory.order = int'(argument(r, 5));
+        cover_wanted = int'(argument(r, 6));
+        $display("seg%0d: read latency %0d-%0d, %0d-%0d, %0d-%0d cycles on IDs 0, 1, 2, R gaps %0d%%, AR stalls %0d%%, order %0d",
+                 index, u_memory.latency_min[0], u_memory.latency_max[0], u_memory.latency_min[1],
+                 u_memory.latency_max[1], u_memory.latency_min[2], u_memory.latency_max[2],
+                 u_memory.rgap_pct, u_memory.arready_low_pct, u_memory.order);
+      end
+    end
+    u_memory.clear_order_state();
   endtask
 
   // PU feeder
@@ -617,7 +780,8 @@ module inter_tb;
         if (pu_gap > 0) begin
           pu_gap = pu_gap - 1;
           feed_valid <= 1'b0;
-        end else if (feed_enable && !feed_pause && pu_next < pu_total && (!hold_pu[pu_next] || block_idle(pu_next))) begin
+        end else if (feed_enable && !feed_pause && pu_next < pu_total && (!hold_pu[pu_next] || block_idle(pu_next)) &&
+                     apb_progress >= gate_op[pu_next]) begin
           if (hold_pu[pu_next]) begin
             direct_index = pu_next;
             direct_waiting = 1'b0;
@@ -664,6 +828,9 @@ module inter_tb;
 
   always @(posedge clk) begin
     if (checks_on && !finished) begin
+      if (pred_valid) begin
+        check_pred_guards();
+      end
       if (pred_valid && pred_ready) begin
         last_progress = cycle;
         last_output_cycle = cycle;
@@ -750,6 +917,185 @@ module inter_tb;
     end
   end
 
+  // Track the reads at the AXI ports: every beat must belong to a read accepted since the last core reset
+  function automatic logic [7:0] burst_len(int id);
+    return read_len[id][read_head[id]];
+  endfunction
+
+  task automatic take_beat();
+    int id;
+    logic last;
+    id = int'(axi_rid);
+    last = read_beat[id] == int'(burst_len(id));
+    if (axi_rlast != last) begin
+      report($sformatf("axi_rlast %0d on beat %0d of a read of ID %0d", axi_rlast, read_beat[id], id));
+    end
+    for (int k = 0; k < hold_total; k++) begin
+      int r;
+      r = hold_record[k];
+      if (!hold_taken[k] && hold_requested[k] && int'(argument(r, 0)) == id && read_beat[id] == int'(argument(r, 2)) &&
+          read_address[id][read_head[id]][31:0] == argument(r, 1)) begin
+        held_beat_taken(k);
+      end
+    end
+    for (int k = 5; k > 0; k--) begin
+      history_id[k] = history_id[k - 1];
+      history_beat[k] = history_beat[k - 1];
+    end
+    history_id[0] = id;
+    history_beat[0] = read_beat[id];
+    count_patterns();
+    beats_taken = beats_taken + 1;
+    last_beat_id = id;
+    last_beat_number = read_beat[id];
+    if (last) begin
+      read_open[id] = read_open[id] - 1;
+      read_head[id] = (read_head[id] + 1) % 16;
+      read_beat[id] = 0;
+      if (id < 2) reads_done = reads_done + 1;
+    end else begin
+      read_beat[id] = read_beat[id] + 1;
+    end
+  endtask
+
+  task automatic accept_read();
+    int id;
+    id = int'(axi_arid);
+    read_address[id][(read_head[id] + read_open[id]) % 16] = axi_araddr;
+    read_len[id][(read_head[id] + read_open[id]) % 16] = axi_arlen;
+    read_open[id] = read_open[id] + 1;
+    requested[longint'(seg) << 40 | longint'(axi_araddr)] = 1'b1;
+    for (int k = 0; k < hold_total; k++) begin
+      int r;
+      r = hold_record[k];
+      if (!hold_requested[k] && int'(argument(r, 0)) == id && axi_araddr[31:0] == argument(r, 1)) begin
+        hold_requested[k] = 1'b1;
+        hold_request_cycle[k] = cycle;
+        $display("seg%0d: read of ID %0d at 0x%010x requested at cycle %0d, beat %0d will be held",
+                 seg, id, axi_araddr, cycle, argument(r, 2));
+        break;
+      end
+    end
+  endtask
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int id = 0; id < 4; id++) begin
+        read_open[id] = 0;
+        read_beat[id] = 0;
+        read_head[id] = 0;
+      end
+    end else if (checks_on && !finished) begin
+      if (axi_rvalid && read_open[axi_rid] == 0) begin
+        report($sformatf("R beat on ID %0d, which has no read accepted since the core reset", axi_rid));
+      end else if (axi_rvalid && axi_rready) begin
+        take_beat();
+      end
+      if (axi_arvalid) begin
+        check_guards();
+      end
+      if (axi_arvalid && axi_arready) begin
+        accept_read();
+      end
+    end
+  end
+
+  // A guarded range may be read only when the given number of luma and chroma reads have returned
+  task automatic check_guards();
+    for (int g = 0; g < guard_total; g++) begin
+      if (axi_araddr >= guard_low[g] && axi_araddr < guard_high[g]) begin
+        guard_hits[g] = guard_hits[g] + 1;
+        if (reads_done < longint'(guard_reads[g]) && !guard_failed[g]) begin
+          guard_failed[g] = 1'b1;
+          report($sformatf("AR at 0x%010x with %0d of the %0d earlier luma and chroma reads returned", axi_araddr,
+                           reads_done, guard_reads[g]));
+        end
+      end
+    end
+  endtask
+
+  // Count the return patterns that an AXI_TIMING record asks for
+  task automatic count_patterns();
+    if (history_id[2] >= 0 && history_id[0] != history_id[1] && history_id[1] != history_id[2] &&
+        history_id[0] != history_id[2]) begin
+      cover_three_ids = cover_three_ids + 1;
+    end
+    if (history_id[5] == 0 && history_beat[5] == 3 && history_id[0] == 0 && history_beat[0] == 4 &&
+        history_id[4] == 1 && history_beat[4] == 0 && history_id[3] == 1 && history_beat[3] == 1 &&
+        history_id[2] == 1 && history_beat[2] == 2 && history_id[1] == 1 && history_beat[1] == 3) begin
+      cover_chroma_burst = cover_chroma_burst + 1;
+    end
+    if (history_id[2] == 0 && history_beat[2] == 7 && history_id[1] == 0 && history_beat[1] == 0 && history_id[0] == 1) begin
+      cover_last_first_chroma = cover_last_first_chroma + 1;
+    end
+  endtask
+
+  // A held beat is taken: it must have been held, and a flagged one must find its commit still pending
+  task automatic held_beat_taken(int k);
+    int r;
+    logic [31:0] flags;
+    r = hold_record[k];
+    flags = argument(r, 7);
+    hold_taken[k] = 1'b1;
+    $display("seg%0d: held beat %0d of the read of ID %0d at 0x%08x taken at cycle %0d", seg, argument(r, 2),
+             argument(r, 0), argument(r, 1), cycle);
+    if (!u_memory.hold_release[k]) begin
+      report($sformatf("held beat %0d of the read at 0x%08x was taken before its release", argument(r, 2), argument(r, 1)));
+    end
+    if ((flags & COMMIT_WAITS) != 0 && !(commit_open && commit_write_cycle > hold_request_cycle[k])) begin
+      report($sformatf("held beat of the read at 0x%08x taken with no commit written after the read", argument(r, 1)));
+    end
+  endtask
+
+  // Vector word `word` and every prediction beat up to the end of its PU have been taken
+  function automatic logic outputs_taken(int word);
+    int pu;
+    if (word >= mv_total) return 1'b0;
+    pu = 0;
+    while (mv_first[pu + 1] <= word) pu = pu + 1;
+    return mv_count > word && pred_count >= pred_first[pu + 1];
+  endfunction
+
+  // Release the held beats
+  always @(posedge clk) begin
+    if (checks_on && !finished) begin
+      for (int k = 0; k < hold_total; k++) begin
+        int r;
+        r = hold_record[k];
+        if (hold_event_cycle[k] < 0 && outputs_taken(int'(argument(r, 5)))) begin
+          hold_event_cycle[k] = cycle;
+        end
+        if (!u_memory.hold_release[k] && u_memory.hold_state[k] == u_memory.HOLD_DUE) begin
+          case (int'(argument(r, 3)))
+            AFTER_CYCLES: u_memory.hold_release[k] = u_memory.cycle >= u_memory.hold_due_cycle[k] + longint'(argument(r, 4));
+            AFTER_OUTPUTS: u_memory.hold_release[k] = hold_event_cycle[k] >= 0 && cycle >= hold_event_cycle[k] + longint'(argument(r, 4));
+            default: ;
+          endcase
+          if (u_memory.hold_release[k] && int'(argument(r, 3)) == AFTER_OUTPUTS) begin
+            $display("seg%0d: held beat of the read at 0x%08x released at cycle %0d, %0d cycles after the outputs up to word %0d",
+                     seg, argument(r, 1), cycle, cycle - hold_event_cycle[k], argument(r, 5));
+          end else if (u_memory.hold_release[k]) begin
+            $display("seg%0d: held beat of the read at 0x%08x released at cycle %0d, held %0d cycles", seg, argument(r, 1),
+                     cycle, u_memory.cycle - u_memory.hold_due_cycle[k]);
+          end
+        end
+      end
+    end
+  end
+
+  // A guarded PU offers no prediction beat before its held beat is taken
+  task automatic check_pred_guards();
+    for (int k = 0; k < hold_total; k++) begin
+      int pu;
+      pu = int'(argument(hold_record[k], 6));
+      if (pu >= 0 && pu < pu_total && !hold_taken[k] && !hold_guard_failed[k] && pred_count >= pred_first[pu]) begin
+        hold_guard_failed[k] = 1'b1;
+        report($sformatf("pred_valid for PU %0d before the held beat of the read at 0x%08x was taken", pu,
+                         argument(hold_record[k], 1)));
+      end
+    end
+  endtask
+
   // check that the handshake outputs fall with the reset pin, inside the cycle
   always @(negedge rst_n) begin
     awaiting_commit = 1'b1;
@@ -805,8 +1151,21 @@ module inter_tb;
     u_apb.access(1'b1, address, data, unused, error, aborted);
   endtask
 
+  // STATUS bit 0 must stay high while a flagged held read is requested and its held beat not yet taken
   task automatic apb_read(logic [11:0] address, output logic [31:0] data, output logic error, output logic aborted);
     u_apb.access(1'b0, address, 32'h0, data, error, aborted);
+    if (address == STATUS && !aborted && !data[0]) begin
+      commit_open = 1'b0;
+      for (int k = 0; k < hold_total; k++) begin
+        logic [31:0] flags;
+        flags = argument(hold_record[k], 7);
+        if ((flags & COMMIT_WAITS) != 0 && hold_requested[k] && !hold_taken[k] &&
+            commit_write_cycle > hold_request_cycle[k] && u_memory.hold_state[k] != u_memory.HOLD_DROPPED) begin
+          report($sformatf("STATUS bit 0 low while beat %0d of the read at 0x%08x is still held", argument(hold_record[k], 2),
+                           argument(hold_record[k], 1)));
+        end
+      end
+    end
   endtask
 
   task automatic commit_and_wait(int op);
@@ -814,8 +1173,11 @@ module inter_tb;
     logic error;
     logic aborted;
     int polls;
+    commit_write_cycle = cycle;
     apb_write(CTRL, 32'h1, error, aborted);
     if (error) report($sformatf("seg%0d op %0d: CTRL write answered with pslverr", seg, op));
+    commit_open = 1'b1;
+    if (op > apb_progress) apb_progress = op;
     polls = 0;
     status = 32'h1;
     while (status[0] && !finished) begin
@@ -872,6 +1234,7 @@ module inter_tb;
         default: report($sformatf("seg%0d op %0d: unknown APB op %02x", seg, i, op));
       endcase
       last_progress = cycle;
+      if (i > apb_progress) apb_progress = i;
       if (apb_reset_after[i] && !segment_abort) begin
         apb_reset_event(i);
       end
@@ -955,17 +1318,19 @@ module inter_tb;
     end
   endtask
 
-  // core reset in the middle of a transfer, with reads outstanding
+  // Core reset in the middle of a transfer, with reads outstanding. Select bit 0 asks for an open R beat,
+  // bit 1 for an open PU, bit 2 for the cycle after beat 3 of a luma read with reads of IDs 0, 1 and 2 open.
   task automatic core_reset_event();
     int  arm;
     int  select;
     int  tries;
+    longint seen_beats;
     logic found;
     string pending;
     real edge_time;
 
-    arm = case_total > 0 ? int'(case_words[0]) : pu_total / 2;
-    select = case_total > 1 ? int'(case_words[1]) : 3;
+    arm = reset_arm;
+    select = reset_select;
     wait (pu_accepted >= arm || finished);
 
     // starve the PU input so that pu_ready rises while reads are still open
@@ -974,16 +1339,23 @@ module inter_tb;
     // look for every selected transfer at once, then for any of them
     found = 1'b0;
     tries = 0;
+    seen_beats = beats_taken;
     while (!found && !finished && tries < 5000) begin
       logic beat_open;
       logic pu_open;
+      logic luma_beat3;
       @(posedge clk);
       edge_time = $realtime;
       #(period_ns * 0.1);
       tries = tries + 1;
       beat_open = axi_rvalid && axi_rready;
       pu_open = pu_ready;
-      if (u_memory.outstanding > 0) begin
+      luma_beat3 = beats_taken != seen_beats && last_beat_id == 0 && last_beat_number == 3 &&
+                   read_open[0] > 0 && read_open[1] > 0 && read_open[2] > 0;
+      seen_beats = beats_taken;
+      if (select[2]) begin
+        found = luma_beat3;
+      end else if (u_memory.outstanding > 0) begin
         if (tries <= 2000) begin
           found = (!select[0] || beat_open) && (!select[1] || pu_open) && (select[1:0] != 0);
         end else begin
@@ -1009,8 +1381,12 @@ module inter_tb;
     segment_abort = 1'b1;
     feed_enable = 1'b0;
     outputs_blocked = 1'b1;
-    $display("core reset at cycle %0d, %0.0f%% into the cycle, %0d reads outstanding, open transfers:%s",
-             cycle, 100.0 * ($realtime - edge_time) / period_ns, u_memory.outstanding, pending);
+    $display("core reset at cycle %0d, %0.0f%% into the cycle, %0d reads outstanding (IDs 0, 1, 2: %0d, %0d, %0d), open transfers:%s",
+             cycle, 100.0 * ($realtime - edge_time) / period_ns, u_memory.outstanding, read_open[0], read_open[1],
+             read_open[2], pending);
+    if (select[2]) begin
+      $display("core reset after beat 3 of the luma read at 0x%010x", read_address[0][read_head[0]]);
+    end
     $display("seg%0d: %0d of %0d prediction beats and %0d of %0d vector words were taken before the reset",
              seg, pred_count, pred_total, mv_count, mv_total);
     feed_restart = feed_restart + 1;
@@ -1020,6 +1396,7 @@ module inter_tb;
     repeat (CORE_RESET_CYCLES) @(posedge clk);
     #(period_ns * 0.65);
     rst_n = 1'b1;
+    reset_done = 1'b1;
   endtask
 
   // segments
@@ -1034,31 +1411,91 @@ module inter_tb;
     segment_abort = 1'b0;
     direct_index = -1;
     direct_waiting = 1'b0;
+    apb_progress = -1;
+    commit_open = 1'b0;
     for (int i = 0; i < APB_MAX; i++) apb_reset_after[i] = 1'b0;
-    if (test == "direct" && index == 0) begin
+    for (int i = 0; i < pu_total; i++) gate_op[i] = -1;
+
+    // without records, the direct run times every direct PU that starts a picture
+    if (test == "direct" && index == 0 && records_of(IDLE_PU) == 0) begin
       for (int i = 0; i < pu_total; i++) begin
-        hold_pu[i] = case_total > 0 ? 1'b0 : (pu_words[i][24:22] == 3'd6 && pu_words[i][29]);
-      end
-      for (int k = 0; k < case_total; k++) begin
-        if (int'(case_words[k]) < pu_total) hold_pu[int'(case_words[k])] = 1'b1;
+        hold_pu[i] = pu_words[i][24:22] == 3'd6 && pu_words[i][29];
       end
     end
-    if (test == "apb_reset" && index == 0) begin
-      if (case_total > 0) begin
-        for (int k = 0; k < case_total; k++) begin
-          if (int'(case_words[k]) < apb_total) apb_reset_after[int'(case_words[k])] = 1'b1;
-        end
-      end else begin
-        for (int i = 0; i < apb_total; i++) begin
-          if (apb_words[i][63:56] == 8'h05) apb_reset_after[i] = 1'b1;
-        end
-        for (int i = 0; i < apb_total; i++) begin
-          if (apb_words[i][63:56] == 8'h03) begin
-            apb_reset_after[i] = 1'b1;
-            break;
-          end
+
+    // without records, the APB reset run resets after every 0x05 and the first 0x03
+    if (test == "apb_reset" && index == 0 && records_of(APB_RESET) == 0) begin
+      for (int i = 0; i < apb_total; i++) begin
+        if (apb_words[i][63:56] == 8'h05) apb_reset_after[i] = 1'b1;
+      end
+      for (int i = 0; i < apb_total; i++) begin
+        if (apb_words[i][63:56] == 8'h03) begin
+          apb_reset_after[i] = 1'b1;
+          break;
         end
       end
+    end
+
+    // without records, the core reset run cuts segment 0 halfway
+    reset_arm = -1;
+    reset_select = 0;
+    if (test == "core_reset" && index == 0 && seg_total > 1 && records_of(CORE_RESET) == 0) begin
+      reset_arm = pu_total / 2;
+      reset_select = 3;
+    end
+
+    // records of this segment
+    replay_source = -1;
+    hold_total = 0;
+    guard_total = 0;
+    u_memory.hold_total = 0;
+    for (int r = 0; r < record_total; r++) begin
+      if (record_segment[r] != index) continue;
+      case (record_kind[r])
+        IDLE_PU: if (int'(argument(r, 0)) < pu_total) hold_pu[int'(argument(r, 0))] = 1'b1;
+        APB_RESET: if (int'(argument(r, 0)) < apb_total) apb_reset_after[int'(argument(r, 0))] = 1'b1;
+        CORE_RESET: begin
+          reset_arm = int'(argument(r, 0));
+          reset_select = int'(argument(r, 1));
+        end
+        PU_GATE: if (int'(argument(r, 0)) < pu_total) gate_op[int'(argument(r, 0))] = int'(argument(r, 1));
+        REPLAY: replay_source = int'(argument(r, 0));
+        HELD_BEAT: begin
+          if (hold_total < HOLD_MAX) begin
+            hold_record[hold_total] = r;
+            hold_requested[hold_total] = 1'b0;
+            hold_taken[hold_total] = 1'b0;
+            hold_guard_failed[hold_total] = 1'b0;
+            hold_event_cycle[hold_total] = -1;
+            u_memory.hold(int'(argument(r, 0)), argument(r, 1), int'(argument(r, 2)));
+            hold_total = hold_total + 1;
+          end else begin
+            report($sformatf("seg%0d: more than %0d held beats", index, HOLD_MAX));
+          end
+        end
+        AR_GUARD: begin
+          if (guard_total < GUARD_MAX) begin
+            guard_reads[guard_total] = int'(argument(r, 0));
+            guard_low[guard_total] = 40'(argument(r, 1));
+            guard_high[guard_total] = 40'(argument(r, 2));
+            guard_hits[guard_total] = 0;
+            guard_failed[guard_total] = 1'b0;
+            guard_total = guard_total + 1;
+          end else begin
+            report($sformatf("seg%0d: more than %0d guarded ranges", index, GUARD_MAX));
+          end
+        end
+        default: ;
+      endcase
+    end
+    apply_timing(index);
+    reads_done = 0;
+    cover_three_ids = 0;
+    cover_chroma_burst = 0;
+    cover_last_first_chroma = 0;
+    for (int k = 0; k < 6; k++) begin
+      history_id[k] = -1;
+      history_beat[k] = -1;
     end
     feed_restart = feed_restart + 1;
     @(posedge clk);
@@ -1073,10 +1510,72 @@ module inter_tb;
     if (pred_count != pred_total) report($sformatf("seg%0d: %0d prediction beats, expected %0d", seg, pred_count, pred_total));
     if (mv_count != mv_total) report($sformatf("seg%0d: %0d vector words, expected %0d", seg, mv_count, mv_total));
     if (u_memory.outstanding != 0) report($sformatf("seg%0d: %0d AXI reads still outstanding at the end", seg, u_memory.outstanding));
+    check_scenarios();
     measure_segment();
     feed_enable = 1'b0;
     $display("seg%0d: done at cycle %0d, %0d PUs, %0d prediction beats and %0d vector words checked",
              seg, cycle, pu_accepted, pred_count, mv_count);
+  endtask
+
+  // The held beats, guarded ranges and return patterns of a segment must have been reached
+  task automatic check_scenarios();
+    for (int k = 0; k < hold_total; k++) begin
+      int r;
+      r = hold_record[k];
+      if (!hold_requested[k]) begin
+        report($sformatf("seg%0d: the read of ID %0d at 0x%08x with a held beat was never requested", seg,
+                         argument(r, 0), argument(r, 1)));
+      end else if (int'(argument(r, 3)) == AT_RESET) begin
+        if (u_memory.hold_state[k] != u_memory.HOLD_DROPPED) begin
+          report($sformatf("seg%0d: the read at 0x%08x was not open at the core reset", seg, argument(r, 1)));
+        end
+      end else if (!hold_taken[k]) begin
+        report($sformatf("seg%0d: held beat of the read at 0x%08x never taken", seg, argument(r, 1)));
+      end
+    end
+    for (int g = 0; g < guard_total; g++) begin
+      if (guard_hits[g] == 0) begin
+        report($sformatf("seg%0d: no read of the guarded range 0x%010x to 0x%010x", seg, guard_low[g], guard_high[g]));
+      end
+    end
+    if ((cover_wanted & COVER_THREE_IDS) != 0) begin
+      $display("seg%0d: %0d beats followed beats of the two other IDs", seg, cover_three_ids);
+      if (cover_three_ids == 0) report($sformatf("seg%0d: no three consecutive beats of IDs 0, 1 and 2", seg));
+    end
+    if ((cover_wanted & COVER_CHROMA_BURST) != 0) begin
+      $display("seg%0d: %0d chroma bursts between luma beats 3 and 4", seg, cover_chroma_burst);
+      if (cover_chroma_burst == 0) report($sformatf("seg%0d: no chroma burst between luma beats 3 and 4", seg));
+    end
+    if ((cover_wanted & COVER_LAST_FIRST_CHROMA) != 0) begin
+      $display("seg%0d: %0d luma last beats followed by the next beat 0 and a chroma beat", seg, cover_last_first_chroma);
+      if (cover_last_first_chroma == 0) begin
+        report($sformatf("seg%0d: no luma last beat followed by the next beat 0 and a chroma beat", seg));
+      end
+    end
+    if (replay_source >= 0) check_replay();
+  endtask
+
+  // Every address that the source segment read must be read again in this one
+  task automatic check_replay();
+    int total;
+    int missing;
+    longint key;
+    total = 0;
+    missing = 0;
+    if (requested.first(key) != 0) begin
+      do begin
+        if ((key >> 40) == longint'(replay_source)) begin
+          total = total + 1;
+          if (!requested.exists(longint'(seg) << 40 | (key & 64'hFF_FFFF_FFFF))) begin
+            missing = missing + 1;
+            if (missing <= 4) report($sformatf("seg%0d: 0x%010x, read in seg%0d, was not read again", seg,
+                                               key & 64'hFF_FFFF_FFFF, replay_source));
+          end
+        end
+      end while (requested.next(key) != 0);
+    end
+    $display("seg%0d: %0d of the %0d addresses read in seg%0d were read again", seg, total - missing, total, replay_source);
+    if (total == 0) report($sformatf("seg%0d: seg%0d read nothing to replay", seg, replay_source));
   endtask
 
   // Sum the first-beat spacing of consecutive measured PUs of one picture, after its first few PUs
@@ -1145,6 +1644,22 @@ module inter_tb;
     direct_waiting = 1'b0;
     direct_edge = 0;
     direct_checked = 0;
+    reset_done = 1'b0;
+    after_reset = 1'b0;
+    reset_arm = -1;
+    reset_select = 0;
+    apb_progress = -1;
+    commit_open = 1'b0;
+    commit_write_cycle = 0;
+    hold_total = 0;
+    guard_total = 0;
+    record_total = 0;
+    cover_wanted = 0;
+    replay_source = -1;
+    reads_done = 0;
+    beats_taken = 0;
+    last_beat_id = -1;
+    last_beat_number = -1;
     measured_cycles = 0;
     measured_blocks = 0;
     seg = 0;
@@ -1174,6 +1689,7 @@ module inter_tb;
 
     #0.1;
     configure_run();
+    apply_timing(-1);
 
     // power-on reset of both domains
     #0.1;
@@ -1194,19 +1710,16 @@ module inter_tb;
       finish_run($sformatf("missing case file %s", seg_path(0, "counts.hex")));
     end
     load_case_words();
+    for (int r = 0; r < record_total; r++) begin
+      if (record_segment[r] >= seg_total) begin
+        finish_run($sformatf("case.hex record %0d names seg%0d, the run has %0d segments", r, record_segment[r], seg_total));
+      end
+    end
 
     for (int index = 0; index < seg_total && !finished; index++) begin
       start_segment(index);
       if (finished) break;
-      if (test == "core_reset" && index == 0 && seg_total > 1) begin
-        feed_enable = 1'b1;
-        fork
-          run_program();
-          core_reset_event();
-        join
-        continue;
-      end
-      if (test == "core_reset" && index > 0) begin
+      if (after_reset) begin
         // offer the first PU while pu_ready must stay low
         feed_enable = 1'b1;
         repeat (HELD_PU_CYCLES) @(posedge clk);
@@ -1214,12 +1727,22 @@ module inter_tb;
         $display("seg%0d: first PU held for %0d cycles with pu_ready low", index, HELD_PU_CYCLES);
       end
       feed_enable = 1'b1;
+      after_reset = 1'b0;
+      if (reset_arm >= 0) begin
+        fork
+          run_program();
+          core_reset_event();
+        join
+        check_scenarios();
+        after_reset = 1'b1;
+        continue;
+      end
       run_program();
       finish_segment();
     end
 
     if (!finished) begin
-      if (test == "core_reset" && seg_total < 2) report("core_reset needs seg0 and seg1");
+      if (test == "core_reset" && !reset_done) report("the core reset run needs seg0 and seg1");
       if (test == "direct" && direct_checked == 0) report("no direct PU was timed");
       if (measure_modes != 0) begin
         if (measured_blocks == 0) begin
