@@ -1,0 +1,239 @@
+Physical design
+===============
+
+The block is one flat partition of 272.16 x 170.10 um (1.6:1) on ASAP7, with
+13 SRAM macros placed in bands that follow the data flow from west to east.
+PUs and configuration enter on the west edge, reference fills arrive from the
+north, and predicted samples and vectors leave on the east edge. The flow runs
+ORFS synthesis and then its own OpenROAD stages, each of which saves a database
+under ``build/flow/results/asap7/inter/base``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Make target
+     - Stage script
+     - Database
+   * - ``synth``
+     - ``flow/synth.tcl`` (Yosys, through ORFS)
+     - ``1_synth.odb``, netlist ``1_2_yosys.v``
+   * - ``floorplan``
+     - ``flow/floorplan.tcl``, ``flow/pdn.tcl``, ``flow/scan.tcl``,
+       ``flow/tapcell.tcl``
+     - ``2_1_floorplan.odb`` to ``2_4_tapcell.odb``
+   * - ``global-place``
+     - ``flow/global_place.tcl``
+     - ``3_1_global_place.odb``
+   * - ``place``
+     - ``flow/detail_place.tcl``
+     - ``3_2_detail_place.odb``
+
+A stage is rebuilt only when the content of its scripts changes or the stage
+before it is rebuilt, so you can touch a file without starting the flow again.
+``make check-floorplan``, ``make flow-gate`` and ``make early`` judge the placed
+block, and ``make layout-image`` draws it into ``runs/inter_placed.png``.
+
+Outline
+-------
+
+The outline is sized for 52% utilization, counting cells and macros over the
+core. Synthesis of the full RTL gives about 12,000 um2 of cells once its
+buffers are removed (85,000 cells). Scan flops (SDFH in place of DFFHQN,
+0.073 um2 more on each of 17,860 flops), taps, port buffers and the repair at
+global placement bring this to 14,900 um2. With 9,169 um2 of macros the core
+needs
+
+.. math::
+
+   A_{core} = \frac{14\,900 + 9\,169}{0.52} \approx 46\,300\ \mathrm{um^2}
+
+which at 1.6:1 is 272.16 x 170.10 um. The die takes these sizes. Inside a
+margin of four rows (1.08 um) on each side the core is 5000 sites of 0.054 um
+by 622 rows of 0.27 um, or 270.00 x 167.94 um (45,344 um2), so the placed
+block is at 53.0%. The plan's first estimate of
+7,000 to 8,800 um2 of cells would have fitted in 230 x 144 um. There the
+measured cells fill 77% of the free area and leave no room for the clock tree
+and hold buffers.
+
+Macro placement
+---------------
+
+The plan's bands were drawn on a 225 um outline. ``flow/floorplan.tcl`` scales
+each band edge by the die width (272.16 / 225 = 1.21), while the luma columns
+and their channel keep their absolute widths. Every macro is found by its
+instance path and placed R0 (pins west) or MY (pins east), so that its M4 pins
+escape horizontally.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band (x, um)
+     - Macros
+     - Placement
+   * - 0 to 34
+     - none
+     - PU input registers and FIFO, APB slave, reset synchronizers
+   * - 34 to 85
+     - ``u_mv_derive.u_above_even`` (MY), ``u_above_odd`` (R0),
+       ``u_col_prefetch.u_col_ram`` (R0)
+     - Above-row SRAMs on the south edge with their pins facing a 9 um
+       channel; collocated SRAM on the north edge, pins toward the PU decode
+   * - 85 to 114
+     - none
+     - Scheduler, tag arrays, miss queue and AXI master under the north pins
+   * - 114 to 171
+     - ``u_ref_cache.u_luma_bank0`` and ``1`` (MY), ``2`` and ``3`` (R0),
+       ``u_luma_filter.u_hpass_ram0`` (MY), ``u_hpass_ram1`` (R0)
+     - Two columns 16.72 um wide with a 23.6 um channel. The banks hang from
+       the north edge (84 um), the horizontal-pass SRAMs stand on the south
+       edge (42 um), and the 41.9 um gap between them holds the vertical
+       filter
+   * - 171 to 229
+     - ``u_ref_cache.u_chroma_bank0`` and ``1`` (MY)
+     - Back to back with the east luma column at the north edge, pins east
+       toward the chroma filters
+   * - 229 to 272
+     - ``u_bipred.u_hyp_luma_ram``, ``u_hyp_chroma_ram`` (MY)
+     - Stacked at mid height, pins east, with 26.8 um left for averaging,
+       packers and output FIFOs
+
+Rows are cut under each macro with a halo of 2.16 um (40 sites) left and
+right and 1.08 um (4 rows) above and below, which keeps cells off the pin
+edges. Row segments shorter than 14 um are removed, so no row is too short
+for its taps. During global placement a 6 um strip beside each pin edge is
+held at 50% density, which leaves room for the hold buffers that the SRAM
+inputs need at the fast corner. The legalizer takes such blockages as hard,
+so the detailed placement stage removes them first.
+
+Pins
+----
+
+Pins are placed by edge with ``place_pins`` on M4 (west and east) and M5
+(north). ``flow/pins.tcl`` holds the plan and is used twice: at the floorplan,
+and again after a first placement of the cells, which lets the placer order
+the pins within each region.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Span
+     - Ports
+   * - west
+     - at y = 3 um
+     - ``clk``, at the southwest corner where the SoC's clock spine drops
+   * - west
+     - 3% to 20% of the height
+     - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+   * - west
+     - 22% to 48%
+     - ``apb_*``, including ``apb_clk`` and ``apb_rst_n``
+   * - west
+     - 51% to 97%
+     - ``pu_*``
+   * - north
+     - 32% to 67% of the width
+     - ``axi_*``
+   * - east
+     - 4% to 96% of the height
+     - ``pred_*``, ``mv_*``
+
+Power grid
+----------
+
+The grid keeps M6 and M7 free for the clock trunks and signals. Cell rails on
+M1 and M2 are strapped on M5, and the main mesh is on M8 and M9, joined to M5
+by via stacks that leave only small landing pads on M6 and M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - Rails on every row
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4 (VDD and VSS 0.19 apart)
+     - Straps, over the SRAMs too
+   * - M8
+     - horizontal
+     - 1.6
+     - 7.2 (VDD and VSS 3.6 apart)
+     - Mesh
+   * - M9
+     - vertical
+     - 1.6
+     - 7.2 (VDD and VSS 3.6 apart)
+     - Mesh and block supply pins
+
+The SRAMs have their supply pins on M4 rails, which the M5 straps cross every
+5.4 um, so each 16.72 um wide macro gets three V4 contacts per rail. The stacked
+vias from M5 to M8 are spaced with a cut pitch of 0.08 um, to meet the V6 and
+V7 spacing of 45 nm, and the M8 to M9 vias at 0.114 um.
+
+The supply is fed from SoC bumps over the block. They stand on a grid of
+25 um in x and 50 um in y with VDD and VSS alternating, so that each rail's
+bumps are 50 um apart. A 16 um pad covers two or three M9 straps of its own
+net, and every such strap is a feed point. ``make feed-points`` lists the
+bumps and the points for the sign-off configuration, and
+:doc:`integration` gives them to the SoC.
+
+Scan
+----
+
+Every DFFHQN flop is replaced by the SDFH of the same drive and Vt after the
+floorplan, with ``SE`` on ``scan_en``. The two reset synchronizers use
+DFFASRHQN and stay plain, because no ASAP7 scan flop has an asynchronous
+reset. After the first placement the flops are stitched by location into 16
+chains: chains 0 to 14 share the ``clk`` flops in equal horizontal stripes and
+chain 15 holds the ``apb_clk`` flops. Within a stripe a chain runs east along
+the lower half and back west along the upper half, so that it starts and ends
+near the west pins. No chain ends on a synchronizer's first stage. Because
+SDFH has only a QN output, the data inverts at every stage.
+
+Clock
+-----
+
+``clk`` enters at the southwest corner on M4. Synthesis gates every register
+group that shares an enable of four or more flops with an ``ICGx1``; the scan
+stage moves each gate to SLVT and ties its test enable to ``scan_en``. Until
+the tree is built the clock is ideal, and clock wires are estimated on M5
+(``set_wire_rc -clock -layer M5``) because the platform's default of
+51 ohm/um is nearly three times M5's.
+
+Libraries and settings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - Value
+     - Reason
+   * - ``ASAP7_USE_VT``
+     - ``LVT RVT SLVT``
+     - LVT first gives the flops, ties and taps; SLVT stays under 25% of cells
+   * - ``ADDER_MAP_FILE``
+     - empty
+     - The stock full-adder map is slow at this clock
+   * - ``SYNTH_ARGS``
+     - ``-noabc``
+     - ABC maps once, for the clock period, after the flops are mapped
+   * - ``DONT_USE_CELLS``
+     - platform list and ``DFFHQx4``
+     - DFFHQx4 has no scan twin. It goes on make's command line, because the
+       platform sets the list itself
+   * - ``CORNER``
+     - ``WC``
+     - Synthesis maps for the slow corner
+   * - ``MIN_ROUTING_LAYER``, ``MAX_ROUTING_LAYER``
+     - M2, M7
+     - M8 and M9 carry the power mesh only

@@ -1,0 +1,119 @@
+# Physical flow of the inter block
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+FLOW_WORK    ?= build/flow
+FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/inter/base
+FLOW_LOGS     = $(FLOW_WORK)/logs/asap7/inter/base
+FLOW_STAMPS   = $(FLOW_WORK)/stamps
+FLOW_THREADS ?= 8
+FLOW_VERILOG ?= $(sort $(wildcard rtl/*.sv))
+FLOW_SDC     ?= constraints/func.sdc
+FLOW_PLACED   = $(FLOW_RESULTS)/3_2_detail_place.odb
+FLOW_IMAGE   ?= runs/inter_placed.png
+FLOW_EARLY   ?= build/early
+
+# The platform sets its own list, so DFFHQx4 (no scan twin) goes on the command line
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+CONSTRAINT_FILES = $(wildcard constraints/*.sdc constraints/*.tcl)
+
+flow_setting = $(strip $(shell sed -n 's/^export $(1) *= *//p' $(FLOW_DIR)/config.mk))
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(FLOW_DIR)/config.mk) \
+  WORK_HOME=$(abspath $(FLOW_WORK)) \
+  VERILOG_FILES="$(abspath $(FLOW_VERILOG))" \
+  DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+  NUM_CORES=$(FLOW_THREADS)
+
+STAGE_ENV = FLOW_RESULTS=$(FLOW_RESULTS) FLOW_THREADS=$(FLOW_THREADS) FLOW_SDC=$(FLOW_SDC) FLOW_TEST_CONTROLS_FREE=1 \
+  MIN_ROUTING_LAYER=$(call flow_setting,MIN_ROUTING_LAYER) \
+  MAX_ROUTING_LAYER=$(call flow_setting,MAX_ROUTING_LAYER)
+
+# Run one openroad stage script and keep its log
+define run_stage
+	@mkdir -p $(FLOW_LOGS)
+	@echo "flow: $(2) -> $@"
+	@start=$$(date +%s); \
+	$(STAGE_ENV) openroad -no_init -exit -log $(FLOW_LOGS)/$(1).log $(FLOW_DIR)/$(2) \
+	  > /dev/null || { tail -n 40 $(FLOW_LOGS)/$(1).log; exit 1; }; \
+	test -f $@ || { echo "flow: $(2) wrote no $@"; exit 1; }; \
+	echo "flow: $(1) took $$(( $$(date +%s) - start )) s"
+endef
+
+# Stamp a stage's inputs by content, so that a touched but unchanged file rebuilds nothing
+define content_stamp
+$(FLOW_STAMPS)/$(1).sha: FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2) /dev/null; echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) inputs changed"; fi
+endef
+
+$(eval $(call content_stamp,synth,$(FLOW_VERILOG) $(FLOW_DIR)/config.mk $(FLOW_DIR)/synth.tcl,$(FLOW_VERILOG) $(FLOW_DONT_USE)))
+$(eval $(call content_stamp,floorplan,$(FLOW_DIR)/common.tcl $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pins.tcl $(CONSTRAINT_FILES),$(FLOW_SDC)))
+$(eval $(call content_stamp,pdn,$(FLOW_DIR)/common.tcl $(FLOW_DIR)/pdn.tcl))
+$(eval $(call content_stamp,scan,$(FLOW_DIR)/common.tcl $(FLOW_DIR)/scan.tcl))
+$(eval $(call content_stamp,tapcell,$(FLOW_DIR)/common.tcl $(FLOW_DIR)/tapcell.tcl))
+$(eval $(call content_stamp,global_place,$(FLOW_DIR)/common.tcl $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/scan_chains.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/config.mk $(CONSTRAINT_FILES)))
+$(eval $(call content_stamp,detail_place,$(FLOW_DIR)/common.tcl $(FLOW_DIR)/detail_place.tcl $(CONSTRAINT_FILES)))
+
+# Synthesis through ORFS, cleared first so that ORFS's own timestamps can't skip it
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sha
+	@echo "flow: synthesis of $(words $(FLOW_VERILOG)) files"
+	@rm -f $(FLOW_RESULTS)/1_* $(FLOW_RESULTS)/mem*.json $(FLOW_RESULTS)/clock_period.txt
+	@mkdir -p $(FLOW_LOGS)
+	@start=$$(date +%s); \
+	TMPDIR=/tmp $(ORFS) synth > $(FLOW_LOGS)/synth.log 2>&1 || { tail -n 40 $(FLOW_LOGS)/synth.log; exit 1; }; \
+	grep -m1 "Chip area" $(FLOW_WORK)/reports/asap7/inter/base/synth_stat.txt; \
+	echo "flow: synth took $$(( $$(date +%s) - start )) s"
+
+$(FLOW_RESULTS)/2_1_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floorplan.sha
+	$(call run_stage,2_1_floorplan,floorplan.tcl)
+
+$(FLOW_RESULTS)/2_2_pdn.odb: $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_STAMPS)/pdn.sha
+	$(call run_stage,2_2_pdn,pdn.tcl)
+
+$(FLOW_RESULTS)/2_3_scan.odb: $(FLOW_RESULTS)/2_2_pdn.odb $(FLOW_STAMPS)/scan.sha
+	$(call run_stage,2_3_scan,scan.tcl)
+
+$(FLOW_RESULTS)/2_4_tapcell.odb: $(FLOW_RESULTS)/2_3_scan.odb $(FLOW_STAMPS)/tapcell.sha
+	$(call run_stage,2_4_tapcell,tapcell.tcl)
+
+$(FLOW_RESULTS)/3_1_global_place.odb: $(FLOW_RESULTS)/2_4_tapcell.odb $(FLOW_STAMPS)/global_place.sha
+	$(call run_stage,3_1_global_place,global_place.tcl)
+
+$(FLOW_RESULTS)/3_2_detail_place.odb: $(FLOW_RESULTS)/3_1_global_place.odb $(FLOW_STAMPS)/detail_place.sha
+	$(call run_stage,3_2_detail_place,detail_place.tcl)
+
+.PHONY: synth floorplan global-place place early check-floorplan flow-gate layout-image grade grade-check feed-points FORCE
+FORCE:
+
+synth: $(FLOW_RESULTS)/1_synth.odb
+floorplan: $(FLOW_RESULTS)/2_4_tapcell.odb
+global-place: $(FLOW_RESULTS)/3_1_global_place.odb
+place: $(FLOW_PLACED)
+
+# Constraints and taps on the placed block
+early: $(FLOW_PLACED)
+	signoff run signoff/inter.toml --early $(FLOW_PLACED) --out $(FLOW_EARLY)
+
+check-floorplan: $(FLOW_PLACED)
+	python3 scripts/check_floorplan.py $(FLOW_PLACED)
+
+# CI gate after global placement
+flow-gate: $(FLOW_RESULTS)/3_1_global_place.odb
+	python3 scripts/flow_gate.py $(FLOW_RESULTS)/3_1_global_place.odb
+
+layout-image: $(FLOW_PLACED)
+	python3 scripts/layout_image.py $(FLOW_PLACED) $(FLOW_IMAGE)
+
+grade:
+	python3 scripts/grade.py
+
+grade-check:
+	python3 scripts/grade.py --check
+
+# Feed points of the supply bumps, for the sign-off configuration's [power] table
+feed-points: $(FLOW_RESULTS)/2_2_pdn.odb
+	python3 scripts/feed_points.py $(FLOW_RESULTS)/2_2_pdn.odb
