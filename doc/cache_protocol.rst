@@ -59,8 +59,11 @@ these steps:
    waits in the miss list until the reading tile's pass has ended. Each cache
    keeps the entries of its lines in flight, up to eight, in a line FIFO in
    request order.
-#. Returns. The master takes every beat into one beat buffer of two beats,
-   shared by IDs 0, 1 and 2, in arrival order. ``axi_rready`` is high only
+#. Returns. The master takes every beat into one beat buffer of three
+   beats (the models use two, which is where beats collide first), shared by
+   IDs 0, 1 and 2, in arrival order. The third entry covers the cycle that
+   the registered ``axi_rready`` needs to fall, so the link can run at one
+   beat per cycle. ``axi_rready`` is high only
    while the buffer can take the beat that may arrive, because the ID of
    the next beat is not known before it arrives.
 #. Bank writes. The head beat of the buffer is routed by its ID. It goes to

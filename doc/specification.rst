@@ -427,8 +427,9 @@ horizontal-pass SRAM in the same time. A bi-predicted 16x16 block is two
 tiles, 184 cycles, against the limit of 200. Chroma (11 rows of 8 pairs,
 44 cycles per pass at 4 lanes) runs beside it on its own lanes. ``LANES`` = 4
 is the least that meets the throughput and the most that the 64-bit banks
-and horizontal-pass SRAMs can feed. The RTL takes ``LANES`` from 2 to 4, with
-the pass times scaling as ``4 / LANES``.
+and horizontal-pass SRAMs can feed. The RTL takes ``LANES`` from 2 to 4. At
+2 lanes the pass times double. ``LANES`` = 3 runs at the rate of 2 lanes,
+because each 64-bit word holds four samples.
 
 A 32x32 bi-predicted unit has a 39-row window per hypothesis, more than the
 32 rows that the cache holds per hypothesis, so its lower tiles refetch some
@@ -441,3 +442,30 @@ A symmetric block's second vector mirrors the first, so its two windows move
 apart from block to block and cannot stay resident. A dual-hypothesis block
 with equal distances keeps both windows at one place in two buffers, and hits
 once the cache is warm.
+
+Size
+~~~~
+
+The plan estimated about 50,000 placed cells (7,000 to 8,800 um2 of cells).
+The first synthesis of the full RTL at ``LANES`` = 4 gives 89,742 cells and
+12,100 um2 of standard cells, and the placed block holds 14,830 um2 of cells
+once scan flops, taps, port buffers and placement repair are added. The
+planned size is therefore corrected to about 90,000 synthesized cells. The
+function was not cut and nothing was added to reach a size. The difference
+comes from three places that the estimate did not carry:
+
+* Storage in flops: 17,868 registers in all, among them 1,568 tag bits, about
+  1,460 bits of configuration and shadow registers, the neighbor store of the
+  vector derivation (40 entries of 70 bits), the row aligners of the cache,
+  the 16-beat chroma hold buffer of the packer and the FIFOs.
+* The filter lanes: the vertical passes work on 16-bit intermediate samples,
+  so each of the four luma and four chroma lanes has carry-save trees about
+  twice as wide as an 8-bit datapath. The two filters map to about 34,000
+  cells.
+* The direct-PU path of DR6 needs both components of both vectors scaled in
+  the same two cycles, so the vector derivation has four 16 x 16 scaling
+  multipliers.
+
+The locked cell limit is a ceiling of 100,000, and the size check allows 1.5
+times that in the synthesized netlist, so the corrected size stays inside
+both.
