@@ -45,8 +45,9 @@ Running the bench
 per run with its run time and verdict, followed by any figure that the run
 printed. The log of each run is kept as ``build/tb/<run>.log``. To repeat one
 run, use ``make bench-one TEST=<run>``, and add plusargs with
-``TB_ARGS="+seed=7"``. The longest run, ``commit``, takes about 22,600
-``clk`` cycles, and the twelve runs together take about 2 s of simulation.
+``TB_ARGS="+seed=7"``. The longest runs, ``modes`` and ``commit``, take about
+22,900 and 22,600 ``clk`` cycles, and the twelve runs together take about
+3 s of simulation.
 
 .. list-table:: Plusargs
    :header-rows: 1
@@ -196,8 +197,10 @@ starts.
      - PUs accepted before the reset is armed, and the transfers that must be
        open when ``rst_n`` falls: bit 0 an R beat, bit 1 a PU, bit 2 the
        cycle after beat 3 of a luma read with reads of IDs 0, 1 and 2
-       outstanding. The segment ends at the reset, and the next one starts
-       with the held PU phase of "Core reset run".
+       outstanding. Bit 3 adds to bit 2 that ``pu_ready`` has been low for
+       the last 16 cycles with ``pu_valid`` high, so the PU FIFO is full.
+       The segment ends at the reset, and the next one starts with the held
+       PU phase of "Core reset run".
    * - 4
      - AXI timing
      - Read latency of IDs 0, 1 and 2 (one word each, lowest in bits 31:16,
@@ -229,6 +232,10 @@ starts.
      - replay
      - Source segment. Every address that the source segment read must be
        read again in this segment.
+   * - 9
+     - line reads
+     - Number of luma reads (ID 0) and of chroma reads (ID 1) that the
+       segment must request, as in "Line reads".
 
 Without records, the ``direct`` run times every direct PU that starts a
 picture, the ``apb_reset`` run resets after every 0x05 and after the first
@@ -356,6 +363,14 @@ Checks in every run
    * - ``pu_ready`` after a core reset
      - Low from the fall of ``rst_n`` until the bench issues the next write of
        1 to ``CTRL``. The power-on reset counts as a core reset.
+   * - Line reads
+     - At the end of a segment that has a line reads record, the number of
+       reads of ID 0 and of ID 1 accepted in the segment equals the record.
+   * - ``STATUS`` picture count
+     - In every ``STATUS`` read, bits 15:8 are at most the number of PUs with
+       ``pic_end`` taken since the last core reset. At the end of a segment
+       that runs to its end, after the 400 drain cycles, the bench reads
+       ``STATUS`` once more and bits 15:8 must equal that number modulo 256.
    * - ``apb_pready``, ``apb_pslverr``
      - High only in an access phase (``apb_psel`` and ``apb_penable`` high),
        ``apb_pslverr`` only together with ``apb_pready``. ``apb_pready`` is
@@ -388,8 +403,10 @@ Runs
        activity run for power.
      - Prints ``FIGURE bi_block_cycles N``.
    * - ``modes``
-     - Every mode and PU size, P and B pictures, several pictures.
-     - None.
+     - Every mode and PU size, P and B pictures, several pictures. ``seg1``
+       is a P picture on padded line strides in which every lower PU of a
+       2NxN split takes D in place of C.
+     - See "Neighbor D and padded strides".
    * - ``edges``
      - Windows beyond every picture edge and the largest vectors.
      - None.
@@ -400,7 +417,9 @@ Runs
        between two B pictures and sweeps the late collocated beat.
      - The 0x04 write gets ``apb_pslverr``. See "Cache scenarios".
    * - ``apb_reset``
-     - APB reset alone, mid-traffic and during a commit.
+     - APB reset alone, mid-traffic and during a commit. ``seg1`` adds 32
+       intra pictures of one LCU, each after its own commit, so that the
+       picture count passes 32.
      - See "APB reset run".
    * - ``core_reset``
      - Core reset alone during a transfer with reads outstanding, twice,
@@ -447,6 +466,40 @@ the first and last PU of the window in each segment. The light back-pressure
 of these runs (3% on the outputs) rarely stalls the output FIFO, so the figure
 is the design's own block time.
 
+Line reads
+~~~~~~~~~~
+
+The generator replays every segment through the cache geometry of
+:doc:`specification`, section "Reference cache": the clamped 23 x 23 and
+11 x 11 windows, the index and tag of each line, tiles in the order of
+:doc:`interface`, section "Prediction output order", with the first
+hypothesis of a processing unit before the second, and every tag cleared at
+each commit. A line is read when its entry holds another tag or is not
+valid, and is then resident. The line reads record of the segment gives the
+resulting numbers of luma and chroma reads. A hit never reads, so a tag or
+valid bit that is lost shows as an extra read, and one that is kept too long
+shows as a missing read. The collocated reads (ID 2) are not counted,
+because the prefetch may read ahead. A segment that a core reset cuts has no
+record. The check was seen to fail on a case that asks for one luma read
+more than the geometry gives.
+
+Neighbor D and padded strides
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``seg1`` of ``modes`` is a P picture 64x128 whose ``STRIDE`` holds 9 luma
+and 20 chroma lines per line row, more than the picture needs (4 and 8).
+The upper half of LCU 0 is made of 16x16 CUs split 2NxN into forward PUs with
+reference index 0, and the rest is intra. For the lower PU of each CU the
+block C lies in the CU to the right, which is not yet decoded, so D takes its
+place. The horizontal vectors grow from left to right in the upper PUs and
+lie far to the left in the lower ones, so that the median of A, B and D is
+D's own component, which no other PU of the picture has. A wrong or stale
+D therefore changes the vector word. The vertical vectors place the
+chroma window of the *n*-th PU on chroma line row *n*, so that every line
+row of the picture starts a window. The generator checks both properties
+and stops when a draw misses one. It was seen to stop with the order of the
+upper vectors reversed, and with the windows folded onto eight line rows.
+
 Direct run
 ~~~~~~~~~~
 
@@ -489,13 +542,14 @@ program should be written as if no reset happened.
        vector word and AXI transfer as in every run, so the core must keep
        working on its shadow copy.
    * - Release
-     - Releases ``apb_rst_n`` 60% into a cycle and starts a read of the
-       lowest config register that the program has written, in the first
-       ``apb_clk`` cycle after the release. It then reads every other
-       written config register and ``STATUS``.
+     - Releases ``apb_rst_n`` 60% into a cycle and starts a read in the
+       first ``apb_clk`` cycle after the release: of the lowest config
+       register that the program has written after the first, third, ...
+       reset of the run, of ``STATUS`` after the second, fourth, ... It then
+       reads every written config register and ``STATUS``.
      - One wait state on each access. Each config register reads back its
        written value on the fields of the register table. ``STATUS`` bit 0
-       is 0.
+       is 0, and its picture count is checked as in every run.
    * - Pending commit
      - If a commit was pending before the reset, waits until either the
        first vector word of the waiting picture is taken (the core had
@@ -512,8 +566,11 @@ its PUs after which the reset is armed and the transfers that must be open
 when ``rst_n`` falls. ``seg0`` is cut with an R beat (``axi_rvalid`` and
 ``axi_rready`` high) and a PU (``pu_valid`` and ``pu_ready`` high) open.
 ``seg1`` is cut in the cycle after beat 3 of a luma read, while reads of IDs
-0, 1 and 2 are outstanding. Its collocated read of LCU 1 is held, so that
-ID 2 is still open at that time. ``seg2`` is the cut picture again.
+0, 1 and 2 are outstanding and the PU input has refused the offered PU for 16
+cycles. Its collocated read of LCU 1 is held, so that ID 2 is still open at
+that time and vector derivation waits with the PU FIFO full. The reset
+must empty that FIFO, or ``pu_ready`` never rises after the commit. ``seg2``
+is the cut picture again.
 
 .. list-table::
    :header-rows: 1
@@ -658,22 +715,134 @@ range, a replay of the wrong segment, the two return orders swapped, a
 collocated beat released before the commit was written, a held address that
 is never read, a memory model that keeps its reads over the core reset, one
 that ignores held beats, a ``STATUS`` read forced to 0, and a collocated
-entry of picture B replaced by picture A's.
+entry of picture B replaced by picture A's. The full PU input of the core
+reset (bit 3) fails in the same way when it is not reached, as seen on a case
+without the held collocated beat, and the picture count check fails on a
+design whose most significant count synchronizer is inverted.
+
+Mutation check
+--------------
+
+The sign-off mutant check runs the bench on single mutants of the RTL. You
+start it with
+``signoff run signoff/inter.toml --only design,bench,coverage,mutants -j 6``
+(about six minutes), and add ``--seed 2`` for another draw. Of the 30
+mutants drawn over all modules, 26 must make some run fail or hang, and 14
+of the 20 drawn in control logic. ``mutants/mutants.csv`` in the output
+folder gives each mutant with its verdict and the run that caught it, and
+``mutants/runs/NUMBER.log.cmd`` repeats that run.
+
+.. list-table:: Results
+   :header-rows: 1
+
+   * - Draw
+     - All modules
+     - Control logic
+   * - default
+     - 29 of 30 caught, 1 proved equivalent and replaced
+     - 20 of 20 caught
+   * - ``--seed 2``
+     - 28 of 30 caught, 1 proved equivalent and replaced
+     - 15 of 20 caught
+
+These checks catch mutants that earlier versions of the bench let
+through:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Mutant
+     - Run
+     - Why it fails
+   * - One carry of the chroma line-number adder of the miss list lost
+     - ``modes`` ``seg1``
+     - With 20 chroma lines per line row, the windows that start on line
+       rows 13 and 14 are read 256 lines too low, so their samples differ.
+   * - A luma valid bit of hypothesis 1 that toggles every cycle
+     - ``edges``, ``commit``, ``core_reset``, ``fill_pass``, ``large``
+     - A lookup that finds the line not valid reads it again, which adds to
+       the line reads. The samples do not change.
+   * - The synchronizer of bit 7 of the picture count inverted
+     - every run
+     - The count reads 128 or more with fewer pictures taken.
+   * - Stage 1 of the synchronizer of bit 5 of the picture count held in
+       reset (``--seed 2``)
+     - ``apb_reset``
+     - The exact count at the end of ``seg1`` (34) has Gray bit 5 set.
+   * - The D entry of diagonal 10 written in the wrong update step
+     - ``modes`` ``seg1``
+     - The lower PUs of the CUs at (32, 0) and (48, 16) get another D, and
+       the median no longer picks D.
+   * - The PU FIFO count kept over a core reset
+     - ``core_reset`` ``seg1``
+     - The reset comes with the PU FIFO full. The count stays at the FIFO's
+       capacity, so ``pu_ready`` never rises after the commit and the
+       watchdog ends the run.
+
+The survivors below change no output, change only the timing or order that
+the specification leaves free, or need a stimulus that the bench does not
+send:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Reason
+   * - ``inter_luma_filter``: ``win_group[1]`` stuck at 0 while
+       ``win_valid`` is low (default draw)
+     - The group counter changes only while no window row is held. The next
+       row taken loads it with 0, and its copy in the next stage is used only
+       with its valid flag, which follows ``win_valid``. No output changes,
+       but the proof of this runs out of time.
+   * - ``inter_fifo`` of the luma filter: ``in_ready`` stuck at 1
+       (``--seed 2``)
+     - The vertical pass issues only against free places of that FIFO, so
+       it never overflows. No output changes.
+   * - ``inter_bipred_path``: the luma path advances only on ``out_ready``
+       (``--seed 2``)
+     - An empty output register waits for the next ``out_ready``. Timing
+       only.
+   * - ``inter_mv_derive``: ``update_step_q`` not restarted when a PU is
+       taken (``--seed 2``)
+     - The update passes through its idle step 3 before steps 0 to 2, one
+       cycle later. Timing only.
+   * - ``inter_axi_master``: the chroma turn of the AR arbitration ignored
+       (``--seed 2``)
+     - Only the order of the reads changes, which is free.
+   * - ``inter_col_prefetch``: bit 11 of the next LCU to fetch inverted
+       every cycle (``--seed 2``)
+     - The prefetch launches on every second cycle only, from its own address
+       counter. Timing only.
+   * - ``inter_col_prefetch``: bit 2 of the LCU count stuck at 1 in the
+       beyond-the-picture test (``--seed 2``)
+     - It matters only for a direct PU outside the picture, whose prediction
+       is undefined, so the bench sends none. A run that checks only that
+       such a PU does not stall the block would catch it.
+   * - ``inter_cache_luma_reader``: the row strobe pipeline not cleared by
+       the core reset (``--seed 2``)
+     - It empties itself in three cycles of the 24-cycle core reset. A core
+       reset over a single ``clk`` edge at ten points of ``core_reset``
+       ``seg0`` did not expose it either.
 
 What is not checked
 -------------------
 
-* The arbitration order between AXI IDs and the number of reads are not
-  checked. Addresses are checked only where a scenario guards a range or
-  asks for a replay.
+* The arbitration order between AXI IDs is not checked, nor the number of
+  collocated reads. Addresses are checked only where a scenario guards a
+  range or asks for a replay, and otherwise through the data that they
+  return.
 * The order between a PU's vector words and its prediction beats is free,
   so it is not checked. Each port is checked in its own order.
 * ``axi_rresp`` is always 0, and ``scan_out``, ``scan_en`` and ``test_mode``
   are not exercised.
 * ``apb_pprot`` is 0 and ``apb_pstrb`` is all ones on writes. Partial strobes
   and reads of unmapped addresses are not tried.
-* The ``STATUS`` busy bit and picture count are checked only where a case
-  reads them with a 0x06 operation.
+* The ``STATUS`` busy bit is checked only where a case reads it with a 0x06
+  operation. The picture count is exact only at the end of a segment. In
+  other reads it is held to its upper bound, because the synchronizers may
+  show an older value.
 * Latency is checked only for direct PUs, and block time only in the runs
   that print a figure. A figure above 200 fails only ``dual_sym``. The
   workload figure is held to its limit by the sign-off goal

@@ -30,6 +30,7 @@ HELD_BEAT = 5
 PU_GATE = 6
 AR_GUARD = 7
 REPLAY = 8
+LINE_READS = 9
 
 # Release of a held beat, and its flags
 AFTER_CYCLES = 0
@@ -42,6 +43,7 @@ NO_PU = 0xFFFFFFFF
 CUT_BEAT = 1
 CUT_PU = 2
 CUT_LUMA_BEAT3 = 4
+CUT_INPUT_FULL = 8
 
 # AXI return orders, and the patterns that a segment must show
 RANDOM_ORDER = 0
@@ -420,6 +422,15 @@ def estimate(segment):
     return stats
 
 
+def line_reads(segment):
+    """Luma and chroma line reads of a whole segment."""
+    reads = [0, 0]
+    for _, missing in tile_misses(segment):
+        reads[0] += missing[0]
+        reads[1] += missing[1]
+    return reads
+
+
 def misses_after(segment, first, last):
     """Lines fetched by PUs first..last of a segment."""
     return sum(sum(missing) for index, missing in tile_misses(segment) if first <= index <= last)
@@ -762,8 +773,53 @@ def case_modes(rng):
         segment = modes_segment(rng)
         modes, sizes = coverage([segment])
         if len(modes) == 8 and len(sizes) == len(INTER_SIZES) and estimate(segment)["cycles"] < 17000:
-            return [segment], []
+            return [segment, corner_segment(rng, segment)], []
     raise RuntimeError("no draw covers every mode and size")
+
+
+def corner_segment(rng, previous):
+    """P picture 64x128 on padded strides; 16x16 CUs split 2NxN in the upper half of LCU 0, intra below.
+
+    Each lower PU takes D in place of C, which is not yet decoded, and its median picks D's x component.
+    """
+    bases = plane_bases(17)
+    segment = Segment(bases[2], previous=previous)
+    cfg = picture_config(64, 128, 0, bases, dist=[[1, 2, 3, 4], [1, 1, 1, 1]])
+    cfg.luma_stride += 5
+    cfg.chroma_stride += 12
+    segment.configure(cfg)
+    segment.apb.append(apb_commit())
+    builder = segment.picture(cfg, (1, 0))
+    line_rows = cfg.height // 8
+    upper_x = set()
+    first_rows = set()
+
+    for x, y, size in coding_units(cfg.width, cfg.height, lambda x, y, s: y < 32 and s > 16):
+        if y >= 32:
+            builder.add(x, y, size, size, m.INTRA)
+            continue
+        for py in (y, y + 8):
+            # upper PUs grow from left to right, lower PUs lie far left, all unique
+            if py > y:
+                mvx = -112 - rng.randint(0, 15)
+            else:
+                mvx = [-48, -20, 12, 40][x // 16] + rng.randint(0, 7)
+                while mvx in upper_x or mvx == 0:
+                    mvx += 1
+                upper_x.add(mvx)
+
+            # chroma window of the n-th PU on chroma line row n
+            top = 4 * len(first_rows) + rng.randint(0, 3)
+            mvy = 8 * (top + 1 - py // 2) + rng.randint(0, 7)
+            first_rows.add(CacheEstimate.lines(cfg, x, py, mvx, mvy)[1][0][1])
+
+            pu = m.Pu(x // 8, py // 8, LOG2[16], LOG2[8], m.FORWARD, 0)
+            if py > y and x > 0:
+                upper_left = builder.picture.motion[(x // 8 - 1, py // 8 - 1)][0]
+                assert builder.picture.predictor(pu, 0, 0)[0] == upper_left[1], (x, py)
+            builder.add(x, py, 16, 8, m.FORWARD, 0, mv0=(mvx, mvy))
+    assert first_rows == set(range(line_rows)), first_rows
+    return segment
 
 
 def modes_segment(rng):
@@ -996,7 +1052,22 @@ def case_apb_reset(rng):
     segment.apb.append(apb_read_check(m.PIC_SIZE, second.registers()[m.PIC_SIZE]))
     segment.apb.append(apb_read_check(m.CHROMA_BASE, second.chroma_base[0]))
     warm_picture(rng, segment, second, ref1_share=0.3)
-    return [segment], [Record(APB_RESET, 0, [op], f"APB reset after APB op {op}") for op in resets]
+    records = [Record(APB_RESET, 0, [op], f"APB reset after APB op {op}") for op in resets]
+    return [segment, short_pictures(segment, 32)], records
+
+
+def short_pictures(previous, count):
+    """Intra pictures of one LCU, each after its own commit, to run the picture count up."""
+    bases = plane_bases(18)
+    segment = Segment(bases[2], previous=previous)
+    cfg = picture_config(64, 64, 0, bases)
+    for number in range(count):
+        if number:
+            segment.apb.append(apb_wait(segment.pu_count))
+        segment.configure(cfg)
+        segment.apb.append(apb_commit())
+        segment.picture(cfg).add(0, 0, 64, 64, m.INTRA)
+    return segment
 
 
 def case_core_reset(rng):
@@ -1031,8 +1102,9 @@ def case_core_reset(rng):
     replay_picture(replay, cfg, (2, 2), builder)
     records = [
         Record(CORE_RESET, 0, [6, CUT_BEAT | CUT_PU], "segment 0: core reset after 6 PUs, cutting an R beat and a PU"),
-        Record(CORE_RESET, 1, [first_inter + 1, CUT_LUMA_BEAT3],
-               f"segment 1: core reset after {first_inter + 1} PUs, after luma beat 3 with IDs 0, 1 and 2 open"),
+        Record(CORE_RESET, 1, [first_inter + 1, CUT_LUMA_BEAT3 | CUT_INPUT_FULL],
+               f"segment 1: core reset after {first_inter + 1} PUs, after luma beat 3 with IDs 0, 1 and 2 open "
+               "and the PU input full"),
         held_beat(1, 2, cfg.col_base + 128, 0, AT_RESET,
                   note="segment 1: LCU 1's collocated read held until the core reset"),
         Record(REPLAY, 2, [1], "segment 2: every address read in segment 1 is read again"),
@@ -1230,6 +1302,13 @@ def generate(name, folder):
         write_hex(seg / "mv.hex", mv_words, 16)
         write_hex(seg / "col.hex", segment.col_entries, 16)
         report.append((k, counts, stats))
+    # every segment that runs to its end reads each missing line once
+    cut = {record.segment for record in records if record.kind == CORE_RESET}
+    for k, segment in enumerate(segments):
+        if k not in cut:
+            luma, chroma = line_reads(segment)
+            records.append(Record(LINE_READS, k, [luma, chroma],
+                                  f"segment {k}: {luma} luma and {chroma} chroma line reads"))
     for record in records:
         assert record.segment < len(segments)
     if records:

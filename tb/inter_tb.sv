@@ -23,6 +23,7 @@ module inter_tb;
   localparam int     DRAIN_CYCLES = 400;
   localparam int     CORE_RESET_CYCLES = 24;
   localparam int     HELD_PU_CYCLES = 64;
+  localparam int     INPUT_FULL_CYCLES = 16;
   localparam longint DIRECT_BOUND = 10;
   localparam int     WARMUP_PUS = 4;
   localparam int     ERROR_LIMIT = 10;
@@ -36,6 +37,7 @@ module inter_tb;
   localparam int PU_GATE = 6;
   localparam int AR_GUARD = 7;
   localparam int REPLAY = 8;
+  localparam int LINE_READS = 9;
 
   // release of a held beat, and its flag
   localparam int AFTER_CYCLES = 0;
@@ -272,6 +274,7 @@ module inter_tb;
   int     pu_next;
   int     pu_accepted;
   int     pu_gap;
+  int     input_stall;
 
   // output checkers
   int     pred_count;
@@ -293,6 +296,10 @@ module inter_tb;
   int     reset_select;
   logic   reset_done;
   logic   after_reset;
+
+  // pictures whose last PU was taken since the core reset, and APB resets of the run
+  int     pictures_taken;
+  int     apb_resets;
 
   // APB progress, for PUs that wait for a CTRL write
   int     apb_progress;
@@ -330,6 +337,8 @@ module inter_tb;
   int          history_beat [6];
   bit          requested [longint];
   int          replay_source;
+  int          segment_reads [4];
+  int          expected_reads [2];
 
   // return patterns reached in the segment
   int     cover_wanted;
@@ -592,7 +601,7 @@ module inter_tb;
   function automatic int record_length(int kind);
     case (kind)
       IDLE_PU, APB_RESET, REPLAY: return 1;
-      CORE_RESET, PU_GATE: return 2;
+      CORE_RESET, PU_GATE, LINE_READS: return 2;
       AR_GUARD: return 3;
       AXI_TIMING: return 7;
       HELD_BEAT: return 8;
@@ -757,7 +766,9 @@ module inter_tb;
       pu_next = 0;
       pu_accepted = 0;
       pu_gap = 0;
+      input_stall = 0;
     end else if (checks_on && !finished) begin
+      input_stall = (pu_valid && !pu_ready) ? input_stall + 1 : 0;
       if (feed_valid && pu_ready) begin
         if (pu_words[pu_accepted][29]) begin
           $display("seg%0d: PU %0d, the first of a picture, taken at cycle %0d", seg, pu_accepted, cycle);
@@ -769,6 +780,7 @@ module inter_tb;
             report($sformatf("direct PU %0d: axi_arvalid already high when it was taken", pu_accepted));
           end
         end
+        if (pu_words[pu_accepted][30]) pictures_taken = pictures_taken + 1;
         pu_accepted = pu_accepted + 1;
         outputs_blocked = 1'b0;
         last_progress = cycle;
@@ -964,6 +976,7 @@ module inter_tb;
     read_address[id][(read_head[id] + read_open[id]) % 16] = axi_araddr;
     read_len[id][(read_head[id] + read_open[id]) % 16] = axi_arlen;
     read_open[id] = read_open[id] + 1;
+    segment_reads[id] = segment_reads[id] + 1;
     requested[longint'(seg) << 40 | longint'(axi_araddr)] = 1'b1;
     for (int k = 0; k < hold_total; k++) begin
       int r;
@@ -1099,6 +1112,7 @@ module inter_tb;
   // check that the handshake outputs fall with the reset pin, inside the cycle
   always @(negedge rst_n) begin
     awaiting_commit = 1'b1;
+    pictures_taken = 0;
     #0.01;
     if (checks_on) begin
       check_reset_outputs("just after rst_n fell");
@@ -1154,6 +1168,9 @@ module inter_tb;
   // STATUS bit 0 must stay high while a flagged held read is requested and its held beat not yet taken
   task automatic apb_read(logic [11:0] address, output logic [31:0] data, output logic error, output logic aborted);
     u_apb.access(1'b0, address, 32'h0, data, error, aborted);
+    if (address == STATUS && !aborted) begin
+      check_picture_count(data);
+    end
     if (address == STATUS && !aborted && !data[0]) begin
       commit_open = 1'b0;
       for (int k = 0; k < hold_total; k++) begin
@@ -1165,6 +1182,27 @@ module inter_tb;
                            argument(hold_record[k], 1)));
         end
       end
+    end
+  endtask
+
+  // No picture can have passed vector derivation before its last PU was taken. The synchronizers clear with
+  // apb_rst_n, so the count may also read lower, down to 0, for a few cycles after an APB reset.
+  task automatic check_picture_count(logic [31:0] status);
+    if (pictures_taken < 256 && int'(status[15:8]) > pictures_taken) begin
+      report($sformatf("STATUS counts %0d pictures, only %0d have had their last PU taken since the core reset",
+                       status[15:8], pictures_taken));
+    end
+  endtask
+
+  // Once every vector word is out and the synchronizers have settled, the count is exact
+  task automatic check_final_count();
+    logic [31:0] status;
+    logic        error;
+    logic        aborted;
+    apb_read(STATUS, status, error, aborted);
+    if (!aborted && status[15:8] != 8'(pictures_taken)) begin
+      report($sformatf("seg%0d: STATUS counts %0d pictures at the end of the segment, %0d were taken since the core reset",
+                       seg, status[15:8], pictures_taken));
     end
   endtask
 
@@ -1267,7 +1305,17 @@ module inter_tb;
     #(APB_PERIOD * 0.6);
     apb_rst_n = 1'b1;
 
-    // read back every config register written so far, starting in the first cycle
+    // every second reset starts with STATUS in the first cycle, the others with a config register
+    if (apb_resets % 2 == 1) begin
+      apb_read(STATUS, status, error, aborted);
+      if (error) report("STATUS read after the APB reset answered with pslverr");
+      if (status[0]) report("STATUS bit 0 (commit pending) set in the first access after the APB reset");
+      $display("seg%0d op %0d: STATUS reads %08x in the first cycle after the APB reset, %0d pictures taken",
+               seg, op, status, pictures_taken);
+    end
+    apb_resets = apb_resets + 1;
+
+    // read back every config register written so far
     checked = 0;
     for (int k = 2; k < 48; k++) begin
       logic [11:0] address;
@@ -1319,7 +1367,8 @@ module inter_tb;
   endtask
 
   // Core reset in the middle of a transfer, with reads outstanding. Select bit 0 asks for an open R beat,
-  // bit 1 for an open PU, bit 2 for the cycle after beat 3 of a luma read with reads of IDs 0, 1 and 2 open.
+  // bit 1 for an open PU, bit 2 for the cycle after beat 3 of a luma read with reads of IDs 0, 1 and 2 open,
+  // and bit 3 adds to bit 2 a PU input that has refused the offered PU for 16 cycles, so its FIFO is full.
   task automatic core_reset_event();
     int  arm;
     int  select;
@@ -1354,7 +1403,7 @@ module inter_tb;
                    read_open[0] > 0 && read_open[1] > 0 && read_open[2] > 0;
       seen_beats = beats_taken;
       if (select[2]) begin
-        found = luma_beat3;
+        found = luma_beat3 && (!select[3] || input_stall >= INPUT_FULL_CYCLES);
       end else if (u_memory.outstanding > 0) begin
         if (tries <= 2000) begin
           found = (!select[0] || beat_open) && (!select[1] || pu_open) && (select[1:0] != 0);
@@ -1384,6 +1433,7 @@ module inter_tb;
     $display("core reset at cycle %0d, %0.0f%% into the cycle, %0d reads outstanding (IDs 0, 1, 2: %0d, %0d, %0d), open transfers:%s",
              cycle, 100.0 * ($realtime - edge_time) / period_ns, u_memory.outstanding, read_open[0], read_open[1],
              read_open[2], pending);
+    $display("core reset with pu_valid high and pu_ready low for the last %0d cycles", input_stall);
     if (select[2]) begin
       $display("core reset after beat 3 of the luma read at 0x%010x", read_address[0][read_head[0]]);
     end
@@ -1446,6 +1496,8 @@ module inter_tb;
 
     // records of this segment
     replay_source = -1;
+    expected_reads[0] = -1;
+    expected_reads[1] = -1;
     hold_total = 0;
     guard_total = 0;
     u_memory.hold_total = 0;
@@ -1460,6 +1512,10 @@ module inter_tb;
         end
         PU_GATE: if (int'(argument(r, 0)) < pu_total) gate_op[int'(argument(r, 0))] = int'(argument(r, 1));
         REPLAY: replay_source = int'(argument(r, 0));
+        LINE_READS: begin
+          expected_reads[0] = int'(argument(r, 0));
+          expected_reads[1] = int'(argument(r, 1));
+        end
         HELD_BEAT: begin
           if (hold_total < HOLD_MAX) begin
             hold_record[hold_total] = r;
@@ -1490,6 +1546,7 @@ module inter_tb;
     end
     apply_timing(index);
     reads_done = 0;
+    for (int id = 0; id < 4; id++) segment_reads[id] = 0;
     cover_three_ids = 0;
     cover_chroma_burst = 0;
     cover_last_first_chroma = 0;
@@ -1510,6 +1567,8 @@ module inter_tb;
     if (pred_count != pred_total) report($sformatf("seg%0d: %0d prediction beats, expected %0d", seg, pred_count, pred_total));
     if (mv_count != mv_total) report($sformatf("seg%0d: %0d vector words, expected %0d", seg, mv_count, mv_total));
     if (u_memory.outstanding != 0) report($sformatf("seg%0d: %0d AXI reads still outstanding at the end", seg, u_memory.outstanding));
+    $display("seg%0d: reads of IDs 0, 1 and 2: %0d, %0d, %0d", seg, segment_reads[0], segment_reads[1], segment_reads[2]);
+    check_final_count();
     check_scenarios();
     measure_segment();
     feed_enable = 1'b0;
@@ -1553,6 +1612,20 @@ module inter_tb;
       end
     end
     if (replay_source >= 0) check_replay();
+    if (expected_reads[0] >= 0) check_line_reads();
+  endtask
+
+  // Every line that a tile window misses is read once, and a resident line is never read again
+  task automatic check_line_reads();
+    string plane [2];
+    plane[0] = "luma";
+    plane[1] = "chroma";
+    for (int id = 0; id < 2; id++) begin
+      if (segment_reads[id] != expected_reads[id]) begin
+        report($sformatf("seg%0d: %0d %s line reads, the cache geometry gives %0d", seg, segment_reads[id], plane[id],
+                         expected_reads[id]));
+      end
+    end
   endtask
 
   // Every address that the source segment read must be read again in this one
@@ -1629,6 +1702,7 @@ module inter_tb;
     feed_enable = 1'b0;
     feed_restart = 0;
     feed_restart_seen = 0;
+    input_stall = 0;
     pu_next = 0;
     pu_accepted = 0;
     pu_gap = 0;
@@ -1651,6 +1725,8 @@ module inter_tb;
     apb_progress = -1;
     commit_open = 1'b0;
     commit_write_cycle = 0;
+    pictures_taken = 0;
+    apb_resets = 0;
     hold_total = 0;
     guard_total = 0;
     record_total = 0;
