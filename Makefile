@@ -20,7 +20,7 @@ lock:
 	$(SIGNOFF) lock
 
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 # Continuous integration: sources, then the flow through placement
 ci: model-test cases-check function place flow-gate early check-floorplan
