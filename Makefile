@@ -23,7 +23,7 @@ function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 # Continuous integration: sources, then the flow through placement
-ci: model-test cases-check function place flow-gate early check-floorplan
+ci: model-test cases-check grade-check function place flow-gate early check-floorplan
 
 # Full sign-off from a clean checkout (hours, outside CI)
 signoff: final

@@ -50,7 +50,7 @@ needs
 which at 1.6:1 is 272.16 x 170.10 um. The die takes these sizes. Inside a
 margin of four rows (1.08 um) on each side the core is 5000 sites of 0.054 um
 by 622 rows of 0.27 um, or 270.00 x 167.94 um (45,344 um2), so the placed
-block is at 53.0%. The plan's first estimate of
+block is at about 53%. The plan's first estimate of
 7,000 to 8,800 um2 of cells would have fitted in 230 x 144 um. There the
 measured cells fill 77% of the free area and leave no room for the clock tree
 and hold buffers.

@@ -2,7 +2,7 @@ include = "signoff/inter.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/asap7/inter/base/1_synth.v"
+synth = "build/flow/results/asap7/inter/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/inter/base/6_final.odb"
 gds = "build/flow/results/asap7/inter/base/6_final.gds"
 
