@@ -13,6 +13,11 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 # Legalize and improve
 detailed_placement
 optimize_mirroring
+
+# Repair setup on the placed wires, then legalize what moved
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -max_utilization 62 -max_passes 10
+detailed_placement
 check_placement -verbose
 
 # Report timing, setup at the slow corner and hold at the fast one

@@ -1,0 +1,45 @@
+Runs
+====
+
+One row per run of the flow that decided something. Timing is at the slow
+corner (SS) with the grade derates and 35 ps of setup uncertainty, clocks
+ideal, parasitics estimated from placement; hold is at the fast corner (FF).
+Nothing is routed yet, so overflow and DRC counts do not apply. Utilization
+counts cells, taps and macros over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - Synthesized cells
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Utilization
+     - Record
+   * - P1
+     - 3e61952
+     - detailed placement
+     - 93,383
+     - -78.6
+     - -11.98
+     - -18.3
+     - n/a
+     - n/a
+     - 53.0% of 45,344 um2
+     - :doc:`p1_p2_first_placement`
+   * - P2
+     - c522409
+     - detailed placement
+     - 89,742
+     - -88.2
+     - -10.99
+     - -18.9
+     - n/a
+     - n/a
+     - 52.9% of 45,344 um2
+     - :doc:`p1_p2_first_placement`
