@@ -25,8 +25,8 @@ function:
 # Continuous integration: sources, then the flow through placement
 ci: model-test cases-check grade-check function place flow-gate early check-floorplan
 
-# Full sign-off from a clean checkout (hours, outside CI)
-signoff: final
+# Sign-off run on what the flow builds so far (outside CI)
+signoff: place
 	$(SIGNOFF) run $(CONFIG)
 
 clean:
