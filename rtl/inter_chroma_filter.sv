@@ -50,8 +50,6 @@ module inter_chroma_filter
   logic             win_go;
   logic             win_done;
   logic             row_take;
-  logic             win_mirror;
-  logic [3:0]       win_position;
   logic             win_full;
   logic             win_ymirror;
   logic [3:0]       win_yposition;
@@ -77,8 +75,6 @@ module inter_chroma_filter
   logic             hs2_data;
   logic             hs2_last;
   logic [PW-1:0]    hs2_phase;
-  logic             hs2_ymirror;
-  logic [3:0]       hs2_yposition;
   logic             hs2_yfull;
   logic [LANES-1:0][15:0] hs2_value;
   logic [3:0][15:0]       hgroup;
@@ -156,8 +152,6 @@ module inter_chroma_filter
     if (row_take) begin
       window        <= crow;
       win_tile      <= ctile;
-      win_mirror    <= (ctile.chroma_fx > 3'd4);
-      win_position  <= position_select(ctile.chroma_fx);
       win_full      <= (ctile.chroma_fx == 3'd0);
       win_ymirror   <= (ctile.chroma_fy > 3'd4);
       win_yposition <= position_select(ctile.chroma_fy);
@@ -171,6 +165,18 @@ module inter_chroma_filter
   // Horizontal lanes, output sample s using samples s, s+2, s+4 and s+6
   for (genvar lane = 0; lane < LANES; lane++) begin : g_hlane
     logic [3:0][9:0] taps;
+    logic            mirror;
+    logic [3:0]      position;
+
+    // Give each lane its own copy of the tap selects, to split their fanout.
+    // The keep attribute stops synthesis from merging the copies.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (row_take) begin
+        mirror   <= (ctile.chroma_fx > 3'd4);
+        position <= position_select(ctile.chroma_fx);
+      end
+    end
 
     always_comb begin
       for (int k = 0; k < 4; k++) begin
@@ -189,8 +195,8 @@ module inter_chroma_filter
     ) u_tap (
       .clk      (clk),
       .taps     (taps),
-      .mirror   (win_mirror),
-      .position (win_position),
+      .mirror   (mirror),
+      .position (position),
       .sum      (hsum[lane])
     );
 
@@ -229,8 +235,6 @@ module inter_chroma_filter
     hs2_data      <= hs1_data;
     hs2_last      <= hs1_last;
     hs2_phase     <= hs1_phase;
-    hs2_ymirror   <= hs1_ymirror;
-    hs2_yposition <= hs1_yposition;
     hs2_yfull     <= hs1_yfull;
   end
 
@@ -276,6 +280,16 @@ module inter_chroma_filter
   // Vertical lanes, taps being rows r-3, r-2, r-1 and the new row r
   for (genvar lane = 0; lane < LANES; lane++) begin : g_vlane
     logic [3:0][15:0] taps;
+    logic             ymirror;
+    logic [3:0]       yposition;
+
+    // Give each lane its own copy of the tap selects, to split their fanout.
+    // The keep attribute stops synthesis from merging the copies.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      ymirror   <= hs1_ymirror;
+      yposition <= hs1_yposition;
+    end
 
     always_comb begin
       taps[0] = lines[2][0][lane];
@@ -298,8 +312,8 @@ module inter_chroma_filter
     ) u_tap (
       .clk      (clk),
       .taps     (taps),
-      .mirror   (hs2_ymirror),
-      .position (hs2_yposition),
+      .mirror   (ymirror),
+      .position (yposition),
       .sum      (vsum[lane])
     );
 

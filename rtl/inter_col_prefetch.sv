@@ -239,7 +239,8 @@ module inter_col_prefetch
   inter_sram #(
     .DEPTH  (128),
     .WIDTH  (64),
-    .IN_REG (1'b0)
+    .IN_REG (1'b0),
+    .HOLD   (1'b0)
   ) u_col_ram (
     .clk    (clk),
     .rst    (rst),

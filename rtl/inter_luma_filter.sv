@@ -45,8 +45,6 @@ module inter_luma_filter
   logic [PW-1:0]    win_phase;
   logic [4:0]       win_row;
   logic             win_bank;
-  logic             win_mirror;
-  logic             win_half;
   logic             win_full;
   logic             win_first;
   logic             win_last_phase;
@@ -165,8 +163,6 @@ module inter_luma_filter
   always_ff @(posedge clk) begin
     if (row_take) begin
       window     <= lrow;
-      win_mirror <= (ltile.luma_fx == 2'd3);
-      win_half   <= (ltile.luma_fx == 2'd2);
       win_full   <= (ltile.luma_fx == 2'd0);
     end else if (win_valid & win_last_phase) begin
       for (int i = 0; i < 19; i++)
@@ -183,6 +179,18 @@ module inter_luma_filter
   // Horizontal lanes
   for (genvar lane = 0; lane < LANES; lane++) begin : g_hlane
     logic [7:0][9:0] taps;
+    logic            mirror;
+    logic            half;
+
+    // Give each lane its own copy of the tap selects, to split their fanout.
+    // The keep attribute stops synthesis from merging the copies.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (row_take) begin
+        mirror <= (ltile.luma_fx == 2'd3);
+        half   <= (ltile.luma_fx == 2'd2);
+      end
+    end
 
     always_comb begin
       for (int k = 0; k < 8; k++) begin
@@ -201,8 +209,8 @@ module inter_luma_filter
     ) u_tap (
       .clk    (clk),
       .taps   (taps),
-      .mirror (win_mirror),
-      .half   (win_half),
+      .mirror (mirror),
+      .half   (half),
       .sum    (hsum[lane])
     );
 

@@ -241,7 +241,8 @@ module inter_mv_derive
   motion_t     strip_q   [10];
   logic [3:0]  height_q  [8];
   motion_t     entries   [40];
-  logic [5:0]  port_index;
+  logic [39:0] port_select_q;
+  logic [$bits(motion_t)-1:0] port_bits;
   motion_t     port_entry;
 
   for (genvar i = 0; i < 8; i++) begin : g_entry_rows
@@ -257,13 +258,19 @@ module inter_mv_derive
     assign entries[30 + i] = strip_q[i];
   end
 
-  assign port_entry = entries[port_index];
+  // Read port: AND-OR of the entries under a one-hot select register
+  always_comb begin
+    port_bits = '0;
+    for (int i = 0; i < 40; i++)
+      port_bits = port_bits | (entries[i] & {$bits(motion_t){port_select_q[i]}});
+  end
+
+  assign port_entry = port_bits;
 
   // PU geometry inside the LCU
   logic [2:0]  pos_x;
   logic [2:0]  pos_y;
   logic [3:0]  size_w;
-  logic [3:0]  size_h;
   logic [3:0]  right_x;
   logic [3:0]  below_y;
   logic        avail_a;
@@ -279,12 +286,28 @@ module inter_mv_derive
   logic [5:0]  index_cd;
   logic        avail_cd;
 
+  logic [3:0]  head_right;
+  logic [3:0]  head_below;
+  logic [3:0]  right_x_q;
+  logic [3:0]  below_y_q;
+
   assign pos_x   = cmd_q.x8[2:0];
   assign pos_y   = cmd_q.y8[2:0];
   assign size_w  = 4'd1 << cmd_q.wlog;
-  assign size_h  = 4'd1 << cmd_q.hlog;
-  assign right_x = {1'b0, pos_x} + size_w;
-  assign below_y = {1'b0, pos_y} + size_h;
+
+  // Register the right and bottom edges at intake
+  assign head_right = {1'b0, pu_cmd.x8[2:0]} + (4'd1 << pu_cmd.wlog);
+  assign head_below = {1'b0, pu_cmd.y8[2:0]} + (4'd1 << pu_cmd.hlog);
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      right_x_q <= head_right;
+      below_y_q <= head_below;
+    end
+  end
+
+  assign right_x = right_x_q;
+  assign below_y = below_y_q;
 
   // Find the neighbors; the row above the LCU comes from the strip
   assign avail_a   = cmd_q.x8 != 9'd0;
@@ -543,7 +566,6 @@ module inter_mv_derive
   logic        a_valid_q;
   logic        a_job_q;
   logic [1:0]  a_n_q;
-  logic [5:0]  a_index_q;
   logic        a_avail_q;
 
   always_ff @(posedge clk) begin
@@ -557,7 +579,6 @@ module inter_mv_derive
     if (issuing_q) begin
       a_job_q   <= issue_job_q;
       a_n_q     <= issue_n_q;
-      a_index_q <= issue_index;
       a_avail_q <= issue_avail;
     end
   end
@@ -565,14 +586,14 @@ module inter_mv_derive
   assign issue_list   = job_list[a_job_q];
   assign issue_motion = issue_list ? port_entry.l1 : port_entry.l0;
 
-  // Read stage; look up the candidate's own distance here, off the factor
-  // stage
+  // Read stage; look up the reciprocal of the candidate's own distance
+  // here, off the factor stage
   logic        r_valid_q;
   logic        r_job_q;
   logic [1:0]  r_n_q;
   logic        r_candidate_q;
   logic        r_keep_q;
-  logic [3:0]  r_dist_q;
+  logic [12:0] r_recip_q;
   logic [15:0] r_mvx_q;
   logic [15:0] r_mvy_q;
   logic        issue_candidate;
@@ -592,7 +613,7 @@ module inter_mv_derive
       r_n_q         <= a_n_q;
       r_candidate_q <= issue_candidate;
       r_keep_q      <= ~issue_candidate | (issue_motion.refidx == job_target[a_job_q]);
-      r_dist_q      <= dist_table[issue_list][issue_motion.refidx];
+      r_recip_q     <= recip_table[dist_table[issue_list][issue_motion.refidx]];
       r_mvx_q       <= issue_motion.mvx;
       r_mvy_q       <= issue_motion.mvy;
     end
@@ -601,9 +622,10 @@ module inter_mv_derive
   // Factor stage, also entered by the second vector of symmetric and
   // dual-hypothesis PUs
   logic        second_go_q;
-  logic        r_list;
+  logic [3:0]  job_dist_q [2];
+  logic [3:0]  second_dist_q;
+  logic [12:0] second_recip_q;
   logic [3:0]  target_dist;
-  logic [3:0]  source_dist;
   logic [12:0] source_recip;
   logic [15:0] factor;
   logic        keep;
@@ -612,19 +634,17 @@ module inter_mv_derive
   logic [15:0] result1_x_q;
   logic [15:0] result1_y_q;
 
-  assign r_list = job_list[r_job_q];
-
-  always_comb begin
-    if (second_go_q) begin
-      target_dist = is_sym ? dist_table[1][0] : dist_table[0][cmd_q.ref1];
-      source_dist = dist_table[0][cmd_q.ref0];
-    end else begin
-      target_dist = dist_table[r_list][job_target[r_job_q]];
-      source_dist = r_dist_q;
-    end
+  // Look up the distances that depend on the PU alone ahead of the factor
+  // stage. They settle two cycles after intake, before the first read.
+  always_ff @(posedge clk) begin
+    job_dist_q[0]  <= dist_table[job_list[0]][job_target[0]];
+    job_dist_q[1]  <= dist_table[job_list[1]][job_target[1]];
+    second_dist_q  <= is_sym ? dist_table[1][0] : dist_table[0][cmd_q.ref1];
+    second_recip_q <= recip_table[dist_table[0][cmd_q.ref0]];
   end
 
-  assign source_recip = recip_table[source_dist];
+  assign target_dist  = second_go_q ? second_dist_q : job_dist_q[r_job_q];
+  assign source_recip = second_go_q ? second_recip_q : r_recip_q;
 
   inter_mv_factor u_factor (
     .distance (target_dist),
@@ -653,12 +673,28 @@ module inter_mv_derive
       f_valid_q <= r_valid_q | second_go_q;
   end
 
+  logic        d2_q;
+  logic        d3_q;
+  logic        d4_q;
+
   always_ff @(posedge clk) begin
     if (r_valid_q || second_go_q) begin
-      f_second_q <= second_go_q;
-      f_job_q    <= r_job_q;
-      f_n_q      <= r_n_q;
-      f_candidate_q   <= r_candidate_q;
+      f_second_q    <= second_go_q;
+      f_job_q       <= r_job_q;
+      f_n_q         <= r_n_q;
+      f_candidate_q <= r_candidate_q;
+    end
+  end
+
+  // Clear the lane operands ahead of a temporal scaling, which ORs in the
+  // collocated entry
+  always_ff @(posedge clk) begin
+    if (d2_q) begin
+      f_mx_q     <= 16'd0;
+      f_my_q     <= 16'd0;
+      f_factor_q <= 16'd0;
+      f_negate_q <= 1'b0;
+    end else if (r_valid_q || second_go_q) begin
       f_mx_q     <= second_go_q ? (is_sym ? ~result0_x_q : result0_x_q) : (r_candidate_q ? r_mvx_q : 16'd0);
       f_my_q     <= second_go_q ? (is_sym ? ~result0_y_q : result0_y_q) : (r_candidate_q ? r_mvy_q : 16'd0);
       f_factor_q <= keep ? 16'd4096 : factor;
@@ -668,9 +704,6 @@ module inter_mv_derive
 
   // Scaling lanes: 0 and 1 are shared with the temporal path, 2 and 3
   // serve it alone; a negated scaling takes the one's complement
-  logic        d2_q;
-  logic        d3_q;
-  logic        d4_q;
   logic [15:0] col_mvx;
   logic [15:0] col_mvy;
   logic [15:0] col_factor_fwd;
@@ -685,16 +718,19 @@ module inter_mv_derive
   assign col_factor_fwd = col_rd_data[47:32];
   assign col_factor_bwd = col_rd_data[63:48];
 
-  assign lane_operand[0] = d3_q ? col_mvx : f_mx_q;
-  assign lane_operand[1] = d3_q ? col_mvy : f_my_q;
+  // Combine the spatial operands and the collocated entry with an OR, which
+  // keeps the fanout of d3_q away from the multipliers. The spatial operands
+  // are cleared for d3, and the collocated read data is zero outside it.
+  assign lane_operand[0] = f_mx_q | col_mvx;
+  assign lane_operand[1] = f_my_q | col_mvy;
   assign lane_operand[2] = ~col_mvx;
   assign lane_operand[3] = ~col_mvy;
-  assign lane_factor[0] = d3_q ? col_factor_fwd : f_factor_q;
-  assign lane_factor[1] = d3_q ? col_factor_fwd : f_factor_q;
+  assign lane_factor[0] = f_factor_q | col_factor_fwd;
+  assign lane_factor[1] = f_factor_q | col_factor_fwd;
   assign lane_factor[2] = col_factor_bwd;
   assign lane_factor[3] = col_factor_bwd;
-  assign lane_negate[0] = ~d3_q & f_negate_q;
-  assign lane_negate[1] = ~d3_q & f_negate_q;
+  assign lane_negate[0] = f_negate_q;
+  assign lane_negate[1] = f_negate_q;
   assign lane_negate[2] = 1'b1;
   assign lane_negate[3] = 1'b1;
 
@@ -1008,16 +1044,39 @@ module inter_mv_derive
   assign diagonal_right   = right_x + 4'd7 - {1'b0, pos_y};
   assign diagonal_below   = {1'b0, pos_x} + 4'd7 - below_y;
 
-  // Share the read port between the LCU start, the update and the issue
+  // Share the read port between the LCU start, the update and the issue,
+  // which never overlap. The entry is chosen a cycle ahead from the next
+  // state of its user, and intake comes last, so that the select register
+  // sees accept through a single multiplexer.
+  logic [5:0]  accept_index;
+  logic        writing_next;
+  logic [2:0]  column_next;
+  logic [1:0]  step_next;
+  logic [5:0]  held_index;
+
+  assign accept_index = (started_q & new_lcu) ? BASE_COLUMN : BASE_COLUMN + {2'd0, head_right} - 6'd1;
+
+  assign writing_next = ((seq_q == SEQ_WRITE) & (seq_column_q != seq_last_column_q))
+                        | ((seq_q == SEQ_READ) & (seq_read_q == 3'd4) & seq_hold_q);
+  assign column_next  = (seq_q == SEQ_WRITE) ? seq_column_q + 3'd1 : 3'd7;
+  assign step_next    = updating ? update_step_q + 2'd1 : update_step_q;
+
   always_comb begin
-    if (seq_writing)
-      port_index = BASE_COLUMN + {3'd0, seq_column_q};
-    else if (updating && update_step_q == 2'd0)
-      port_index = BASE_COLUMN + {2'd0, right_x} - 6'd1;
-    else if (updating && update_step_q == 2'd1)
-      port_index = {2'd0, below_y} - 6'd1;
+    if (writing_next)
+      held_index = BASE_COLUMN + {3'd0, column_next};
+    else if (issuing_q)
+      held_index = issue_index;
+    else if (step_next == 2'd0)
+      held_index = BASE_COLUMN + {2'd0, right_x} - 6'd1;
     else
-      port_index = a_index_q;
+      held_index = {2'd0, below_y} - 6'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept)
+      port_select_q <= 40'd1 << accept_index;
+    else
+      port_select_q <= 40'd1 << held_index;
   end
 
   for (genvar i = 0; i < 14; i++) begin : g_diagonal

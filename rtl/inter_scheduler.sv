@@ -51,6 +51,7 @@ module inter_scheduler
 
   blk_cmd_t    block_q;
   logic        busy_q;
+  logic        window_busy_q;
   logic        tile_valid_q;
   logic        lookup_q;
   logic        unit_col_q;
@@ -163,10 +164,11 @@ module inter_scheduler
   end
 
   // Tile position and vector: the next tile's are kept ready in registers,
-  // so that the window adds start right after one multiplexer
-  assign pos_x  = busy_q ? next_pos_x_q : {blk.x8, 3'b000};
-  assign pos_y  = busy_q ? next_pos_y_q : {blk.y8, 3'b000};
-  assign vector = busy_q ? next_vector_q : blk.hyp0;
+  // so that the window adds start right after one multiplexer. Its select
+  // is a copy of busy_q, kept apart from the wide source multiplexer.
+  assign pos_x  = window_busy_q ? next_pos_x_q : {blk.x8, 3'b000};
+  assign pos_y  = window_busy_q ? next_pos_y_q : {blk.y8, 3'b000};
+  assign vector = window_busy_q ? next_vector_q : blk.hyp0;
 
   assign mv_luma_x   = signed'(vector.mvx) >>> 2;
   assign mv_luma_y   = signed'(vector.mvy) >>> 2;
@@ -212,7 +214,6 @@ module inter_scheduler
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      busy_q       <= 1'b0;
       tile_valid_q <= 1'b0;
       lookup_q     <= 1'b0;
       unit_col_q   <= 1'b0;
@@ -224,7 +225,6 @@ module inter_scheduler
       lookup_q <= load;
       if (load) begin
         tile_valid_q <= 1'b1;
-        busy_q       <= ~block_last;
         unit_col_q   <= next_unit_col;
         unit_row_q   <= next_unit_row;
         hyp_q        <= next_hyp;
@@ -234,6 +234,23 @@ module inter_scheduler
         tile_valid_q <= 1'b0;
       end
     end
+  end
+
+  // Keep both copies of the busy flag, since synthesis would merge them
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst)
+      busy_q <= 1'b0;
+    else if (load)
+      busy_q <= ~block_last;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst)
+      window_busy_q <= 1'b0;
+    else if (load)
+      window_busy_q <= ~block_last;
   end
 
   always_ff @(posedge clk) begin

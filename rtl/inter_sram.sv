@@ -2,7 +2,8 @@
 module inter_sram #(
   parameter int DEPTH  = 256,
   parameter int WIDTH  = 64,
-  parameter bit IN_REG = 1'b1
+  parameter bit IN_REG = 1'b1,
+  parameter bit HOLD   = 1'b1
 ) (
   input  logic                     clk,
   input  logic                     rst,
@@ -94,9 +95,17 @@ module inter_sram #(
       rvalid <= read_issued;
   end
 
-  always_ff @(posedge clk) begin
-    if (read_issued)
-      rdata <= mem_rd;
+  // Hold the read data, or clear it outside the cycle that rvalid marks,
+  // so that the consumer can OR it with other sources
+  if (HOLD) begin : g_hold
+    always_ff @(posedge clk) begin
+      if (read_issued)
+        rdata <= mem_rd;
+    end
+  end else begin : g_clear
+    always_ff @(posedge clk) begin
+      rdata <= read_issued ? mem_rd : '0;
+    end
   end
 
 endmodule

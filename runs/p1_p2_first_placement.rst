@@ -32,14 +32,12 @@ Diagnosis
 ---------
 
 The worst path is inside the vector derivation. A compare on the PU command
-register drives a select that fans out to several hundred flops, so
-placement strings five buffers on it (about 230 ps) before the logic that
-picks the reference distance. The violations are spread over the vector
-derivation, the cache's lookup and the filter lanes' select registers, each
-a select with a fanout of 400 to 900. Hold at FF (-18.9 ps) is before any hold
-repair and before the clock tree. Global placement also left slew of up to
-137 ps (limit 80 ps) on the above-row SRAM write-data registers in the channel
-between the two above-row macros.
+register drives a select with a fanout of several hundred flops, so placement
+strings five buffers on it (about 230 ps) before the logic that picks the
+reference distance. Hold at FF (-18.9 ps) is before any hold repair and before
+the clock tree. Global placement also left slew of up to 137 ps (limit 80 ps)
+on the above-row SRAM write-data registers in the channel between the two
+above-row macros.
 
 P1 and P2 differ by 10 ps of WNS in opposite directions to their TNS, which
 is within the spread of two identical placement runs (-78.6 and -88.2 ps
@@ -48,7 +46,5 @@ were both seen on one RTL).
 What followed
 -------------
 
-The selects were taken apart in the RTL (registers duplicated by hand,
-selects computed a cycle earlier), and the flow gained a setup repair on the
-placed netlist ahead of legalization. The next row of the table gives the
-result.
+The flow gained a setup repair on the placed netlist ahead of the final
+legalization (P3), and the select was taken apart in the RTL (P4).

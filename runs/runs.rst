@@ -43,3 +43,14 @@ counts cells, taps and macros over the core.
      - n/a
      - 52.9% of 45,344 um2
      - :doc:`p1_p2_first_placement`
+   * - P3
+     - 9474be3
+     - detailed placement with setup repair
+     - 89,742
+     - -7.3
+     - -0.0083
+     - -18.9
+     - n/a
+     - n/a
+     - 52.9% of 45,344 um2
+     - :doc:`p3_setup_repair`
