@@ -54,3 +54,14 @@ counts cells, taps and macros over the core.
      - n/a
      - 52.9% of 45,344 um2
      - :doc:`p3_setup_repair`
+   * - P4
+     - 53b0659
+     - detailed placement with setup repair
+     - 88,165
+     - +73.1
+     - 0
+     - -18.6
+     - n/a
+     - n/a
+     - 52.9% of 45,344 um2
+     - :doc:`p4_rtl_long_paths`

@@ -18,7 +18,7 @@ routing, GDS and the full sign-off run follow. Open items are in
 
 ## Targets and results
 
-Figures come from the placement run P3 (commit 9474be3, see `runs/runs.rst`)
+Figures come from the placement run P4 (commit 53b0659, see `runs/runs.rst`)
 and from `signoff run --only lock,design,bench,coverage,mutants` on the same
 commit. Placement timing uses ideal clocks and parasitics estimated from
 placement, so it is a trial figure, not sign-off timing. The SRAM timing
@@ -27,19 +27,19 @@ that involves an SRAM path is an estimate.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), aged derates, 35 ps uncertainty | 1.176 ns, slack >= 0 | WNS -7.3 ps, TNS -8.3 ps after placement | P3, `3_2_detail_place.log` |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | -18.9 ps, before the clock tree and hold repair | P3 |
+| Core clock at SS (0.63 V, 100 C), aged derates, 35 ps uncertainty | 1.176 ns, slack >= 0 | WNS +73.1 ps, TNS 0 after placement | P4, `3_2_detail_place.log` |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | -18.6 ps, before the clock tree and hold repair | P4 |
 | Throughput, bi-predicted 16x16 on cache hits | <= 200 cycles | 185 cycles | bench `workload`, goal `bench_bi_block_cycles` |
 | Dual-hypothesis and symmetric blocks, warm cache | <= 200 cycles | 187 cycles | bench `dual_sym` |
 | 32x32 bi-predicted unit, warm cache | stated, no limit | 924 cycles | bench `large` |
 | Direct PU to first lookup | <= 8 cycles | lookup at C6 (assertion), AR within 10 edges at the ports | bench `direct` |
-| Planned size | about 50,000 placed cells, limit 100,000 | 89,742 synthesized cells at `LANES` = 4; planned size corrected in the specification | P3 synthesis |
+| Planned size | about 50,000 placed cells, limit 100,000 | 89,742 synthesized cells at the first synthesis, 88,165 now, at `LANES` = 4; planned size corrected in the specification | P2 and P4 synthesis |
 | Filter lanes | 4 planned, 2 to 8 accepted | 4 | RTL parameter `LANES` |
-| SLVT share | <= 25% of cells | 4.8% | P3, `make check-floorplan` |
-| Outline and utilization | 1.6:1 at 52% | 272.16 x 170.10 um (1.6:1), 52.9%; not yet fixed by an RTL freeze | P3 |
-| Pin edges | PU, APB, test west; clk southwest; AXI north; outputs east | as required | P3, `make check-floorplan` |
-| Scan | full scan, 16 chains | 17,864 scan flops in 16 chains (15 of 1,139 to 1,140 on `clk`, 1 of 772 on `apb_clk`) | P3, `make check-floorplan` |
-| Max transition, data and clock | 80 ps and 50 ps at both corners | data up to 141 ps on the above-row SRAM write registers after placement; clock not built | P3 |
+| SLVT share | <= 25% of cells | 6.6% | P4, `make check-floorplan` |
+| Outline and utilization | 1.6:1 at 52% | 272.16 x 170.10 um (1.6:1), 52.9%; not yet fixed by an RTL freeze | P4 |
+| Pin edges | PU, APB, test west; clk southwest; AXI north; outputs east | as required | P4, `make check-floorplan` |
+| Scan | full scan, 16 chains | 17,981 scan flops in 16 chains (15 of 1,147 to 1,148 on `clk`, 1 of 772 on `apb_clk`), stitched by location, not yet flushed in simulation | P4, `make check-floorplan` |
+| Max transition, data and clock | 80 ps and 50 ps at both corners | data up to 148 ps on the above-row SRAM read registers after placement; clock not built | P4 |
 | Clock insertion delay and skew | <= 350 ps, <= 80 ps | not built yet | |
 | Static IR drop | <= 3% per rail | not run yet (needs routing and the power workload) | |
 | Layers | M1 to M7 signals, M8 and M9 power | set in the flow; not routed yet | `flow/config.mk` |
