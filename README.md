@@ -12,6 +12,12 @@ SRAM macros.
 
 ![Placed block](runs/inter_placed.png)
 
+*The placed block of run P4 (commit 53b0659), 272.16 x 170.10 um: the
+above-row SRAMs at the south-west, the collocated SRAM at the north, the four
+luma banks and two horizontal-pass SRAMs in two columns with the filter channel
+between them, the chroma banks beside them and the first-hypothesis SRAMs in the
+east.*
+
 The block is **not signed off**. It is placed, not yet routed: the clock tree,
 routing, GDS and the full sign-off run follow. Open items are in
 `signoff/pending` and in the table below.
