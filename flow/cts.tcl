@@ -71,9 +71,9 @@ proc move_pin {iterm net} {
 
 # Split a list of {item x y ?load?} into groups of at most limit items, with
 # at most max_load of load, whose box has a half perimeter of at most span
-# um, cutting the longer side of the group's box at its median each time. A
-# group that spans a macro is cut across it, since the macro is wider than
-# any span used here.
+# um, cutting the longer side of the group's box at its median each time.
+# The gate and leaf spans (20 um) are narrower than any macro, so their
+# groups never reach across one, but a branch group (40 um) can.
 proc bisect {items limit {span 1e9} {max_load 1e9}} {
   set xs [lmap item $items {lindex $item 1}]
   set ys [lmap item $items {lindex $item 2}]
@@ -269,6 +269,9 @@ proc build_tree {port levels} {
   set pin_x [expr {[$pin_box xMin] / double($dbu)}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
   set span [expr {abs($hx - $pin_x) + abs($hy - $pin_y)}]
+  # Space the trunk buffers evenly with the last segment at eight tenths of
+  # the others. A segment is span / (stages - 0.2) long, so it can pass
+  # trunk_step by up to 7% with three stages (77 um at this outline).
   set stages [expr {max(1, int(ceil($span / $trunk_step)))}]
   set unit [expr {1.0 / ($stages - 0.2)}]
   set driven $root_net
@@ -377,10 +380,12 @@ build_tree clk 6
 build_tree apb_clk 2
 global_connect
 
-# Route the trunk, the H-tree arms and the taps at 0.16 um on M6 and M7, a
-# fifth of the minimum width's resistance. The LEF allows only 0.032, 0.16,
+# Route the trunk, the H-tree arms and the taps at 0.16 um on M6 and M7,
+# spaced 0.08 um from their neighbours. The LEF allows only 0.032, 0.16,
 # 0.288 um and wider on these layers, and the deck bars even multiples of
-# the minimum width; wide wires need 0.072 um of spacing.
+# the minimum width; wide wires need 0.072 um of spacing. Note that the
+# extraction rules give these layers 11.9 ohm/um at any width, so the
+# extracted delay gains nothing from the width.
 create_ndr -name clock_trunk -width {M6 0.16 M7 0.16} -spacing {M6 0.08 M7 0.08}
 set trunk_nets 0
 foreach net [$block getNets] {
