@@ -41,13 +41,13 @@ proc hold_masters {need} {
 
 set padded 0
 set pad_cells 0
-foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 -slack_max 5] {
-  set pin [get_property $path endpoint]
+foreach miss [hold_misses 5.0] {
+  lassign $miss pin slack
   set name [get_full_name $pin]
   if {![string match */SI $name] && ![string match *u_macro/* $name]} {
     continue
   }
-  set masters [hold_masters [expr {5.0 - [get_property $path slack]}]]
+  set masters [hold_masters [expr {5.0 - $slack}]]
   incr pad_cells [pad_pin [sta::sta_to_db_pin $pin] $masters hold_pad_$padded]
   incr padded
 }

@@ -40,13 +40,7 @@ global_route -end_incremental
 # slow corner, about twice the delay that it adds at the fast one.
 set hold_margin 10.0
 estimate_parasitics -global_routing
-set misses {}
-foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin] {
-  lappend misses [list [get_property $path endpoint] [get_property $path slack]]
-}
-
-# Each search frees the paths of the one before, so the setup slack of the
-# data pins is read only after the hold misses are listed
+set misses [hold_misses $hold_margin]
 set pads {}
 foreach miss $misses {
   lassign $miss pin slack

@@ -23,3 +23,14 @@ proc pad_pin {iterm masters prefix} {
   $iterm connect $net
   return $step
 }
+
+# List the hold misses at the fast corner under a margin, as {pin slack}.
+# Each path search frees the paths of the one before, so a caller reads
+# other slacks only after this list is made.
+proc hold_misses {margin} {
+  set misses {}
+  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+    lappend misses [list [get_property $path endpoint] [get_property $path slack]]
+  }
+  return $misses
+}
