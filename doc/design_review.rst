@@ -329,10 +329,11 @@ the README's table of open items.
        grouping comment says that no span is wider than a macro although
        the branch span is 40 um.
      - minor
-     - Not yet corrected, because the script of run R4 carries them and a
-       change to it rebuilds the tree. The span is 224 um at this outline,
-       so every trunk segment is 77 um or less.
-     - none needed
+     - The comments are corrected: the rule's width gains nothing in the
+       extraction, a trunk segment can pass the step by up to 7% with
+       three stages (77 um at this outline), and a branch group can reach
+       across a macro. The tree is unchanged.
+     - run R5 builds the same tree as R4
    * - DR36
      - An SRAM whose clock came from a clock gate would join that gate's
        register groups and be driven by an ICGx3 (97 ps at its 25 fF pin).

@@ -368,24 +368,39 @@ the tree. After global routing every pin that misses hold by less than a
 at the slow corner pays for the chain, since detailed routing takes several
 ps of hold slack from the global-route estimates. The resizer's hold repair
 is not used there, because it routes the design again after every buffer
-(it ran for over an hour in run R3 without ending). Misses left on the routed database go to the ECO
-stage. ``flow/eco.tcl`` extracts the routed wires, swaps the cells of failing
-setup paths to a faster Vt of the same footprint, gives the driver of every
-net whose slew misses 80 ps the next drive strength of its family (up to
-three rounds), puts a BUFx6f behind a gate that has no larger size where its
-setup slack is over 40 ps, lists the hold misses with the setup slack for a
-pad, and writes all of it to ``5_3_eco_edits.tcl``. The resizer's
-``repair_design`` is not used there, because it has no estimate for the nets
-that it changes and left slews of up to 272 ps on R3's database.
+(it ran for over an hour in run R3 without ending).
+
+Misses left on the routed database go to the ECO, which runs twice: the
+first pass works on ``5_2_route`` and writes ``5_3_eco``, and the second
+works on ``5_3_eco`` and writes ``5_4_eco``, because each pass routes every
+signal net again and that reroute moves other nets (in run R4, pins that
+passed before the reroute came back up to 25 ps over the limit). A pass
+that finds nothing to change keeps its input as it is.
+
+``flow/eco.tcl`` extracts the routed wires and decides the edits. It swaps
+the cells of failing setup paths to a faster Vt of the same footprint. It
+judges slew against 70 ps, 10 ps under the limit, to leave room for the
+reroute. Where the driver's own output slew is under 35 ps the slew is lost
+on the wire, so a buffer driver gets a copy of itself beside its farther
+half of the loads, fed from the same net. Other drivers get the next drive
+strength of their family (up to three rounds), but only where the larger
+cell fits between its row neighbours; otherwise the placer moves it, by
+10 um in run R4. A buffer with no room is split instead, and a gate with
+no larger size gets a BUFx6f behind it where its setup slack is over 40
+ps. The hold misses are listed with the setup slack for a pad, and all of
+it goes to ``5_3_eco_edits.tcl`` (``5_4_eco_edits.tcl`` in the second
+pass). The resizer's ``repair_design`` is not used there, because it has no
+estimate for the nets that it changes and left slews of up to 272 ps on
+R3's database.
+
 ``flow/eco_apply.tcl`` applies the edits to a fresh read of the routed
-database: it puts a chain of BUFx2 in front of each hold miss, places only
-the new and resized cells, routes them globally, and then routes every
-signal net again on its guides, since rerouting only the padded nets made
-the detailed router crash. The reroute moves other nets, so a few new slew
-misses can appear on its wires (run R4).
-It then fills the rows and writes ``5_3_eco``. The two sessions are needed
-because extraction drops the router's patch wires from the database in
-memory.
+database. It takes out the fillers, puts a chain of BUFx2 in front of each
+hold miss, places only the new and resized cells, reports any that moved
+more than 2 um, routes them globally, and then routes every signal net
+again on its guides, since rerouting only the padded nets made the
+detailed router crash (run R2). It then fills the rows and writes the
+pass's database. The two sessions are needed because extraction drops the
+router's patch wires from the database in memory.
 
 Libraries and settings
 ----------------------

@@ -1,8 +1,11 @@
 # Routed-database ECO, the edits
 
 source flow/common.tcl
+source flow/hold_pad.tcl
 set ::clock_tree_built 1
-open_stage 5_2_route
+set eco_from $::env(ECO_FROM)
+set eco_to $::env(ECO_TO)
+open_stage $eco_from
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -15,7 +18,7 @@ proc extract_routed {name} {
   read_spef $results_dir/$name.spef
 }
 define_process_corner -ext_model_index 0 X
-extract_routed 5_3_eco_before
+extract_routed ${eco_to}_before
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -67,9 +70,7 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 }
 
-# Give the drivers of nets whose slew misses the limit on the routed wires
-# the next drive strength of their family. The hold cells are left alone,
-# since their delay is what they are there for.
+# Next drive strength of each family
 set stronger {
   BUFx2 BUFx4f BUFx3 BUFx6f BUFx4 BUFx6f BUFx4f BUFx6f BUFx5 BUFx8 BUFx6f BUFx10
   BUFx8 BUFx12f BUFx10 BUFx12f BUFx12 BUFx16f BUFx12f BUFx16f BUFx16f BUFx24
@@ -86,15 +87,62 @@ proc stronger_master {name} {
   return [dict get $stronger $family]$suffix
 }
 
+# Judge slew against a limit 10 ps under the specification's, because the
+# reroute after the ECO moves wires and cells. In R4 pins that passed here
+# came back up to 25 ps over the limit.
+set slew_limit 70
+set_max_transition $slew_limit [current_design]
+
+# Index the placed cells by row, to find the free space beside a driver
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE" || [[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+dict for {row cells} $rows {
+  dict set rows $row [lsort -integer -index 0 $cells]
+}
+
+# Tell whether a cell can take a wider master where it stands, with its row
+# neighbours left in place. Otherwise the placer moves it, 10 um in R4.
+proc fits_in_place {inst master} {
+  global rows
+  set box [$inst getBBox]
+  set left [$box xMin]
+  set right [$box xMax]
+  set core [[ord::get_db_block] getCoreArea]
+  set space_left [$core xMin]
+  set space_right [$core xMax]
+  foreach cell [dict get $rows [$box yMin]] {
+    lassign $cell x0 x1
+    if {$x1 <= $left && $x1 > $space_left} {
+      set space_left $x1
+    }
+    if {$x0 >= $right && $x0 < $space_right} {
+      set space_right $x0
+    }
+  }
+  return [expr {[$master getWidth] <= $space_right - $space_left}]
+}
+
+# A driver whose own output slew is low loses its slew on the wire, so a
+# larger size does little there and its far loads get a second driver
+# instead. Drive-limited cells get the next drive strength of their family,
+# where it fits in place. The kit's hold cells (HB) have no larger size
+# listed, since their delay is what they are there for.
 set upsizes [dict create]
 set kept {}
+set splits {}
+set done {}
 for {set round 1} {$round <= 3} {incr round} {
   with_output_to_variable slew_report {
     report_check_types -max_slew -violators -digits 1
   }
   set slew_pins 0
   set count 0
-  set done {}
+  set seen {}
   foreach line [split $slew_report \n] {
     if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin_name]} {
       continue
@@ -107,22 +155,42 @@ for {set round 1} {$round <= 3} {incr round} {
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
       set inst [sta::sta_to_db_inst [$driver instance]]
       set name [$inst getName]
-      if {[dict exists $done $name]} {
+      if {[dict exists $done $name] || [dict exists $seen $name]} {
         continue
       }
+      dict set seen $name 1
       dict set done $name 1
       set master [[$inst getMaster] getName]
+      set pin_name [[[sta::sta_to_db_pin $driver] getMTerm] getName]
+      set net [[sta::sta_to_db_pin $driver] getNet]
+      set core [expr {[[$inst getMaster] getType] eq "CORE" && [llength [$net getBTerms]] == 0}]
+      set driver_slew [get_property $driver slew_max]
+      if {$core && [string match BUF* $master] && $driver_slew < 0.5 * $slew_limit} {
+        lappend splits [list $name $pin_name]
+        puts "eco: slew load of $name ($master) split, [format %.1f $driver_slew] ps at its output"
+        continue
+      }
       set larger [stronger_master $master]
       if {$larger eq "" || [$db findMaster $larger] eq "NULL"} {
-        lappend kept [list $name $master [[[sta::sta_to_db_pin $driver] getMTerm] getName]]
+        lappend kept [list $name $master $pin_name]
+        continue
+      }
+      if {![fits_in_place $inst [$db findMaster $larger]]} {
+        if {$core && [string match BUF* $master]} {
+          lappend splits [list $name $pin_name]
+          puts "eco: slew load of $name ($master) split, no room for $larger"
+        } else {
+          lappend kept [list $name $master $pin_name]
+        }
         continue
       }
       $inst swapMaster [$db findMaster $larger]
       dict set upsizes $name $larger
+      dict unset done $name
       incr count
     }
   }
-  puts "eco: slew round $round, $slew_pins pins over the limit, $count drivers upsized"
+  puts "eco: slew round $round, $slew_pins pins over $slew_limit ps, $count drivers upsized"
   if {$count == 0} {
     break
   }
@@ -138,7 +206,6 @@ report_worst_slack -max -digits 1
 # already the largest gets a second one beside it, which takes the farther
 # half of its loads.
 set buffers {}
-set splits {}
 foreach entry [lsort -unique $kept] {
   lassign $entry name master pin_name
   set inst [$block findInst $name]
@@ -157,13 +224,9 @@ foreach entry [lsort -unique $kept] {
   }
 }
 
-# List the hold misses, then the setup slack of each data pin, since each
-# path search frees the paths of the one before
+# List the hold misses, then the setup slack of each data pin
 set margin 3.0
-set misses {}
-foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
-  lappend misses [list [get_property $path endpoint] [get_property $path slack]]
-}
+set misses [hold_misses $margin]
 
 # Pad each miss with a chain of BUFx2, about 9 ps each at FF and 20 ps at SS
 set pads {}
@@ -185,8 +248,8 @@ foreach name $left {
 
 # Write the edits for a fresh read of the routed database, since extraction
 # has dropped the router's patch wires from this one
-set edits [open $results_dir/5_3_eco_edits.tcl w]
-puts $edits "# Generated by flow/eco.tcl from 5_2_route: Vt swaps for setup, upsized, buffered and split drivers for slew, hold pads"
+set edits [open $results_dir/${eco_to}_edits.tcl w]
+puts $edits "# Generated by flow/eco.tcl from $eco_from: Vt swaps for setup, upsized, buffered and split drivers for slew, hold pads"
 dict for {name master} $swaps {
   puts $edits [list swap_master $name $master]
 }
@@ -210,4 +273,4 @@ report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
-puts "eco: $swapped cells swapped for setup, [dict size $upsizes] drivers upsized, [llength $buffers] buffered and [llength $splits] split for slew, and [llength $pads] pins padded for hold, written to $results_dir/5_3_eco_edits.tcl"
+puts "eco: $swapped cells swapped for setup, [dict size $upsizes] drivers upsized, [llength $buffers] buffered and [llength $splits] split for slew, and [llength $pads] pins padded for hold, written to $results_dir/${eco_to}_edits.tcl"

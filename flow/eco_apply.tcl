@@ -3,20 +3,25 @@
 source flow/common.tcl
 source flow/hold_pad.tcl
 set ::clock_tree_built 1
-open_stage 5_2_route
+set eco_from $::env(ECO_FROM)
+set eco_to $::env(ECO_TO)
+open_stage $eco_from
 set block [ord::get_db_block]
 set db [ord::get_db]
 
 # Apply the edits. The flavors share one footprint, so a Vt swap moves no
 # wire, while a larger drive strength is placed again.
+set resized 0
 proc swap_master {name master} {
-  global block db
+  global block db resized
   [$block findInst $name] swapMaster [$db findMaster $master]
+  incr resized
 }
 
 proc upsize {name master} {
-  global block db
+  global block db resized
   [$block findInst $name] swapMaster [$db findMaster $master]
+  incr resized
 }
 
 set hold_pads {}
@@ -37,12 +42,25 @@ proc split_load {inst pin} {
   lappend load_splits [list $inst $pin]
 }
 
-# Note each cell's master first, so that only new and resized cells move
+# Note each cell's master and place first, so that only new and resized
+# cells move
 set masters [dict create]
+set places [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set places [$inst getName] [$inst getLocation]
 }
-source $results_dir/5_3_eco_edits.tcl
+source $results_dir/${eco_to}_edits.tcl
+
+# A pass with nothing to change keeps its input as it is
+if {$resized + [llength $hold_pads] + [llength $output_buffers] + [llength $load_splits] == 0} {
+  puts "eco: no edits, $eco_from kept as $eco_to"
+  save_stage $eco_to
+  exit
+}
+
+# Take out the fillers of an earlier pass, so that new cells find room
+remove_fillers
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
 global_route -start_incremental
@@ -53,7 +71,7 @@ set index 0
 foreach pad $hold_pads {
   lassign $pad inst_name pin count
   set iterm [[$block findInst $inst_name] findITerm $pin]
-  incr cells [pad_pin $iterm [lrepeat $count BUFx2_ASAP7_75t_R] hold_eco_$index]
+  incr cells [pad_pin $iterm [lrepeat $count BUFx2_ASAP7_75t_R] ${eco_to}_hold_$index]
   incr index
 }
 puts "eco: padded [llength $hold_pads] pins with $cells BUFx2"
@@ -64,11 +82,11 @@ foreach entry $output_buffers {
   lassign $entry inst_name pin master
   set inst [$block findInst $inst_name]
   set net [[$inst findITerm $pin] getNet]
-  set buffer [odb::dbInst_create $block [$db findMaster $master] slew_eco_$index]
+  set buffer [odb::dbInst_create $block [$db findMaster $master] ${eco_to}_slew_$index]
   set box [$inst getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
-  set output [odb::dbNet_create $block slew_eco_${index}_out]
+  set output [odb::dbNet_create $block ${eco_to}_slew_${index}_out]
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
       $iterm disconnect
@@ -110,11 +128,11 @@ foreach entry $load_splits {
     incr sum_x [lindex $load 2]
     incr sum_y [lindex $load 3]
   }
-  set copy [odb::dbInst_create $block [$inst getMaster] split_eco_$index]
+  set copy [odb::dbInst_create $block [$inst getMaster] ${eco_to}_split_$index]
   $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
   $copy setPlacementStatus PLACED
   [$copy findITerm A] connect [[$inst findITerm A] getNet]
-  set output [odb::dbNet_create $block split_eco_${index}_out]
+  set output [odb::dbNet_create $block ${eco_to}_split_${index}_out]
   [$copy findITerm Y] connect $output
   foreach load $far {
     set iterm [lindex $load 0]
@@ -143,6 +161,22 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+# Report how far the placer moved the resized cells
+set far 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $places $name] && [$inst getPlacementStatus] eq "PLACED"} {
+    lassign [dict get $places $name] x0 y0
+    lassign [$inst getLocation] x1 y1
+    set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([$block getDbUnitsPerMicron])}]
+    if {$distance > 2.0} {
+      puts [format "eco: %s (%s) moved %.1f um" $name [[$inst getMaster] getName] $distance]
+      incr far
+    }
+  }
+}
+puts "eco: $far resized cells moved more than 2 um"
 global_route -end_incremental
 puts "eco: $moved new or resized cells placed"
 
@@ -157,7 +191,7 @@ foreach net [$block getNets] {
 }
 puts "eco: removed the wires of $destroyed nets"
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $results_dir/5_3_eco_drc.rpt -droute_end_iter 30 -verbose 1
+detailed_route -output_drc $results_dir/${eco_to}_drc.rpt -droute_end_iter 30 -verbose 1
 
 # Fill the rows, after the last routing; fillers have no pins to route, and
 # each Vt's implant needs fillers of its own
@@ -169,5 +203,5 @@ foreach vt {R L SL} {
 }
 filler_placement $fillers
 global_connect
-save_stage 5_3_eco
+save_stage $eco_to
 check_placement -verbose

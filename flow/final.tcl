@@ -3,7 +3,7 @@
 source flow/common.tcl
 source flow/physical_cells.tcl
 set ::clock_tree_built 1
-open_stage 5_3_eco
+open_stage 5_4_eco
 set_propagated_clock [all_clocks]
 global_connect
 save_stage 6_final

@@ -38,7 +38,7 @@ define run_stage
 	@mkdir -p $(FLOW_LOGS)
 	@echo "flow: $(2) -> $@"
 	@start=$$(date +%s); \
-	$(STAGE_ENV) openroad -no_init -exit -log $(FLOW_LOGS)/$(1).log $(FLOW_DIR)/$(2) \
+	$(STAGE_ENV) $(3) openroad -no_init -exit -log $(FLOW_LOGS)/$(1).log $(FLOW_DIR)/$(2) \
 	  > /dev/null || { tail -n 40 $(FLOW_LOGS)/$(1).log; exit 1; }; \
 	test -f $@ || { echo "flow: $(2) wrote no $@"; exit 1; }; \
 	echo "flow: $(1) took $$(( $$(date +%s) - start )) s"
@@ -63,7 +63,7 @@ $(eval $(call content_stamp,cts,$(FLOW_DIR)/common.tcl $(FLOW_DIR)/cts.tcl $(CON
 $(eval $(call content_stamp,cts_repair,$(FLOW_DIR)/common.tcl $(FLOW_DIR)/hold_pad.tcl $(FLOW_DIR)/cts_repair.tcl $(CONSTRAINT_FILES)))
 $(eval $(call content_stamp,global_route,$(FLOW_DIR)/common.tcl $(FLOW_DIR)/hold_pad.tcl $(FLOW_DIR)/global_route.tcl $(CONSTRAINT_FILES)))
 $(eval $(call content_stamp,detail_route,$(FLOW_DIR)/common.tcl $(FLOW_DIR)/detail_route.tcl,$(ROUTE_THREADS)))
-$(eval $(call content_stamp,eco,$(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco.tcl $(CONSTRAINT_FILES)))
+$(eval $(call content_stamp,eco,$(FLOW_DIR)/common.tcl $(FLOW_DIR)/hold_pad.tcl $(FLOW_DIR)/eco.tcl $(CONSTRAINT_FILES)))
 $(eval $(call content_stamp,eco_apply,$(FLOW_DIR)/common.tcl $(FLOW_DIR)/hold_pad.tcl $(FLOW_DIR)/eco_apply.tcl,$(ROUTE_THREADS)))
 $(eval $(call content_stamp,final,$(FLOW_DIR)/common.tcl $(FLOW_DIR)/physical_cells.tcl $(FLOW_DIR)/final.tcl $(CONSTRAINT_FILES)))
 
@@ -109,14 +109,21 @@ $(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/detail
 
 # The ECO decides its edits on the extracted wires in one session and applies
 # them to a fresh read of the routed database in another, since extraction
-# drops the router's patch wires
+# drops the router's patch wires. A second pass repairs what the first
+# one's reroute moved; with nothing to repair it keeps its input.
 $(FLOW_RESULTS)/5_3_eco_edits.tcl: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/eco.sha
-	$(call run_stage,5_3_eco_edits,eco.tcl)
+	$(call run_stage,5_3_eco_edits,eco.tcl,ECO_FROM=5_2_route ECO_TO=5_3_eco)
 
 $(FLOW_RESULTS)/5_3_eco.odb: $(FLOW_RESULTS)/5_3_eco_edits.tcl $(FLOW_STAMPS)/eco_apply.sha
-	$(call run_stage,5_3_eco,eco_apply.tcl)
+	$(call run_stage,5_3_eco,eco_apply.tcl,ECO_FROM=5_2_route ECO_TO=5_3_eco)
 
-$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_3_eco.odb $(FLOW_STAMPS)/final.sha
+$(FLOW_RESULTS)/5_4_eco_edits.tcl: $(FLOW_RESULTS)/5_3_eco.odb $(FLOW_STAMPS)/eco.sha
+	$(call run_stage,5_4_eco_edits,eco.tcl,ECO_FROM=5_3_eco ECO_TO=5_4_eco)
+
+$(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_4_eco_edits.tcl $(FLOW_STAMPS)/eco_apply.sha
+	$(call run_stage,5_4_eco,eco_apply.tcl,ECO_FROM=5_3_eco ECO_TO=5_4_eco)
+
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_STAMPS)/final.sha
 	$(call run_stage,6_final,final.tcl)
 
 # Stream the layout through the flow's KLayout merge, after every database edit
@@ -135,7 +142,7 @@ global-place: $(FLOW_RESULTS)/3_1_global_place.odb
 place: $(FLOW_PLACED)
 cts: $(FLOW_RESULTS)/4_2_cts_repair.odb
 route: $(FLOW_RESULTS)/5_2_route.odb
-eco: $(FLOW_RESULTS)/5_3_eco.odb
+eco: $(FLOW_RESULTS)/5_4_eco.odb
 final: $(FLOW_RESULTS)/6_final.odb
 gds: $(FLOW_RESULTS)/6_final.gds
 
