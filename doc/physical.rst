@@ -381,13 +381,17 @@ that finds nothing to change keeps its input as it is.
 the cells of failing setup paths to a faster Vt of the same footprint. It
 judges slew against 70 ps, 10 ps under the limit, to leave room for the
 reroute. Where the driver's own output slew is under 35 ps the slew is lost
-on the wire, so a buffer driver gets a copy of itself beside its farther
-half of the loads, fed from the same net. Other drivers get the next drive
-strength of their family (up to three rounds), but only where the larger
-cell fits between its row neighbours; otherwise the placer moves it, by
-10 um in run R4. A buffer with no room is split instead, and a gate with
-no larger size gets a BUFx6f behind it where its setup slack is over 40
-ps. The hold misses are listed with the setup slack for a pad, and all of
+on the wire, so the net gets a BUFx6f repeater halfway between the driver
+and the centroid of its farther half of loads, which it then drives, where
+those loads have over 40 ps of setup slack. Other drivers get the next
+drive strength of their family (up to three rounds), but only where the
+larger cell fits between its row neighbours; otherwise the placer moves it,
+by 10 um in run R4. A buffer with no room gets a repeater instead, and a
+gate with no larger size gets a BUFx6f behind it where its setup slack is
+over 40 ps. A copy of the driver fed from its own input net was tried
+first and dropped: it moved the long wire onto the net in front, and on
+R4's database left 47 pins over 80 ps, up to 184 ps behind a register's
+output, and 24.5 ps of negative setup slack. The hold misses are listed with the setup slack for a pad, and all of
 it goes to ``5_3_eco_edits.tcl`` (``5_4_eco_edits.tcl`` in the second
 pass). The resizer's ``repair_design`` is not used there, because it has no
 estimate for the nets that it changes and left slews of up to 272 ps on
@@ -531,3 +535,14 @@ The router must be told the rule. The global router applies
 trunk net, because the kit's clock gates have no register in their Liberty.
 Any lower-layer wire that the detailed router leaves further than the
 allowance from a pin fails the check.
+
+The detailed router takes the global router's layers as guidance only, and
+this is where the check still fails. On run R4's routed database, before
+the ECO, the global route gave 495 of the 502 branch nets guides on M6 and
+M7, yet 106 branch nets ended with no wire there, and 350 of the 749 trunk
+nets had 832 um of wire on M2 to M5 beyond the allowance. The nets with the
+``clock_trunk`` rule and those without it fare alike, at about 1.2 um a
+net. Of that wire, 87% lies within 2 um of a pin of its net, where the
+router steps aside from busy M2 to M4 tracks on its way up from an M1 pin,
+and the rest is short hops on M4 and M5 between two M6 segments. The
+ECO's full reroute leaves the figure much as it is (843 um).

@@ -128,13 +128,13 @@ proc fits_in_place {inst master} {
 }
 
 # A driver whose own output slew is low loses its slew on the wire, so a
-# larger size does little there and its far loads get a second driver
-# instead. Drive-limited cells get the next drive strength of their family,
-# where it fits in place. The kit's hold cells (HB) have no larger size
-# listed, since their delay is what they are there for.
+# larger size does little there and its net gets a repeater instead.
+# Drive-limited cells get the next drive strength of their family, where it
+# fits in place. The kit's hold cells (HB) have no larger size listed, since
+# their delay is what they are there for.
 set upsizes [dict create]
 set kept {}
-set splits {}
+set repeats {}
 set done {}
 for {set round 1} {$round <= 3} {incr round} {
   with_output_to_variable slew_report {
@@ -165,9 +165,8 @@ for {set round 1} {$round <= 3} {incr round} {
       set net [[sta::sta_to_db_pin $driver] getNet]
       set core [expr {[[$inst getMaster] getType] eq "CORE" && [llength [$net getBTerms]] == 0}]
       set driver_slew [get_property $driver slew_max]
-      if {$core && [string match BUF* $master] && $driver_slew < 0.5 * $slew_limit} {
-        lappend splits [list $name $pin_name]
-        puts "eco: slew load of $name ($master) split, [format %.1f $driver_slew] ps at its output"
+      if {$core && $driver_slew < 0.5 * $slew_limit} {
+        lappend repeats [list $name $pin_name]
         continue
       }
       set larger [stronger_master $master]
@@ -176,12 +175,7 @@ for {set round 1} {$round <= 3} {incr round} {
         continue
       }
       if {![fits_in_place $inst [$db findMaster $larger]]} {
-        if {$core && [string match BUF* $master]} {
-          lappend splits [list $name $pin_name]
-          puts "eco: slew load of $name ($master) split, no room for $larger"
-        } else {
-          lappend kept [list $name $master $pin_name]
-        }
+        lappend kept [list $name $master $pin_name]
         continue
       }
       $inst swapMaster [$db findMaster $larger]
@@ -201,27 +195,72 @@ for {set round 1} {$round <= 3} {incr round} {
 # on R4's routed database, against +1.6 ps with it.
 report_worst_slack -max -digits 1
 
+# Setup slack of a pin at the slow corner, with an unconstrained pin as
+# plenty
+proc setup_slack {inst_name pin_name} {
+  set slack [get_property [sta::find_pin "[string map {\\ {}} $inst_name]/$pin_name"] slack_max]
+  return [expr {[string is double -strict $slack] ? $slack : 1e9}]
+}
+
 # Put a BUFx6f behind a gate that has no larger size, where its setup
 # slack pays for the buffer's delay at the slow corner. A buffer that is
-# already the largest gets a second one beside it, which takes the farther
-# half of its loads.
+# already the largest or has no room for the next size gets a repeater.
 set buffers {}
 foreach entry [lsort -unique $kept] {
   lassign $entry name master pin_name
   set inst [$block findInst $name]
   set iterm [$inst findITerm $pin_name]
-  set pin [sta::find_pin "[string map {\\ {}} $name]/$pin_name"]
-  set slack [get_property $pin slack_max]
+  set slack [setup_slack $name $pin_name]
   set core [expr {[[$inst getMaster] getType] eq "CORE" && [llength [[$iterm getNet] getBTerms]] == 0}]
   if {$core && [string match BUF* $master]} {
-    lappend splits [list $name $pin_name]
-    puts "eco: slew load of $name ($master) split with a second buffer"
-  } elseif {$core && [string is double -strict $slack] && $slack > 40.0} {
+    lappend repeats [list $name $pin_name]
+  } elseif {$core && $slack > 40.0} {
     lappend buffers [list $name $pin_name]
     puts "eco: slew buffer behind $name ($master), setup slack [format %.1f $slack] ps"
   } else {
-    puts "eco: slew left at the driver $name ($master), setup slack $slack ps"
+    puts "eco: slew left at the driver $name ($master), setup slack [format %.1f $slack] ps"
   }
+}
+
+# Give each net in the repeat list a BUFx6f halfway between its driver and
+# the centroid of the farther half of its loads, driving that half. Both
+# stretches of wire are then about half as long. The farther loads must have
+# the setup slack for the buffer's delay at the slow corner.
+set repeaters {}
+foreach entry [lsort -unique $repeats] {
+  lassign $entry name pin_name
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set loads {}
+  foreach iterm [[[$inst findITerm $pin_name] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set load_box [[$iterm getInst] getBBox]
+      set load_x [expr {([$load_box xMin] + [$load_box xMax]) / 2}]
+      set load_y [expr {([$load_box yMin] + [$load_box yMax]) / 2}]
+      lappend loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        [expr {abs($load_x - $x) + abs($load_y - $y)}] $load_x $load_y]
+    }
+  }
+  set far [lrange [lsort -integer -decreasing -index 2 $loads] 0 [expr {max(1, [llength $loads] / 2) - 1}]]
+  set slack 1e9
+  set sum_x 0
+  set sum_y 0
+  foreach load $far {
+    set slack [expr {min($slack, [setup_slack [lindex $load 0] [lindex $load 1]])}]
+    incr sum_x [lindex $load 3]
+    incr sum_y [lindex $load 4]
+  }
+  set master [[$inst getMaster] getName]
+  if {![llength $far] || $slack <= 40.0} {
+    puts "eco: slew left at the driver $name ($master), setup slack of its far loads [format %.1f $slack] ps"
+    continue
+  }
+  set repeater_x [expr {($x + $sum_x / [llength $far]) / 2}]
+  set repeater_y [expr {($y + $sum_y / [llength $far]) / 2}]
+  lappend repeaters [list $name $pin_name $repeater_x $repeater_y [lmap load $far {lrange $load 0 1}]]
+  puts "eco: slew repeater on $name ($master) for [llength $far] of [llength $loads] loads"
 }
 
 # List the hold misses, then the setup slack of each data pin
@@ -249,7 +288,7 @@ foreach name $left {
 # Write the edits for a fresh read of the routed database, since extraction
 # has dropped the router's patch wires from this one
 set edits [open $results_dir/${eco_to}_edits.tcl w]
-puts $edits "# Generated by flow/eco.tcl from $eco_from: Vt swaps for setup, upsized, buffered and split drivers for slew, hold pads"
+puts $edits "# Generated by flow/eco.tcl from $eco_from: Vt swaps for setup, upsized, buffered and repeated drivers for slew, hold pads"
 dict for {name master} $swaps {
   puts $edits [list swap_master $name $master]
 }
@@ -259,8 +298,8 @@ dict for {name master} $upsizes {
 foreach buffer $buffers {
   puts $edits [list buffer_output {*}$buffer BUFx6f_ASAP7_75t_L]
 }
-foreach split $splits {
-  puts $edits [list split_load {*}$split]
+foreach repeater $repeaters {
+  puts $edits [list repeat_load {*}$repeater]
 }
 foreach pad $pads {
   puts $edits [list pad_hold {*}$pad]
@@ -273,4 +312,4 @@ report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
-puts "eco: $swapped cells swapped for setup, [dict size $upsizes] drivers upsized, [llength $buffers] buffered and [llength $splits] split for slew, and [llength $pads] pins padded for hold, written to $results_dir/${eco_to}_edits.tcl"
+puts "eco: $swapped cells swapped for setup, [dict size $upsizes] drivers upsized, [llength $buffers] buffered and [llength $repeaters] repeated for slew, and [llength $pads] pins padded for hold, written to $results_dir/${eco_to}_edits.tcl"

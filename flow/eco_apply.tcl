@@ -36,10 +36,10 @@ proc buffer_output {inst pin master} {
   lappend output_buffers [list $inst $pin $master]
 }
 
-set load_splits {}
-proc split_load {inst pin} {
-  global load_splits
-  lappend load_splits [list $inst $pin]
+set load_repeats {}
+proc repeat_load {inst pin x y loads} {
+  global load_repeats
+  lappend load_repeats [list $inst $pin $x $y $loads]
 }
 
 # Note each cell's master and place first, so that only new and resized
@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
 source $results_dir/${eco_to}_edits.tcl
 
 # A pass with nothing to change keeps its input as it is
-if {$resized + [llength $hold_pads] + [llength $output_buffers] + [llength $load_splits] == 0} {
+if {$resized + [llength $hold_pads] + [llength $output_buffers] + [llength $load_repeats] == 0} {
   puts "eco: no edits, $eco_from kept as $eco_to"
   save_stage $eco_to
   exit
@@ -99,50 +99,31 @@ foreach entry $output_buffers {
 }
 puts "eco: buffered [llength $output_buffers] outputs"
 
-# Split the load of a largest buffer: a copy beside its farther loads,
-# fed from the same net, takes the farther half
+# Put a BUFx6f repeater where the ECO placed it, in front of the listed
+# loads. A load that has got a hold pad since stays behind its pad.
 set index 0
-foreach entry $load_splits {
-  lassign $entry inst_name pin
-  set inst [$block findInst $inst_name]
-  set net [[$inst findITerm $pin] getNet]
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set load_box [[$iterm getInst] getBBox]
-      set load_x [expr {([$load_box xMin] + [$load_box xMax]) / 2}]
-      set load_y [expr {([$load_box yMin] + [$load_box yMax]) / 2}]
-      lappend loads [list $iterm [expr {abs($load_x - $x) + abs($load_y - $y)}] $load_x $load_y]
+foreach entry $load_repeats {
+  lassign $entry inst_name pin x y loads
+  set net [[[$block findInst $inst_name] findITerm $pin] getNet]
+  set repeater [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_L] ${eco_to}_repeat_$index]
+  $repeater setLocation $x $y
+  $repeater setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${eco_to}_repeat_${index}_out]
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm Y] connect $output
+  foreach load $loads {
+    lassign $load load_inst load_pin
+    set iterm [[$block findInst $load_inst] findITerm $load_pin]
+    if {[$iterm getNet] ne $net} {
+      continue
     }
-  }
-  set far [lrange [lsort -integer -decreasing -index 1 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
-  if {![llength $far]} {
-    continue
-  }
-  set sum_x 0
-  set sum_y 0
-  foreach load $far {
-    incr sum_x [lindex $load 2]
-    incr sum_y [lindex $load 3]
-  }
-  set copy [odb::dbInst_create $block [$inst getMaster] ${eco_to}_split_$index]
-  $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-  $copy setPlacementStatus PLACED
-  [$copy findITerm A] connect [[$inst findITerm A] getNet]
-  set output [odb::dbNet_create $block ${eco_to}_split_${index}_out]
-  [$copy findITerm Y] connect $output
-  foreach load $far {
-    set iterm [lindex $load 0]
     $iterm disconnect
     $iterm connect $output
   }
   incr index
 }
 global_connect
-puts "eco: split the load of [llength $load_splits] buffers"
+puts "eco: repeated [llength $load_repeats] nets"
 
 # Place only the new and resized cells
 set locked {}
