@@ -6,6 +6,18 @@ set ::clock_tree_built 1
 open_stage 5_4_eco
 set_propagated_clock [all_clocks]
 global_connect
+
+# Give the ECO's cells and nets names that start with a letter. Their names
+# begin with the pass (5_3_eco_hold_0_0), which the Verilog writer leaves
+# unescaped, and a Verilog identifier cannot begin with a digit.
+set renamed 0
+foreach object [concat [[ord::get_db_block] getInsts] [[ord::get_db_block] getNets]] {
+  if {[regexp {^[0-9]} [$object getName]]} {
+    $object rename "eco_[$object getName]"
+    incr renamed
+  }
+}
+puts "final: $renamed cells and nets renamed"
 save_stage 6_final
 
 # Netlist without physical-only cells, and the constraints as the layout reads them
