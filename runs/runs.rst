@@ -121,3 +121,14 @@ Utilization counts cells, taps and macros over the core.
      - 0 in detailed routing and after the ECO; none beyond a stock block's on the windows run
      - 57.0% of 46,221 um2
      - :doc:`r4_clock_slew`
+   * - R5
+     - e6a7a21
+     - two-pass slew ECO, GDS, views and ``make signoff`` from an empty build folder (flow at 186526b)
+     - 87,836
+     - +3.9
+     - 0
+     - +5.9
+     - 0 (18.5% of resources)
+     - 0 in detailed routing and after each ECO pass; none beyond a stock block's on the windows run
+     - 57.0% of 46,221 um2
+     - :doc:`r5_eco_slew`

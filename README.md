@@ -12,7 +12,7 @@ SRAM macros.
 
 ![The routed block](runs/inter_layout.png)
 
-*The routed block of run R4 (flow at commit 18960b9), 274.752 x 171.72 um,
+*The routed block of run R5 (flow at commit 186526b), 274.752 x 171.72 um,
 drawn from its GDS with M2 to M7 (`make gds-image`): the above-row SRAMs at
 the south-west, the collocated SRAM at the north, the four luma banks and
 two horizontal-pass SRAMs in two columns with the filter channel between
@@ -20,33 +20,30 @@ them, the chroma banks beside them and the first-hypothesis SRAMs in the
 east.*
 
 The block is **not signed off**. The RTL is frozen and the outline fixed.
-Run R4 builds it from an empty build folder through a six-level clock tree,
-hold repair, routing, an ECO with a full reroute, the GDS, the hand-off
-views and the whole sign-off run (`make signoff` at commit 18960b9, see
-`runs/r4_clock_slew.rst`). Setup and hold are met in both modes at every
+Run R5 builds it from an empty build folder through the six-level clock
+tree, hold repair, routing, a two-pass ECO with a full reroute in each pass,
+the GDS, the hand-off views and the whole sign-off run (`make signoff`, final
+database from the flow scripts of commit 186526b, see
+`runs/r5_eco_slew.rst`). Setup and hold are met in both modes at every
 corner, and the clock trees meet their insertion, skew and 50 ps transition
 limits. The testbench passes on the RTL and on both netlists, and
 equivalence, crossings, LVS, DRC on the windows that the deck ran, power and
-static IR drop pass. The run's verdict is `SIGNOFF FAIL` (26 items passed;
-failed: drc, on a pending row that the run found stale and that has been
-removed since; open: electrical and record). A `signoff run --release` on
-the same database with that row removed printed `SIGNOFF FAIL inter (not
-signed off): 27 passed; failed: electrical, record`. What is still open: slew over
-80 ps on 40 pins at SS, most of them clock-gate test enables on the
-`scan_en` tree, 843 um of clock wire above the leaves outside M6 and M7,
-and the run record. Each is a row of `signoff/pending` and of the table
-below.
+static IR drop pass. The run printed `SIGNOFF OPEN inter (not signed off): 27 passed; open:
+electrical, record`, and of the project's own checks only trunk-layers fails. What is still open:
+slew over 80 ps on 4 pins at SS (1 at TT and FF), 845 um of clock wire above
+the leaves outside M6 and M7, and the run record. Each is a row of
+`signoff/pending` and of the table below.
 
 ## Targets and results
 
-Figures come from run R4 on the frozen RTL (commit e6a7a21, see
-`runs/runs.rst`): `make signoff` at commit 18960b9 from an empty build
-folder, which runs `signoff run` on the final database and GDS beside the
+Figures come from run R5 on the frozen RTL (commit e6a7a21, see
+`runs/runs.rst`): `make signoff` from an empty build folder, with the final
+database from the flow scripts of commit 186526b, which runs `signoff run` on the final database and GDS beside the
 hand-off views and the project's own checks. The SRAM timing and power rest
 on the macros' typical-only Liberty with a 10% derate, so every figure that
 involves an SRAM is an estimate.
 
-| Target | Limit | Measured (R4) | Source |
+| Target | Limit | Measured (R5) | Source |
 |---|---|---|---|
 | Core clock at SS (0.63 V, 100 C), aged derates, 35 ps uncertainty | 1.176 ns, slack >= 0 | setup +1.0 ps, met in both modes at SS, TT and FF | `signoff run`, slack |
 | Hold at FF, 10 ps uncertainty | slack >= 0 | +5.0 ps, met in both modes | `signoff run`, slack |
@@ -55,13 +52,13 @@ involves an SRAM is an estimate.
 | Dual-hypothesis and symmetric blocks, warm cache | <= 200 cycles | 186 cycles | bench `dual_sym` |
 | 32x32 bi-predicted unit, warm cache | stated, no limit | 915 cycles | bench `large` |
 | Direct PU to first lookup | <= 8 cycles | lookup at C6 (assertion), AR within 10 edges at the ports | bench `direct` |
-| Planned size | about 50,000 placed cells, limit 100,000 | 87,836 synthesized cells at `LANES` = 4 (planned size corrected in the specification); 103,210 placed, 118,517 final | `signoff run`, size; `make utilization` |
+| Planned size | about 50,000 placed cells, limit 100,000 | 87,836 synthesized cells at `LANES` = 4 (planned size corrected in the specification); 103,210 placed, 118,585 final | `signoff run`, size; `make utilization` |
 | Filter lanes | 4 planned, 2 to 8 accepted | 4 | RTL parameter `LANES` |
-| Clock insertion delay | <= 350 ps at SS and FF | 264.8 to 306.8 ps at SS, 180.7 to 210.7 ps at FF (`apb_clk` 171.8 and 112.1 ps) | `make clock-tree` on the final database |
-| Clock skew | <= 80 ps | 42.0 ps at SS, 30.0 ps at FF (`apb_clk` 19.4 and 13.4 ps) | `make clock-tree` |
-| Max transition, clock | 50 ps at both corners | 43.2 ps at SS, 41.8 ps at FF (`apb_clk` 30.7 and 28.6 ps) | `make clock-tree`; `signoff run` clocks passes |
-| Max transition, data | 80 ps at both corners | **40 pins over at SS** (worst 105.5 ps), 29 at TT, 31 at FF; 32 of the 40 are clock-gate SE pins on the `scan_en` tree | `signoff run`, electrical |
-| Clock trunk layers | M6 and M7 above the final buffer level | **843.3 um** outside M6 and M7 on 348 nets, all of them branch nets | `make trunk-layers` |
+| Clock insertion delay | <= 350 ps at SS and FF | 263.8 to 305.6 ps at SS, 179.7 to 209.3 ps at FF (`apb_clk` 171.8 and 111.9 ps) | `make clock-tree` on the final database |
+| Clock skew | <= 80 ps | 41.8 ps at SS, 29.6 ps at FF (`apb_clk` 18.9 and 12.8 ps) | `make clock-tree` |
+| Max transition, clock | 50 ps at both corners | 43.0 ps at SS, 41.6 ps at FF (`apb_clk` 30.6 and 28.0 ps) | `make clock-tree`; `signoff run` clocks passes |
+| Max transition, data | 80 ps at both corners | **4 pins over at SS** (worst 108.5 ps at `_081373_/A`), 1 at TT, 1 at FF, in both modes | `signoff run`, electrical |
+| Clock trunk layers | M6 and M7 above the final buffer level | **845.2 um** outside M6 and M7 on 337 nets (worst `clk_branch_181_out`, 28.7 um) | `make trunk-layers` |
 | SLVT share | <= 25% of cells | 8.0% | `make vt-share` |
 | Outline and utilization | 1.6:1 at 52%, fixed at RTL freeze | 274.752 x 171.72 um (1.6:1, 47,181 um2), 51.9% placed, 57.0% final | `make utilization`, `signoff run` |
 | Pin edges | PU, APB, test west; clk southwest; AXI north; outputs east | as required | `make check-floorplan` |
@@ -76,11 +73,13 @@ involves an SRAM is an estimate.
 | Mutants | 26 of 30, 14 of 20 in control | passes; one survivor (`win_group[1]` of the luma filter, no output can change) | `signoff run`, mutants; in CI |
 
 Open items, each also a row of `signoff/pending`: data slew, the clock
-trunk layers, and the run record. Data slew has been missed by three routed
-attempts with different fixes (R2 458 pins at SS, R3 105, R4 40); what
-limits it now is the ECO's full reroute, which moves other nets over the
-limit, and three long `scan_en` nets whose drivers are already BUFx24. The
-trunk-layer target has had two attempts (R3 and R4, 816 and 843 um).
+trunk layers, and the run record. Data slew has been missed by four routed
+attempts with different fixes (R2 458 pins at SS, R3 105, R4 40, R5 4); what
+limits it now is a few long nets whose far loads lack the setup slack for a
+repeater, and the ECO's full reroute, which moves other nets. The trunk-layer
+target has had two attempts (R3 and R4, 816 and 843 um); the detailed router
+does not hold a net to the layers of its guide, and most of the wire off M6
+and M7 lies within 2 um of a clock cell's pin.
 
 ## Using the repository
 
@@ -108,13 +107,12 @@ OpenROAD session of its own with one corner loaded, and the models take
 every arc from the block's own derated timing. The views are generated and
 not committed.
 
-`make signoff` ran as one command in R4 from an empty build folder. The
-clock tree and ECO scripts changed while it ran, before the flow reached
-them, and the run went on from the first changed stage each time; every
-stage of its final database comes from the scripts of commit 18960b9. The
-ECO has since gained a load split for slew (see `runs/r4_clock_slew.rst`),
-which no run has routed yet, so `make` at a later commit rebuilds from the
-ECO stage.
+`make signoff` ran as one command in R5 from an empty build folder. The
+ECO scripts changed while it ran, and the run was stopped once at the start
+of the ECO to take the second change; the final stage was changed and run
+again after the first sign-off run stopped on names that the Verilog writer
+left unescaped. Every stage of the final database comes from the scripts of
+commit 186526b, and `make` at that commit rebuilds nothing.
 
 The documents are in `doc/`: the specification (`specification.rst`), the
 interface (`interface.rst`), the cache protocol, the physical design, the
