@@ -404,7 +404,10 @@ more than 2 um, routes them globally, and then routes every signal net
 again on its guides, since rerouting only the padded nets made the
 detailed router crash (run R2). It then fills the rows and writes the
 pass's database. The two sessions are needed because extraction drops the
-router's patch wires from the database in memory.
+router's patch wires from the database in memory. The ECO names its cells
+and nets after the pass (``5_3_eco_repeat_0``), so the final stage gives
+every name that begins with a digit an ``eco_`` prefix before it writes the
+netlist, because the Verilog writer does not escape such names.
 
 Libraries and settings
 ----------------------
