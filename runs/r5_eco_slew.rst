@@ -133,6 +133,10 @@ Sign-off
     SIGNOFF OPEN inter (not signed off): 27 passed; open: electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
     make signoff: failed: trunk-layers
 
+A ``signoff run --release`` on the same database printed::
+
+    SIGNOFF FAIL inter (not signed off): 27 passed; failed: electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Every other own check passes: four-state, scan flush (16 of 16 chains),
 clock tree (``clk`` 263.8 to 305.6 ps at SS and 179.7 to 209.3 ps at FF,
 skew 41.8 and 29.6 ps, transition 43.0 and 41.6 ps), SLVT share 8.0%,

@@ -30,7 +30,9 @@ limits. The testbench passes on the RTL and on both netlists, and
 equivalence, crossings, LVS, DRC on the windows that the deck ran, power and
 static IR drop pass. The run printed `SIGNOFF OPEN inter (not signed off):
 27 passed; open: electrical, record`, and of the project's own checks only
-trunk-layers fails. What is still open: slew over 80 ps on 4 pins at SS (1
+trunk-layers fails. A `signoff run --release` on the same database printed
+`SIGNOFF FAIL inter (not signed off): 27 passed; failed: electrical,
+record`. What is still open: slew over 80 ps on 4 pins at SS (1
 at TT and FF), 845 um of clock wire above the leaves outside M6 and M7, and
 the run record. Each is a row of
 `signoff/pending` and of the table below.
