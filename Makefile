@@ -35,7 +35,8 @@ ci:
 # sign-off run and the project's own checks (outside CI). The sign-off run
 # reads only the final database and GDS, so it runs beside the views and the
 # own checks. Every step runs, and the target fails at the end if any of
-# them failed.
+# them failed. The sign-off run writes its figures to runs/signoff.csv
+# (--record), which its record check then compares.
 OWN_CHECKS = four-state scan-flush clock-tree vt-share utilization trunk-layers model-check check-floorplan
 SIGNOFF_JOBS ?= 6
 SIGNOFF_LOG = build/signoff/inter.log
@@ -43,7 +44,7 @@ SIGNOFF_LOG = build/signoff/inter.log
 signoff: $(FLOW_RESULTS)/6_final.gds
 	@mkdir -p build/signoff
 	@failed=""; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/inter > $(SIGNOFF_LOG) 2>&1 & run=$$!; \
+	$(SIGNOFF) run $(CONFIG) --record -j $(SIGNOFF_JOBS) --out build/signoff/inter > $(SIGNOFF_LOG) 2>&1 & run=$$!; \
 	echo "make signoff: signoff run started, log in $(SIGNOFF_LOG)"; \
 	$(MAKE) --no-print-directory views FLOW_THREADS=4 || failed="$$failed views"; \
 	for check in $(OWN_CHECKS); do \
