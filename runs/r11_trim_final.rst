@@ -124,6 +124,11 @@ record item must stay open in any case, since ``runs/signoff.csv`` is
 written only by the closing run. The views and the project's own checks
 were not run on R11's database.
 
+The run, started at 08:40 UTC, was ended by the session's stop about 53 minutes in (its DRC folder was last written at 09:32). Its last
+output lines are gatesim (24 of 24, 2,828 s) and rtl (6 of 6, 3,045 s);
+DRC, mutants, goals and the record never printed a result, so they have
+no verdict on R11's database, and the run has none.
+
 Comparison shown failing
 ------------------------
 

@@ -161,6 +161,11 @@ sign-off run, on R10's ``5_1_grt``. The markers after each iteration were
 1,745, 346, 190, 25, 21 and 21. The report after the 7th iteration has 20
 markers, every one between a clock wire and an obstruction (15 metal
 spacing and 1 short on M5, 4 metal spacing on M4) and none between two
-nets. The pass was still running when this record was written: its end,
-the nets left below M6 for a second pass, the trunk-layer check and the
-signal pass are not yet known.
+nets. The pass was ended by the session's stop during the 8th iteration
+(a stubborn-tiles iteration), at 50% of it with 20 markers, about 65
+minutes after the clock pass started (08:26 to 09:31 UTC). The reports of the 6th and 7th iterations are equal
+(20 markers, as above). Its log, read to the end, holds no more: the end
+of the clock pass, the nets left below M6 for a second pass, the
+trunk-layer figure and the signal pass were lost, and F2 has no trunk
+figure. W2's 0.00 um, with one short between two clock nets, stays the
+best probe figure.
