@@ -187,6 +187,17 @@ Utilization counts cells, taps and macros over the core.
      - 0 after the pass's reroute of two nets; DRC not run
      - not measured
      - :doc:`r11_trim_final`
+   * - R12
+     - e6a7a21
+     - Closing run (``make signoff`` at a78d305, empty build folder), stopped between stages after the first ECO pass and the second pass's plan, to be resumed
+     - 87,836
+     - -17.5 at global route (R10's)
+     - not read
+     - +8.3 at global route (R10's)
+     - not read
+     - 0 after detailed routing and after the first ECO pass (R10's marker sequences)
+     - 57.0% of 46,221 um2 after global route
+     - :doc:`r12_closing`
 
 Probes
 ------

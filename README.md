@@ -56,8 +56,14 @@ resized the driver of `wire60083/A` in place (82.1 to 59.9 ps at SS), left
 every other wire as it was, and `signoff run --only electrical,slack` then
 found no pin over the slew limit and the same setup and hold slack as R6's
 (`runs/r11_trim_final.rst`). The pass is now in the default chain and the
-electrical row is gone from `signoff/pending`, but no full `make signoff`
-has been run with it yet, so the table below still gives R6's figures.
+electrical row is gone from `signoff/pending`. `make signoff` now writes
+the sign-off run's figures to `runs/signoff.csv` (`signoff run --record`),
+and the `inter:record` row is gone from `signoff/pending` too. The closing
+run R12 (`make signoff` at commit a78d305 from an empty build folder) has
+run from synthesis through the first ECO pass and was stopped between two
+stages, to be resumed on the same build folder (`runs/r12_closing.rst`).
+No full `make signoff` has yet ended with the third pass, so the table
+below still gives R6's figures.
 Probes that route only the clock trunks on R6's global route, to find why
 the router leaves them off M6 and M7, are recorded in
 `runs/t1_trunk_probe.rst`.
@@ -106,7 +112,7 @@ Open items, each also a row of `signoff/pending`:
 |---|---|---|
 | Data slew (no longer a row of `signoff/pending`) | 1 pin at SS over 80 ps in R6 (`wire60083/A`, 82.1 ps); none in R11 | Missed by six routed attempts (R2 458 pins at SS, R3 105, R4 40, R5 4, R6 1, R7 2) and by R8, whose reroute broke other wiring. Cleared by the third ECO pass in the ECO-only run R11, which passes sign-off's electrical and slack checks; still to be shown in a full run. |
 | Clock trunk layers (`trunk-layers`) | 820.3 um outside M6 and M7 on 351 nets | Missed by three routed attempts (R3 rule and layer range, R4 new tree, R6 clock nets routed first). The detailed router joins close pins of one clock net on M2 to M4, which is shorter than two via stacks to M6, and held to M6 and M7 it finds no path from 303 pins. Trunk-only probes on R6's global route with M2 to M5 closed outside 0.3 um windows round the trunk pins left 33.0 um on 30 nets (W1), and 0.00 um with those 30 routed again on their own windows (W2) but one short between two clock nets; windows cut between every close pair (F1) left markers that stopped falling (`runs/t1_trunk_probe.rst`). The windows clock pass is in `flow/clock_route.tcl` for the probes but not yet in the flow or in a full run. |
-| Run record (`inter:record`) | no `runs/signoff.csv` | Written only by a passing run. |
+| Run record (no longer a row of `signoff/pending`) | no `runs/signoff.csv` | `make signoff` writes it (`signoff run --record`); the closing run R12 has not yet reached its sign-off step. |
 
 ## Release 1.0
 
@@ -153,7 +159,7 @@ from the final database into `build/views` (see below).
 | `make trunk-probe` | Routes only the clock trunk nets on the global route into `build/probe` (`PROBE_METHOD=flow`, `windows` or `stack`) and runs the trunk-layer check on the result |
 | `make views` | Hand-off views in `build/views` (see below) |
 | `make model-check` | Reads the views' timing models back in OpenSTA and compares them with the block within 5 ps |
-| `make signoff` | The whole level from the sources to the GDS, then `signoff run` beside the views and every own check (outside CI, hours) |
+| `make signoff` | The whole level from the sources to the GDS, then `signoff run --record` (which writes `runs/signoff.csv`) beside the views and every own check (outside CI, hours) |
 | `make clock-tree`, `make vt-share`, `make utilization`, `make trunk-layers`, `make scan-flush`, `make four-state`, `make check-floorplan` | The project's own checks (`CHECK_ODB=` picks the database) |
 | `make early` | `signoff run --early` on the placed database |
 | `make layout-image`, `make layout-picture` | Draws the placed database, or the routed database with the SRAMs, the cells by unit and the clock trunks, into `runs/inter_layout.png` |
