@@ -485,10 +485,18 @@ Resets
 ``rst_n`` is also the ARESETn of the AXI read link. The fabric's side of the
 link must be reset by the same signal, because the block drops every
 outstanding read when ``rst_n`` asserts and a late beat would otherwise fill a
-new miss. ``apb_rst_n`` resets only the APB side. Both pins may change at
-any time, and both edges are synchronized inside the block, so each clock
-must run while its reset is low, for at least three cycles. The block enters
-reset on the second rising edge after the pin falls.
+new miss. ``apb_rst_n`` resets only the APB side. Both edges of each pin are
+synchronized inside the block, so each clock must run while its reset is
+low, for at least three cycles. The block enters reset on the second rising
+edge after the pin falls.
+
+At power-on both resets must be low, and ``rst_n`` must stay low until
+``apb_rst_n`` has been low for at least three rising edges of ``apb_clk``.
+The commit request register powers up in any state, and a core that leaves
+reset before the APB side has cleared it takes the power-up request as a
+commit: ``pu_ready`` rises with no ``CTRL`` write, and the collocated
+prefetch reads from the power-up ``COL_BASE``. After power-on, either pin may
+be asserted alone at any time.
 
 Scan
 ----

@@ -71,7 +71,7 @@ Ports
      - 1
      - in, out
      - PU input handshake. A PU is taken on a rising edge of ``clk`` with both
-       high.
+       high. ``pu_valid`` may fall before the PU is taken.
    * - ``pu_data``
      - 128
      - in
@@ -283,7 +283,8 @@ chroma beats:
 
 #. Luma, in strips of four columns from left to right. Each beat holds two
    rows of a strip: samples 0 to 3 are row *r*, columns ``4s`` to ``4s+3``,
-   and samples 4 to 7 are row *r+1*. A 16x16 tile gives 32 beats.
+   and samples 4 to 7 are row *r+1*. The beats of a strip run from its top
+   row down. A 16x16 tile gives 32 beats.
 #. Chroma, row by row from the top, with Cb and Cr interleaved
    (``Cb0 Cr0 Cb1 Cr1 ...``). Each beat holds four pairs of one row. A chroma
    row of 8 pairs gives two beats, one of 4 pairs gives one beat.
@@ -296,7 +297,9 @@ Registers
 
 The APB address is a byte address; registers are 32 bits wide at word
 addresses, and ``apb_pstrb`` selects the bytes written. Unmapped addresses
-read as 0 and ignore writes. Registers marked *config* have no reset.
+read as 0 and ignore writes. Registers marked *config* have no reset. Bits
+outside a register's fields read as 0. ``apb_pslverr`` is 1 only for a
+config write dropped while a commit is pending.
 
 .. list-table::
    :header-rows: 1
@@ -314,6 +317,9 @@ read as 0 and ignore writes. Registers marked *config* have no reset.
      - R
      - Bit 0: commit pending. Bit 1: core busy. Bits 15:8: pictures whose
        last PU has passed vector derivation since the core reset, modulo 256.
+       A picture is counted after its last PU is taken and no later than that
+       PU's last output, and reaches ``STATUS`` through a two-flop
+       synchronizer.
    * - 0x008
      - ``PIC_SIZE``
      - config
@@ -377,10 +383,11 @@ copies every config register in one cycle, clears every cache tag and the
 collocated store, and acknowledges. ``STATUS`` bit 0 is
 high from the ``CTRL`` write until the acknowledge has returned to the APB
 side. ``STATUS`` bit 1 (busy) is high while a PU is in the PU FIFO or the
-pipeline, or an AXI read is outstanding. A ``CTRL`` write that completes on
+pipeline, an output waits for its ready, or an AXI read is outstanding. A ``CTRL`` write that completes on
 one of the two ``apb_clk`` edges after ``apb_rst_n`` falls is an ordinary
 write, and the core may take that commit before the reset clears the
-request, or never. A write to a config register while a commit is pending is dropped and
+request, or never. A ``CTRL`` write acts in its first access cycle, so one
+that ``apb_rst_n`` cuts before it completes may be taken or not. A write to a config register while a commit is pending is dropped and
 answered with ``apb_pslverr``. A second write to ``CTRL`` while pending is
 ignored without an error.
 
@@ -437,9 +444,11 @@ resource, and the outcome.
    * - APB reset alone (``apb_rst_n``), mid-traffic
      - The APB bus state, the commit request and ``STATUS`` clear. Config
        registers keep their values. A commit that the core has not yet taken
-       is cancelled. The core keeps working on its shadow copy.
+       is cancelled. The core keeps working on its shadow copy. ``STATUS``
+       does not show whether a commit pending at the reset was taken; reset
+       the core as well if one was pending.
    * - Access in the first cycle after a reset ends
      - Accepted normally: a PU when ``pu_ready`` is high, and an APB access
-       whose setup phase is in the first ``apb_clk`` cycle after
-       ``apb_rst_n`` rises, although the slave leaves reset only on the
-       second edge after the rise.
+       whose setup phase is sampled on the first or any later rising edge of
+       ``apb_clk`` after ``apb_rst_n`` rises, although the slave leaves reset
+       only on the second edge after the rise.
