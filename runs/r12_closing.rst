@@ -86,6 +86,14 @@ final stage and the GDS, and then the sign-off run beside the views and the
 own checks (not yet timed alone on this machine; R11's whole sign-off run
 had not ended its DRC and mutants after 53 minutes with a probe beside it).
 
+The run was not resumed. The machine was replaced before the next session,
+and ``/var/cache/edelweiss-inter`` with the build folder ``build-r12`` was
+gone, so a resume would have started again from an empty build folder. The
+RTL change that followed (the processes aligned with the AVS2 standard, the
+commit handshake, the picture count crossing and the sized reference reads)
+makes any layout of commit a78d305 obsolete, so R12 was given up and the
+next full run starts from that change.
+
 
 The ECO passes against R6's and R10's
 -------------------------------------

@@ -189,7 +189,7 @@ Utilization counts cells, taps and macros over the core.
      - :doc:`r11_trim_final`
    * - R12
      - e6a7a21
-     - Closing run (``make signoff`` at a78d305, empty build folder), stopped between stages after the first ECO pass and the second pass's plan, to be resumed
+     - Closing run (``make signoff`` at a78d305, empty build folder), stopped between stages after the first ECO pass and the second pass's plan; not resumed, since its build folder was lost with the machine and the RTL changed after it
      - 87,836
      - -17.5 at global route (R10's)
      - not read
