@@ -9,18 +9,19 @@ PIC_SIZE = 0x008
 PIC_TYPE = 0x00C
 STRIDE = 0x010
 LCU_STRIDE = 0x014
-DIST = 0x018
 REFMAP = 0x01C
 COL_BASE = 0x020
 LUMA_BASE = 0x040
 CHROMA_BASE = 0x060
 RECIP = 0x080
+DIST = 0x0A0
 
 CONFIG_REGISTERS = (
-    [PIC_SIZE, PIC_TYPE, STRIDE, LCU_STRIDE, DIST, REFMAP, COL_BASE, COL_BASE + 4]
+    [PIC_SIZE, PIC_TYPE, STRIDE, LCU_STRIDE, REFMAP, COL_BASE, COL_BASE + 4]
     + [LUMA_BASE + 4 * i for i in range(8)]
     + [CHROMA_BASE + 4 * i for i in range(8)]
-    + [RECIP + 4 * d for d in range(16)]
+    + [RECIP + 4 * n for n in range(8)]
+    + [DIST + 4 * n for n in range(8)]
 )
 
 # PU modes
@@ -56,8 +57,8 @@ def clip16(value):
     return max(-32768, min(32767, value))
 
 
-def neg16(value):
-    return clip16(-value)
+def sign(value):
+    return -1 if value < 0 else 1
 
 
 def clip10(value):
@@ -67,6 +68,14 @@ def clip10(value):
 def signed16(value):
     value &= 0xFFFF
     return value - 0x10000 if value & 0x8000 else value
+
+
+def reciprocals(dist):
+    return [[16384 // d if d else 0 for d in row] for row in dist]
+
+
+def col_entry(mvx, mvy, col_recip, valid=1):
+    return (mvx & 0xFFFF) | (mvy & 0xFFFF) << 16 | (col_recip & 0x7FFF) << 32 | (valid & 1) << 47
 
 
 def hash16(address):
@@ -104,13 +113,16 @@ class Config:
     col_base: int = 0
     luma_base: list = field(default_factory=lambda: [0] * 4)
     chroma_base: list = field(default_factory=lambda: [0] * 4)
-    recip: list = field(default_factory=lambda: [0] + [round(4096 / d) for d in range(1, 16)])
+    recip: list = None
+
+    def __post_init__(self):
+        if self.recip is None:
+            self.recip = reciprocals(self.dist)
 
     @classmethod
     def from_registers(cls, registers):
         size = registers[PIC_SIZE]
         stride = registers[STRIDE]
-        dist = registers[DIST]
         refmap = registers[REFMAP]
 
         def wide(address):
@@ -123,12 +135,12 @@ class Config:
             luma_stride=stride & 0x1FF,
             chroma_stride=(stride >> 16) & 0x1FF,
             lcu_stride=registers[LCU_STRIDE] & 0x3F,
-            dist=[[(dist >> (16 * lst + 4 * i)) & 15 for i in range(4)] for lst in range(2)],
+            dist=[[registers[DIST + 4 * (4 * lst + i)] & 0x1FF for i in range(4)] for lst in range(2)],
             refmap=[[(refmap >> (8 * lst + 2 * i)) & 3 for i in range(4)] for lst in range(2)],
             col_base=wide(COL_BASE),
             luma_base=[wide(LUMA_BASE + 8 * b) for b in range(4)],
             chroma_base=[wide(CHROMA_BASE + 8 * b) for b in range(4)],
-            recip=[registers[RECIP + 4 * d] & 0x1FFF for d in range(16)],
+            recip=[[registers[RECIP + 4 * (4 * lst + i)] & 0x7FFF for i in range(4)] for lst in range(2)],
         )
 
     def registers(self):
@@ -137,7 +149,6 @@ class Config:
             PIC_TYPE: self.b_picture,
             STRIDE: self.luma_stride | self.chroma_stride << 16,
             LCU_STRIDE: self.lcu_stride,
-            DIST: sum(self.dist[lst][i] << (16 * lst + 4 * i) for lst in range(2) for i in range(4)),
             REFMAP: sum(self.refmap[lst][i] << (8 * lst + 2 * i) for lst in range(2) for i in range(4)),
             COL_BASE: self.col_base & 0xFFFFFFFF,
             COL_BASE + 4: self.col_base >> 32,
@@ -147,8 +158,10 @@ class Config:
             values[LUMA_BASE + 8 * b + 4] = self.luma_base[b] >> 32
             values[CHROMA_BASE + 8 * b] = self.chroma_base[b] & 0xFFFFFFFF
             values[CHROMA_BASE + 8 * b + 4] = self.chroma_base[b] >> 32
-        for d in range(16):
-            values[RECIP + 4 * d] = self.recip[d]
+        for lst in range(2):
+            for i in range(4):
+                values[RECIP + 4 * (4 * lst + i)] = self.recip[lst][i]
+                values[DIST + 4 * (4 * lst + i)] = self.dist[lst][i]
         return values
 
 
@@ -216,20 +229,48 @@ class Hypothesis:
     mvy: int
 
 
-def factor(t, s, recip):
-    return min(65535, t * recip[s])
+def factor(t, r):
+    return t * r
 
 
 def scale(m, f):
-    return clip16((m * f + 2048) >> 12)
+    return clip16(sign(m) * ((abs(m) * f + 8192) >> 14))
 
 
 def scale_vector(mv, f):
     return (scale(mv[0], f), scale(mv[1], f))
 
 
-def median3(a, b, c):
-    return max(min(a, b), min(max(a, b), c))
+def rescale(m, f):
+    return (m * f + 8192) >> 14
+
+
+def temporal(m, t, r):
+    return sign(m) * ((r * (1 + abs(m) * t) - 1) >> 14)
+
+
+def half(u, v):
+    total = u + v
+    return total // 2 if total >= 0 else -(-total // 2)
+
+
+def predict_component(a, b, c):
+    """One component of the predictor from the values of A, B and C."""
+    if (a < 0 < b and c > 0) or (a > 0 > b and c < 0):
+        return half(b, c)
+    if (b < 0 < a and c > 0) or (b > 0 > a and c < 0):
+        return half(c, a)
+    if (c < 0 < a and b > 0) or (c > 0 > a and b < 0):
+        return half(a, b)
+    ab = abs(a - b)
+    bc = abs(b - c)
+    ca = abs(c - a)
+    least = min(ab, bc, ca)
+    if least == ab:
+        return half(a, b)
+    if least == bc:
+        return half(b, c)
+    return half(c, a)
 
 
 def pack_vector_word(hyp, pu, last, intra=False, index=0):
@@ -311,27 +352,42 @@ class Picture:
             c = d
         return [self.motion.get(n, (None, None)) if self.inside(*n) else None for n in (a, b, c)]
 
-    def predictor(self, pu, lst, ref):
-        dist = self.config.dist[lst]
-        target = dist[ref]
-        candidates = []
+    def predictor(self, pu, lst, ref, split=True):
+        """MVP(lst, ref); split applies the rule of the two halves of a rectangular PU."""
+        cfg = self.config
+        target = cfg.dist[lst][ref]
+        refs = []
+        values = []
         for entry in self.neighbors(pu):
             motion = entry[lst] if entry is not None else None
             if motion is None:
-                candidates.append(None)
+                refs.append(None)
+                values.append((0, 0))
                 continue
             q, mvx, mvy = motion
-            if q == ref:
-                candidates.append((mvx, mvy))
-            else:
-                candidates.append(scale_vector((mvx, mvy), factor(target, dist[q], self.config.recip)))
-        present = [c for c in candidates if c is not None]
-        if not present:
-            return (0, 0)
+            refs.append(q)
+
+            # Scale a neighbor on index ref too. The standard does, and t * (16384 / t) can fall short of 16384.
+            values.append(scale_vector((mvx, mvy), factor(target, cfg.recip[lst][q])))
+
+        # take a single candidate as it is
+        present = [k for k in range(3) if refs[k] is not None]
         if len(present) == 1:
-            return present[0]
-        values = [c if c is not None else (0, 0) for c in candidates]
-        return tuple(median3(values[0][i], values[1][i], values[2][i]) for i in range(2))
+            return values[present[0]]
+
+        # Take one neighbor alone in a half of a rectangular PU. The quadtree places the first half
+        # of a split CU at a multiple of twice its width (or height).
+        if split and pu.w8 < pu.h8:
+            chosen = 0 if pu.x8 % (2 * pu.w8) == 0 else 2
+            if refs[chosen] == ref:
+                return values[chosen]
+        if split and pu.w8 > pu.h8:
+            chosen = 1 if pu.y8 % (2 * pu.h8) == 0 else 0
+            if refs[chosen] == ref:
+                return values[chosen]
+
+        a, b, c = values
+        return tuple(predict_component(a[i], b[i], c[i]) for i in range(2))
 
     def collocated(self, pu):
         x = pu.x8 * 8
@@ -339,14 +395,13 @@ class Picture:
         lcu = (y >> 6) * self.config.lcu_stride + (x >> 6)
         index = ((y & 63) >> 4) * 4 + ((x & 63) >> 4)
         entry = self.memory.read64(self.config.col_base + lcu * 128 + index * 8)
-        valid = (entry >> 36) & 1
-        return valid, (signed16(entry), signed16(entry >> 16)), (entry >> 32) & 15
+        valid = (entry >> 47) & 1
+        return valid, (signed16(entry), signed16(entry >> 16)), (entry >> 32) & 0x7FFF
 
     # Derive vectors (AVS2 video, GB/T 33475.2: motion vector prediction, temporal direct and symmetric modes)
     def derive(self, pu):
         """Hypotheses of a PU, and the motion field update."""
         cfg = self.config
-        recip = cfg.recip
 
         def add(mvp, mvd):
             return (clip16(mvp[0] + mvd[0]), clip16(mvp[1] + mvd[1]))
@@ -367,27 +422,33 @@ class Picture:
             entry = ((pu.ref0, *mv0), (pu.ref1, *mv1))
         elif pu.mode == SYMMETRIC:
             mv0 = add(self.predictor(pu, 0, pu.ref0), pu.mvd0)
-            f = factor(cfg.dist[1][0], cfg.dist[0][pu.ref0], recip)
-            mv1 = tuple(neg16(v) for v in scale_vector(mv0, f))
+            f = factor(cfg.dist[1][0], cfg.recip[0][pu.ref0])
+            mv1 = tuple(clip16(-rescale(v, f)) for v in mv0)
             hyps = [Hypothesis(0, pu.ref0, *mv0), Hypothesis(1, 0, *mv1)]
             entry = ((pu.ref0, *mv0), (0, *mv1))
         elif pu.mode == DUAL:
             mv0 = add(self.predictor(pu, 0, pu.ref0), pu.mvd0)
-            f = factor(cfg.dist[0][pu.ref1], cfg.dist[0][pu.ref0], recip)
-            mv1 = scale_vector(mv0, f)
+            f = factor(cfg.dist[0][pu.ref1], cfg.recip[0][pu.ref0])
+            mv1 = tuple(clip16(rescale(v, f)) for v in mv0)
             hyps = [Hypothesis(0, pu.ref0, *mv0), Hypothesis(0, pu.ref1, *mv1)]
             entry = ((pu.ref0, *mv0), None)
         elif pu.mode == SKIP and not cfg.b_picture:
-            mv0 = self.predictor(pu, 0, 0)
+            valid, mvc, col_recip = self.collocated(pu)
+            if valid:
+                f = factor(cfg.dist[0][0], col_recip)
+                mv0 = tuple(clip16(rescale(v, f)) for v in mvc)
+            else:
+                mv0 = (0, 0)
             hyps = [Hypothesis(0, 0, *mv0)]
             entry = ((0, *mv0), None)
         elif pu.mode == SKIP:
-            valid, mvc, dc = self.collocated(pu)
+            valid, mvc, col_recip = self.collocated(pu)
             if valid:
-                mv0 = scale_vector(mvc, factor(cfg.dist[0][0], dc, recip))
-                mv1 = tuple(neg16(v) for v in scale_vector(mvc, factor(cfg.dist[1][0], dc, recip)))
+                mv0 = tuple(clip16(temporal(v, cfg.dist[0][0], col_recip)) for v in mvc)
+                mv1 = tuple(clip16(-temporal(v, cfg.dist[1][0], col_recip)) for v in mvc)
             else:
-                mv0 = mv1 = (0, 0)
+                mv0 = self.predictor(pu, 0, 0, split=False)
+                mv1 = self.predictor(pu, 1, 0, split=False)
             hyps = [Hypothesis(0, 0, *mv0), Hypothesis(1, 0, *mv1)]
             entry = ((0, *mv0), (0, *mv1))
         else:
@@ -434,8 +495,9 @@ class Picture:
         """Two-pass filter on a window that starts `before` samples ahead of the block."""
         if fx:
             coefficients = taps[fx]
+            rounding = 2 if fy else 0
             horizontal = [
-                [sum(c * row[x + k] for k, c in enumerate(coefficients)) >> 2 for x in range(width)]
+                [(sum(c * row[x + k] for k, c in enumerate(coefficients)) + rounding) >> 2 for x in range(width)]
                 for row in window
             ]
         else:
@@ -474,11 +536,12 @@ class Picture:
                 self.predict_chroma(buffer, 0, x0 // 2, y0 // 2, width // 2, height // 2, hyp.mvx, hyp.mvy),
                 self.predict_chroma(buffer, 1, x0 // 2, y0 // 2, width // 2, height // 2, hyp.mvx, hyp.mvy),
             ))
-        if len(planes) == 1:
-            return [[[clip10((p + 8) >> 4) for p in row] for row in plane] for plane in planes[0]]
+        samples = [[[[clip10((p + 8) >> 4) for p in row] for row in plane] for plane in hyp] for hyp in planes]
+        if len(samples) == 1:
+            return samples[0]
         return [
-            [[clip10((p + q + 16) >> 5) for p, q in zip(row0, row1)] for row0, row1 in zip(plane0, plane1)]
-            for plane0, plane1 in zip(*planes)
+            [[(s0 + s1 + 1) >> 1 for s0, s1 in zip(row0, row1)] for row0, row1 in zip(plane0, plane1)]
+            for plane0, plane1 in zip(*samples)
         ]
 
     # Decode one PU
