@@ -331,11 +331,6 @@ read as 0 and ignore writes. Registers marked *config* have no reset.
      - ``LCU_STRIDE``
      - config
      - Bits 5:0: LCUs per LCU row of the collocated field.
-   * - 0x018
-     - ``DIST``
-     - config
-     - Picture distance of each reference, 4 bits each, 1 to 15. Bits
-       ``4i+3:4i`` list 0 index *i*, bits ``16+4i+3:16+4i`` list 1 index *i*.
    * - 0x01C
      - ``REFMAP``
      - config
@@ -355,11 +350,18 @@ read as 0 and ignore writes. Registers marked *config* have no reset.
      - ``CHROMA_BASE[b]``
      - config
      - Chroma byte address of reference buffer *b*, 64-byte aligned.
-   * - 0x080 + 4d
-     - ``RECIP[d]``
+   * - 0x080 + 4n
+     - ``RECIP[n]``
      - config
-     - Bits 12:0: reciprocal of distance *d* (0 to 15), normally
-       ``round(4096 / d)``. The block uses the value as written.
+     - Bits 14:0: reciprocal of the distance of list *X* index *i*, where
+       ``n = 4X + i``, normally ``16384 / DIST[n]`` (integer division). The
+       block uses the value as written. Other bits read 0.
+   * - 0x0A0 + 4n
+     - ``DIST[n]``
+     - config
+     - Bits 8:0: distance of list *X* index *i* (``n = 4X + i``) from the
+       current picture in DistanceIndex units, twice the difference in
+       picture order modulo 512, 1 to 511. Other bits read 0.
 
 Commit
 ~~~~~~

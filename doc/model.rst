@@ -25,7 +25,11 @@ Using the model
        ``Config.registers()`` goes the other way.
    * - ``Memory(col_base, entries)``
      - Memory content: the collocated entries from ``col_base`` on and the
-       address hash everywhere else.
+       address hash everywhere else. ``col_entry(mvx, mvy, col_recip,
+       valid)`` packs one entry.
+   * - ``reciprocals(dist)``
+     - The ``RECIP`` values ``16384 / DIST[X][i]`` of a distance table.
+       ``Config`` takes them when it is given no ``recip``.
    * - ``Pu.unpack(word)``, ``Pu.pack()``
      - The 128-bit PU word and its fields.
    * - ``run(configs, pu_words, memory)``
@@ -87,12 +91,18 @@ files in ``tests/cases`` by hand: change the generator and run ``make cases``.
 
 The unit tests check the model against values worked out by hand: the filter
 coefficient sums, one sample for every luma and chroma fractional position,
-the horizontal range and the vertical saturation, scaling with rounding and
-the 65535 limit, the median rule, the substitution of D for C, clamping at
-each picture edge, the output order of 8x8, 16x16, 32x32 and 64x16 PUs, and
-the packing of PU, vector and prediction words. Two tests feed a wrong input
-on purpose (a corrupted filter tap, an overlapping PU stream) and pass only
-when the check catches it.
+the rounded horizontal step of a two-fraction position (luma and chroma), the
+horizontal range and the vertical saturation, the average of two rounded
+10-bit samples, the three roundings of the scaling with negative values and
+saturation, the scaling of a neighbor on the target index, the predictor's
+sign, tie and single-candidate rules and the halves of rectangular PUs, the
+substitution of D for C, P-picture skip, B-picture temporal direct and its
+fallback on an intra collocated block, the symmetric and dual-hypothesis
+vectors, the register and collocated-entry layouts, clamping at each picture
+edge, the output order of 8x8, 16x16, 32x32 and 64x16 PUs, and the packing of
+PU, vector and prediction words. Two tests feed a wrong input on purpose (a
+corrupted filter tap, an overlapping PU stream) and pass only when the check
+catches it.
 
 Case files
 ----------

@@ -26,20 +26,31 @@ Function
 
 This section defines the output of the block exactly. The Python reference
 model (``model/inter_model.py``) implements it, and the testbench compares
-the RTL with the model's outputs. The processes follow the AVS2 video
+the RTL with the model's outputs. The processes are those of the AVS2 video
 standard (GB/T 33475.2, *Information technology -- High efficiency
 coding of media -- Part 2: Video*, also IEEE Std 1857.4, *Second-Generation
-IEEE 1857 Video Coding*), in its clauses on motion vector prediction, the
-temporal direct and symmetric modes, luma and chroma sample interpolation, and
-bi-prediction. The standard's text was not at hand when this section was
-written, so the rules below are the project's own statement of those
-processes. They are what the model and the RTL implement, and they have not
-been compared with the standard's reference decoder.
+IEEE 1857 Video Coding*) for frame pictures, in its clauses on motion vector
+prediction, the skip, direct, symmetric and dual-hypothesis modes, luma and
+chroma sample interpolation, and bi-prediction. The rules below were
+compared with the standard's public conforming decoders davs2 and uavs2d,
+which agree on each of them: neighbor availability and the replacement of C
+by D, the predictor with its rectangular-PU and single-candidate rules, every
+scaling with its rounding and saturation, P-picture skip, B-picture temporal
+direct and its fallback on an intra collocated block, the second vectors of
+the symmetric and dual-hypothesis modes, and luma and chroma interpolation at
+10 bits. The bi-prediction average was compared with davs2.
 
-Notation: ``>>`` is an arithmetic shift, ``clip16(v)`` limits *v* to
--32768..32767, ``neg16(v)`` is ``clip16(-v)`` and ``clip10(v)`` limits *v* to
-0..1023. *W* and *H* are the picture width and height in luma samples. A
-reference picture has the size of the current one.
+The block covers the modes of the PU format. The standard's tools that this
+format does not carry are outside it: field coding, progressive vector
+resolution (PMVR), background and S pictures, the spatial skip and direct
+modes of B and F pictures, weighted skip and DMH. A stream from a sequence
+that enables one of them gives other vectors than the standard's.
+
+Notation: ``>>`` is an arithmetic shift, ``/`` on two non-negative integers
+is integer division, ``sign(m)`` is -1 for *m* < 0 and +1 otherwise,
+``clip16(v)`` limits *v* to -32768..32767 and ``clip10(v)`` to 0..1023. *W*
+and *H* are the picture width and height in luma samples. A reference picture
+has the size of the current one.
 
 Motion field
 ~~~~~~~~~~~~
@@ -93,17 +104,32 @@ current LCU is decoded when an earlier PU of that LCU covers it. When C is not
 available, D takes its place (and its availability). An intra neighbor is
 available but has no motion.
 
-Scaling
-~~~~~~~
+Distances and scaling
+~~~~~~~~~~~~~~~~~~~~~
 
-There is no divider. A vector is scaled from a source distance *s* to a
-target distance *t* by the factor ``f(t, s) = min(65535, t * RECIP[s])`` and
+Every reference *i* of list *X* has a distance ``DIST[X][i]`` and a
+reciprocal ``RECIP[X][i]`` in the registers of :doc:`interface`. The distance
+is in the standard's DistanceIndex units, twice the difference in picture
+order modulo 512, from 1 to 511 in 9 bits. For list 1 it is counted forward
+from the current picture. The reciprocal is 15 bits wide and normally
+``16384 / DIST[X][i]``. The block uses it as written and has no divider.
 
-``scale(m, f) = clip16((m * f + 2048) >> 12)``
+A vector component *m* is scaled with a factor ``f = t * r``, where *t* is a
+target distance and *r* a reciprocal, so *f* fits 24 bits. Three roundings
+are used, each per component:
 
-applied to each component. *t* and *s* are 4-bit picture distances from the
-``DIST`` register, so the factor is a product of a 4-bit and a 13-bit value,
-and every scaling is a 16 by 16 bit multiply.
+* ``scale(m, f) = clip16(sign(m) * ((|m| * f + 8192) >> 14))`` rounds the
+  magnitude. It scales a neighbor's vector for the predictor.
+* ``rescale(m, f) = (m * f + 8192) >> 14`` rounds the signed product. It
+  gives the symmetric and dual-hypothesis second vectors and the P-picture
+  skip vector.
+* ``temporal(m, t, R) = sign(m) * ((R * (1 + |m| * t) - 1) >> 14)`` gives
+  the B-picture temporal direct vectors.
+
+A product of a component and a factor needs 40 bits with its sign. Because
+``t * (16384 / t)`` falls short of 16384 unless *t* is a power of two, a
+scaling to the same distance can return a large vector one step smaller
+(``scale(10000, 3 * 5461)`` is 9999).
 
 Vector prediction
 ~~~~~~~~~~~~~~~~~
@@ -111,11 +137,26 @@ Vector prediction
 The predictor ``MVP(X, r)`` for list *X* and reference index *r* has target
 distance ``t = DIST[X][r]``. Each of A, B and C (or D in its place) is a
 candidate when it is available and its list *X* entry is valid. A candidate
-with reference index *r* gives its vector as it is. One with another index
-*q* gives ``scale(mv, f(t, DIST[X][q]))``. With no candidate the predictor is
-(0, 0); with one it is that candidate's vector; with two or three it is the
-median of the three values in each component, where a non-candidate counts as
-(0, 0).
+with reference index *q* has the value ``scale(mv, t * RECIP[X][q])``, also
+when *q* equals *r*. A non-candidate has the value (0, 0). The first of these
+rules that applies gives the predictor:
+
+#. Exactly one of A, B and C is a candidate: its value.
+#. The PU is a half of a split CU and the named neighbor is a candidate with
+   index *r*: that neighbor's value. A PU narrower than high (``w8 < h8``) is
+   the left half when ``x8`` is a multiple of ``2 * w8``, which takes A, and
+   the right half otherwise, which takes C (or D in its place). A PU wider
+   than high is the top half when ``y8`` is a multiple of ``2 * h8``, which
+   takes B, and the bottom half otherwise, which takes A.
+#. Otherwise each component is derived from the values *a*, *b* and *c* of
+   A, B and C. When one of them is negative and the other two positive, or
+   one positive and the other two negative, the result is the average of the
+   other two. Else it is the average of the pair with the least absolute
+   difference, taken in the order (*a*, *b*), (*b*, *c*), (*c*, *a*) on a tie.
+   The average of *u* and *v* is ``(u + v) / 2`` rounded toward zero. Zero
+   counts as neither sign, and with no candidate the result is (0, 0).
+
+Rule 2 does not apply to the spatial predictors of a B-picture direct PU.
 
 Modes
 ~~~~~
@@ -137,30 +178,69 @@ Modes
      - list 1, ``ref1``, ``clip16(MVP(1, ref1) + mvd1)``
    * - symmetric
      - as bi-predicted
-     - list 1, index 0, ``neg16(scale(mv0, f(DIST[1][0], DIST[0][ref0])))``
+     - list 1, index 0,
+       ``clip16(-rescale(mv0, DIST[1][0] * RECIP[0][ref0]))``
    * - dual hypothesis
      - as bi-predicted
-     - list 0, ``ref1``, ``scale(mv0, f(DIST[0][ref1], DIST[0][ref0]))``
+     - list 0, ``ref1``,
+       ``clip16(rescale(mv0, DIST[0][ref1] * RECIP[0][ref0]))``
    * - skip or direct, P picture
-     - list 0, index 0, ``MVP(0, 0)``
+     - list 0, index 0, ``clip16(rescale(mvc, DIST[0][0] * R))``
      - none
    * - skip or direct, B picture
-     - list 0, index 0, ``scale(mvc, f(DIST[0][0], dc))``
-     - list 1, index 0, ``neg16(scale(mvc, f(DIST[1][0], dc)))``
+     - list 0, index 0, ``clip16(temporal(mvc, DIST[0][0], R))``
+     - list 1, index 0, ``clip16(-temporal(mvc, DIST[1][0], R))``
 
-In a B-picture direct PU, ``mvc`` and ``dc`` are the vector and reference
-distance of the collocated entry of the 16x16 block that holds the PU's
-top-left sample. When that entry is not valid (intra), both vectors are
-(0, 0). The sums in the table are taken per component.
+The sums and scalings in the table are taken per component. In a skip or
+direct PU, ``mvc`` and *R* are the vector and ``col_recip`` of the
+collocated entry of the 16x16 block that holds the PU's top-left sample.
+When that entry is not valid (intra), a P-picture PU gets (0, 0) and a
+B-picture PU gets ``MVP(0, 0)`` and ``MVP(1, 0)`` on list 0 and list 1 index
+0.
+
+The standard derives a skip or direct CU larger than 16x16 as four quarters,
+each with the collocated entry of its own top-left 16x16 block. The block
+gives the standard's vectors for such a CU when it arrives as its four
+quarters, one PU each, except that a quarter of a B picture whose collocated
+entry is not valid takes the predictors of its own neighbors where the
+standard takes those of the whole CU. Up to 16x16 one PU per CU is exact.
+In the standard the second reference of a dual-hypothesis PU is index 1 when
+``ref0`` is 0 and index 0 otherwise.
 
 Collocated field
 ~~~~~~~~~~~~~~~~
 
 The collocated picture's motion is stored in memory as one 64-bit entry per
-16x16 block: ``mvx`` in bits 15:0, ``mvy`` in 31:16, the distance ``dc`` in
-35:32 and a valid bit in 36. The entries of an LCU are 128 contiguous bytes in
-raster order, and LCU ``(lx, ly)`` starts at ``COL_BASE + (ly * LCU_STRIDE +
-lx) * 128``.
+16x16 block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15:0
+     - ``mvx``
+     - List 0 vector of the block as stored, quarter samples.
+   * - 31:16
+     - ``mvy``
+     -
+   * - 46:32
+     - ``col_recip``
+     - ``16384 / dc``, where *dc* is the distance from the collocated picture
+       to the reference that the block used, as that picture's own ``RECIP``
+       register gave it.
+   * - 47
+     - ``valid``
+     - 0 for an intra block or one without motion.
+   * - 63:48
+     -
+     - Zero, ignored.
+
+The block needs only the reciprocal of *dc*. The entries of an LCU are 128
+contiguous bytes in raster order, and LCU ``(lx, ly)`` starts at
+``COL_BASE + (ly * LCU_STRIDE + lx) * 128``. The field is read for P and B
+pictures.
 
 Reference storage
 ~~~~~~~~~~~~~~~~~
@@ -185,13 +265,16 @@ Interpolation
 A hypothesis with list *X*, index *r* and vector ``(mvx, mvy)`` reads
 reference buffer ``REFMAP[X][r]``. A sample outside the picture takes the
 value of the nearest sample inside (coordinates are clamped to 0..W-1 and
-0..H-1, or 0..W/2-1 and 0..H/2-1 for chroma).
+0..H-1, or 0..W/2-1 and 0..H/2-1 for chroma), which is what the standard's
+padding of the reference picture gives.
 
 Luma, for PU sample ``(x, y)``: ``ix = x + (mvx >> 2)``, ``fx = mvx & 3``,
-and likewise ``iy`` and ``fy``. With *R* the clamped reference sample,
+and likewise ``iy`` and ``fy``. With *R* the clamped reference sample and
+``S(X, Y)`` the sum over *k* of ``CL[fx][k] * R(X - 3 + k, Y)``,
 
-* ``h(X, Y) = (sum over k of CL[fx][k] * R(X - 3 + k, Y)) >> 2`` when ``fx``
-  is not 0, else ``R(X, Y) << 4``;
+* ``h(X, Y) = (S(X, Y) + 2) >> 2`` when ``fx`` and ``fy`` are both not 0,
+  ``S(X, Y) >> 2`` when only ``fx`` is not 0, and ``R(X, Y) << 4`` when
+  ``fx`` is 0;
 * ``p = clip16((sum over k of CL[fy][k] * h(ix, iy - 3 + k)) >> 6)`` when
   ``fy`` is not 0, else ``h(ix, iy)``.
 
@@ -233,14 +316,20 @@ Chroma, for sample ``(x, y)`` of the Cb or Cr plane: ``ix = x + (mvx >> 3)``,
      - 0, 6, 62, -4
 
 The horizontal result fits 16 bits (luma -6138 to 22506). The vertical sum
-can pass 16 bits for extreme patterns, so *p* is saturated. Only the
-fractional position in use is computed.
+can pass 16 bits for extreme patterns, so *p* is saturated, which changes no
+final sample. Only the fractional position in use is computed.
+
+With the final step below, these steps give the standard's 10-bit results.
+A position with one fraction gets ``(sum + 32) >> 6`` of its filter sum over
+the reference samples, and one with two fractions gets
+``(sum + 512) >> 10`` of its vertical sum over the rounded *h*.
 
 Final samples
 ~~~~~~~~~~~~~
 
-A PU with one hypothesis gives ``clip10((p0 + 8) >> 4)``, one with two gives
-``clip10((p0 + p1 + 16) >> 5)``.
+Each hypothesis *k* gives the 10-bit sample ``s_k = clip10((p_k + 8) >> 4)``.
+A PU with one hypothesis sends ``s_0``, and one with two sends
+``(s_0 + s_1 + 1) >> 1``.
 
 Architecture
 ------------
