@@ -189,7 +189,8 @@ one PU, intra PUs included.
    * - 28:27
      - ``ref1``
      - Reference index of the second hypothesis (bi-predicted and dual
-       hypothesis only).
+       hypothesis only). In a dual-hypothesis PU it must be 1 when ``ref0``
+       is 0 and 0 otherwise, as the standard sets it.
    * - 29
      - ``pic_start``
      - First PU of a picture.
@@ -225,7 +226,9 @@ Vector output format
 
 Every PU gives one vector word per hypothesis, in PU order: one word for an
 intra, forward, backward or P-picture skip PU, two words for the other modes
-(hypothesis 0 first). The word of an intra PU has only ``intra``, ``last``,
+(hypothesis 0 first). A square skip or direct PU of 32x32 or 64x64 gives
+the words of its four quarters in z-order, each with the quarter's position
+and size and its own ``last``. The word of an intra PU has only ``intra``, ``last``,
 the position and the size set, and every other field zero.
 
 .. list-table::

@@ -198,14 +198,19 @@ When that entry is not valid (intra), a P-picture PU gets (0, 0) and a
 B-picture PU gets ``MVP(0, 0)`` and ``MVP(1, 0)`` on list 0 and list 1 index
 0.
 
-The standard derives a skip or direct CU larger than 16x16 as four quarters,
-each with the collocated entry of its own top-left 16x16 block. The block
-gives the standard's vectors for such a CU when it arrives as its four
-quarters, one PU each, except that a quarter of a B picture whose collocated
-entry is not valid takes the predictors of its own neighbors where the
-standard takes those of the whole CU. Up to 16x16 one PU per CU is exact.
+A square skip or direct PU of 32x32 or 64x64 is derived as four quarters in
+z-order, each with the collocated entry of its own top-left 16x16 block, as
+the standard derives such a CU. A quarter whose entry is not valid takes, in
+a B picture, ``MVP(0, 0)`` and ``MVP(1, 0)`` of the whole PU, computed once
+before the first quarter. Each quarter gives its own vector words, with the
+quarter's position and size, and its 8x8 blocks of the motion field get its
+vectors. The prediction beats keep their order, because the quarters of a
+32x32 PU are its tiles and those of a 64x64 PU its processing units. The
+standard has no rectangular skip or direct CU, so a rectangular skip or
+direct PU is derived whole, from the entry of its top-left 16x16 block.
+
 In the standard the second reference of a dual-hypothesis PU is index 1 when
-``ref0`` is 0 and index 0 otherwise.
+``ref0`` is 0 and index 0 otherwise, and the entropy decoder must send it so.
 
 Collocated field
 ~~~~~~~~~~~~~~~~

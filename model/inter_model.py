@@ -1,6 +1,6 @@
 """Inter-prediction reference model"""
 
-from dataclasses import dataclass, field
+from dataclasses import dataclass, replace, field
 
 # Register addresses
 CTRL = 0x000
@@ -399,8 +399,8 @@ class Picture:
         return valid, (signed16(entry), signed16(entry >> 16)), (entry >> 32) & 0x7FFF
 
     # Derive vectors (AVS2 video, GB/T 33475.2: motion vector prediction, temporal direct and symmetric modes)
-    def derive(self, pu):
-        """Hypotheses of a PU, and the motion field update."""
+    def derive(self, pu, fallback=None):
+        """Hypotheses of a PU, and the motion field update; fallback gives a quarter its PU's spatial predictors."""
         cfg = self.config
 
         def add(mvp, mvd):
@@ -446,6 +446,8 @@ class Picture:
             if valid:
                 mv0 = tuple(clip16(temporal(v, cfg.dist[0][0], col_recip)) for v in mvc)
                 mv1 = tuple(clip16(-temporal(v, cfg.dist[1][0], col_recip)) for v in mvc)
+            elif fallback is not None:
+                mv0, mv1 = fallback
             else:
                 mv0 = self.predictor(pu, 0, 0, split=False)
                 mv1 = self.predictor(pu, 1, 0, split=False)
@@ -546,7 +548,24 @@ class Picture:
 
     # Decode one PU
     def decode(self, pu):
-        hyps = self.derive(pu)
+        # Derive a skip or direct PU above 16x16 as four quarters, each from its own collocated block
+        if pu.mode == SKIP and pu.wlog == pu.hlog and pu.wlog >= 2:
+            fallback = None
+            if self.config.b_picture:
+                fallback = (self.predictor(pu, 0, 0, split=False), self.predictor(pu, 1, 0, split=False))
+            words = []
+            beats = []
+            for dy in (0, pu.h8 // 2):
+                for dx in (0, pu.w8 // 2):
+                    quarter = replace(pu, x8=pu.x8 + dx, y8=pu.y8 + dy, wlog=pu.wlog - 1, hlog=pu.hlog - 1)
+                    quarter_words, quarter_beats = self.decode_one(quarter, fallback)
+                    words += quarter_words
+                    beats += quarter_beats
+            return words, beats
+        return self.decode_one(pu)
+
+    def decode_one(self, pu, fallback=None):
+        hyps = self.derive(pu, fallback)
         if not hyps:
             return [pack_vector_word(Hypothesis(0, 0, 0, 0), pu, last=True, intra=True)], []
         words = [

@@ -738,3 +738,44 @@ def test_collocated_entry_layout():
     entries = [m.col_entry(5, 6, 0x1234) | 0xFFFF << 48] + [0] * 15
     pic = m.Picture(config(col_base=0x2000), m.Memory(0x2000, entries))
     assert pic.collocated(m.Pu(x8=1, y8=1, wlog=0, hlog=0, mode=m.SKIP)) == (1, (5, 6), 0x1234)
+
+
+def test_large_skip_is_derived_by_quarters():
+    # P picture 32x32, one 32x32 skip PU; each 16x16 quarter has its own collocated entry
+    entries = [0] * 16
+    entries[0] = m.col_entry(8, 8, 8192)
+    entries[1] = m.col_entry(-8, 4, 8192)
+    entries[4] = m.col_entry(16, 0, 8192, valid=0)
+    entries[5] = m.col_entry(0, -16, 8192)
+    pic = m.Picture(config(width=32, height=32, col_base=0x1000, dist=[[2, 1, 1, 1], [1, 1, 1, 1]]),
+                    m.Memory(0x1000, entries))
+    pu = m.Pu(x8=0, y8=0, wlog=2, hlog=2, mode=m.SKIP)
+    words, beats = pic.decode(pu)
+    vectors = [(m.signed16(w), m.signed16(w >> 16), (w >> 38) & 0x1FF, (w >> 47) & 0x1FF, (w >> 56) & 3) for w in words]
+    assert vectors == [(8, 8, 0, 0, 1), (-8, 4, 2, 0, 1), (0, 0, 0, 2, 1), (0, -16, 2, 2, 1)]
+    assert all((w >> 35) & 1 for w in words)
+    assert len(beats) == 4 * (32 + 16)
+    assert pic.motion[(3, 0)] == ((0, -8, 4), None)
+
+
+def test_large_direct_falls_back_to_the_whole_pu():
+    # B picture 48x32: a 16x32 forward PU with (12, -8) on the left, then a 32x32 direct PU at (16, 0)
+    entries = [0] * 16
+    entries[1] = m.col_entry(4, 4, 8192, valid=0)
+    entries[2] = m.col_entry(4, 4, 8192)
+    entries[5] = m.col_entry(4, 4, 8192, valid=0)
+    entries[6] = m.col_entry(4, 4, 8192, valid=0)
+    pic = m.Picture(config(width=48, height=32, b_picture=1, col_base=0x1000), m.Memory(0x1000, entries))
+    left = m.Pu(x8=0, y8=0, wlog=1, hlog=2, mode=m.FORWARD, mvd0=(12, -8))
+    pic.decode(left)
+    direct = m.Pu(x8=2, y8=0, wlog=2, hlog=2, mode=m.SKIP)
+    whole = (pic.predictor(direct, 0, 0, split=False), pic.predictor(direct, 1, 0, split=False))
+    words, _ = pic.decode(direct)
+    assert len(words) == 8
+    first = [(m.signed16(w), m.signed16(w >> 16)) for w in words[0:2]]
+    second = [(m.signed16(w), m.signed16(w >> 16)) for w in words[2:4]]
+    fourth = [(m.signed16(w), m.signed16(w >> 16)) for w in words[6:8]]
+    assert first == list(whole) and fourth == list(whole)
+    assert whole[0] == (12, -8)
+    # the second quarter's entry is valid: temporal vectors, not the fallback
+    assert second != list(whole)
