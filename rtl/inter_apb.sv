@@ -33,7 +33,6 @@ module inter_apb
   localparam logic [9:0] ADDR_PIC_TYPE   = 10'd3;
   localparam logic [9:0] ADDR_STRIDE     = 10'd4;
   localparam logic [9:0] ADDR_LCU_STRIDE = 10'd5;
-  localparam logic [9:0] ADDR_DIST       = 10'd6;
   localparam logic [9:0] ADDR_REFMAP     = 10'd7;
   localparam logic [9:0] ADDR_COL_LOW    = 10'd8;
   localparam logic [9:0] ADDR_COL_HIGH   = 10'd9;
@@ -63,16 +62,15 @@ module inter_apb
   logic [8:0]            luma_stride_q;
   logic [8:0]            chroma_stride_q;
   logic [5:0]            lcu_stride_q;
-  logic [31:0]           dist_q;
+  logic [7:0][8:0]       dist_q;
   logic [15:0]           refmap_q;
   logic [39:0]           col_base_q;
   logic [3:0][39:0]      luma_base_q;
   logic [3:0][39:0]      chroma_base_q;
-  logic [15:0][12:0]     recip_q;
+  logic [7:0][14:0]      recip_q;
   logic                  request_q;
   logic [159:0]          luma_flat;
   logic [159:0]          chroma_flat;
-  logic [207:0]          recip_flat;
 
   // Register the bus inputs before any logic; they have no reset, so that a
   // setup phase in the last cycle of the reset is not lost
@@ -106,7 +104,9 @@ module inter_apb
   // Flag config addresses
   always_comb begin
     config_hit = 1'b0;
-    if (paddr_q >= ADDR_PIC_SIZE && paddr_q <= ADDR_COL_HIGH)
+    if (paddr_q >= ADDR_PIC_SIZE && paddr_q <= ADDR_LCU_STRIDE)
+      config_hit = 1'b1;
+    if (paddr_q >= ADDR_REFMAP && paddr_q <= ADDR_COL_HIGH)
       config_hit = 1'b1;
     if (paddr_q >= 10'd16 && paddr_q <= 10'd47)
       config_hit = 1'b1;
@@ -176,9 +176,6 @@ module inter_apb
           if (pstrb_q[0])
             lcu_stride_q <= pwdata_q[5:0];
         end
-        ADDR_DIST: begin
-          dist_q <= (dist_q & ~byte_mask) | (pwdata_q & byte_mask);
-        end
         ADDR_REFMAP: begin
           refmap_q <= (refmap_q & ~byte_mask[15:0]) | (pwdata_q[15:0] & byte_mask[15:0]);
         end
@@ -195,7 +192,7 @@ module inter_apb
     end
   end
 
-  // Write the base address and reciprocal tables
+  // Write the base address tables
   for (genvar b = 0; b < 4; b++) begin : g_base
     always_ff @(posedge apb_clk) begin
       if (write && !pending) begin
@@ -211,10 +208,13 @@ module inter_apb
     end
   end
 
-  for (genvar d = 0; d < 16; d++) begin : g_recip
+  // Write the reciprocal and distance of each reference, n = 4X + i
+  for (genvar n = 0; n < 8; n++) begin : g_reference
     always_ff @(posedge apb_clk) begin
-      if (write && !pending && paddr_q == 10'(32 + d))
-        recip_q[d] <= (recip_q[d] & ~byte_mask[12:0]) | (pwdata_q[12:0] & byte_mask[12:0]);
+      if (write && !pending && paddr_q == 10'(32 + n))
+        recip_q[n] <= (recip_q[n] & ~byte_mask[14:0]) | (pwdata_q[14:0] & byte_mask[14:0]);
+      if (write && !pending && paddr_q == 10'(40 + n))
+        dist_q[n] <= (dist_q[n] & ~byte_mask[8:0]) | (pwdata_q[8:0] & byte_mask[8:0]);
     end
   end
 
@@ -222,7 +222,6 @@ module inter_apb
   // index by a variable
   assign luma_flat   = luma_base_q;
   assign chroma_flat = chroma_base_q;
-  assign recip_flat  = recip_q;
 
   always_comb begin
     read_data = 32'd0;
@@ -232,7 +231,6 @@ module inter_apb
       ADDR_PIC_TYPE:   read_data = {31'd0, b_picture_q};
       ADDR_STRIDE:     read_data = {7'd0, chroma_stride_q, 7'd0, luma_stride_q};
       ADDR_LCU_STRIDE: read_data = {26'd0, lcu_stride_q};
-      ADDR_DIST:       read_data = dist_q;
       ADDR_REFMAP:     read_data = {16'd0, refmap_q};
       ADDR_COL_LOW:    read_data = col_base_q[31:0];
       ADDR_COL_HIGH:   read_data = {24'd0, col_base_q[39:32]};
@@ -241,8 +239,10 @@ module inter_apb
           read_data = paddr_q[0] ? {24'd0, luma_flat[40 * paddr_q[2:1] + 32 +: 8]} : luma_flat[40 * paddr_q[2:1] +: 32];
         if (paddr_q >= 10'd24 && paddr_q <= 10'd31)
           read_data = paddr_q[0] ? {24'd0, chroma_flat[40 * paddr_q[2:1] + 32 +: 8]} : chroma_flat[40 * paddr_q[2:1] +: 32];
-        if (paddr_q >= 10'd32 && paddr_q <= 10'd47)
-          read_data = {19'd0, recip_flat[13 * paddr_q[3:0] +: 13]};
+        if (paddr_q >= 10'd32 && paddr_q <= 10'd39)
+          read_data = {17'd0, recip_q[paddr_q[2:0]]};
+        if (paddr_q >= 10'd40 && paddr_q <= 10'd47)
+          read_data = {23'd0, dist_q[paddr_q[2:0]]};
       end
     endcase
   end

@@ -26,7 +26,7 @@ module inter_col_prefetch
   output axi_req_t     col_ar,
   input  logic         col_r_valid,
   output logic         col_r_ready,
-  // Bits 63:37 of each entry are not used
+  // Bits 63:48 of each entry are not used
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [127:0] col_r_data,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -46,15 +46,12 @@ module inter_col_prefetch
   logic              launch;
 
   logic              beat_valid_q;
-  logic [91:0]       beat_data_q;
+  logic [95:0]       beat_data_q;
   logic              beat_last_q;
   logic              beat_half_q;
   logic [2:0]        beat_num_q;
   logic              convert;
-  logic [45:0]       entry;
-  logic [12:0]       recip;
-  logic [15:0]       factor_fwd;
-  logic [15:0]       factor_bwd;
+  logic [47:0]       entry;
 
   logic              wr_valid_q;
   logic              wr_last_q;
@@ -66,8 +63,6 @@ module inter_col_prefetch
   logic [7:0]        slot_full_q;
   logic [7:0][8:0]   slot_tag_q;
 
-  logic [207:0]      recip_flat;
-  logic [12:0]       recip_table [16];
   logic              ram_req;
   logic              ram_we;
   logic [6:0]        ram_addr;
@@ -80,11 +75,12 @@ module inter_col_prefetch
     base_q      <= cur_lcu;
   end
 
+  // Fetch for P and B pictures alike, since a P-picture skip PU is temporal
   always_ff @(posedge clk) begin
     if (rst)
       active_q <= 1'b0;
     else if (commit_pulse)
-      active_q <= cfg.b_picture;
+      active_q <= 1'b1;
   end
 
   // Request the LCUs from the current one to seven ahead
@@ -148,40 +144,18 @@ module inter_col_prefetch
     end
   end
 
-  // Flatten the reciprocal table, so that every simulator can index it by a
-  // variable
-  assign recip_flat = cfg.recip;
-
-  for (genvar d = 0; d < 16; d++) begin : g_recip_table
-    assign recip_table[d] = recip_flat[13 * d +: 13];
-  end
-
-  // Keep each entry's valid bit, vector and the reciprocal of its distance
+  // Keep each entry's valid bit, reciprocal and vector
   always_ff @(posedge clk) begin
     if (col_r_valid && col_r_ready) begin
-      beat_data_q <= {col_r_data[100], recip_table[col_r_data[99:96]], col_r_data[95:64],
-                      col_r_data[36], recip_table[col_r_data[35:32]], col_r_data[31:0]};
+      beat_data_q <= {col_r_data[111:64], col_r_data[47:0]};
       beat_last_q <= col_r_last;
     end
   end
 
-  // Compute both scale factors of the entry
-  assign entry = beat_half_q ? beat_data_q[91:46] : beat_data_q[45:0];
-  assign recip = entry[44:32];
+  assign entry = beat_half_q ? beat_data_q[95:48] : beat_data_q[47:0];
 
-  inter_mv_factor u_factor_fwd (
-    .distance (cfg.ref_dist[0][0]),
-    .recip    (recip),
-    .factor   (factor_fwd)
-  );
-
-  inter_mv_factor u_factor_bwd (
-    .distance (cfg.ref_dist[1][0]),
-    .recip    (recip),
-    .factor   (factor_bwd)
-  );
-
-  // Stage the SRAM write; an invalid entry stores zero vectors
+  // Stage the SRAM write. An invalid entry is stored as zero, which gives a
+  // P-picture skip PU the zero vector through the scaling.
   always_ff @(posedge clk) begin
     if (rst) begin
       wr_valid_q <= 1'b0;
@@ -199,7 +173,7 @@ module inter_col_prefetch
     if (convert) begin
       wr_last_q <= beat_last_q & beat_half_q;
       wr_addr_q <= {wr_lcu_q[2:0], beat_num_q, beat_half_q};
-      wr_data_q <= entry[45] ? {factor_bwd, factor_fwd, entry[31:0]} : 64'd0;
+      wr_data_q <= entry[47] ? {16'd0, entry} : 64'd0;
     end
   end
 

@@ -25,7 +25,10 @@ module inter_mv_derive
   input  logic [2:0]       col_resident,
   output logic        col_rd_req,
   output logic [6:0]  col_rd_addr,
+  // Bits 63:48 of the collocated entry are zero
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0] col_rd_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        col_rd_valid,
 
   // Predicted blocks toward the scheduler
@@ -75,40 +78,23 @@ module inter_mv_derive
       return value[15:0];
   endfunction
 
-  // Compare as signed by flipping the sign bits
-  function automatic logic [15:0] median3(input logic [15:0] a, input logic [15:0] b, input logic [15:0] c);
-    logic ab;
-    logic bc;
-    logic ac;
-    ab = {~a[15], a[14:0]} < {~b[15], b[14:0]};
-    bc = {~b[15], b[14:0]} < {~c[15], c[14:0]};
-    ac = {~a[15], a[14:0]} < {~c[15], c[14:0]};
-    if (ab)
-      return bc ? b : (ac ? c : a);
-    else
-      return ac ? a : (bc ? c : b);
-  endfunction
-
   // Flatten the configuration tables, so that every simulator can index
   // them by a variable
-  logic [207:0] recip_flat;
-  logic [31:0]  dist_flat;
+  logic [119:0] recip_flat;
+  logic [71:0]  dist_flat;
   logic [15:0]  refmap_flat;
-  logic [12:0]  recip_table  [16];
-  logic [3:0]   dist_table   [2][4];
+  logic [14:0]  recip_table  [2][4];
+  logic [8:0]   dist_table   [2][4];
   logic [1:0]   refmap_table [2][4];
 
   assign recip_flat  = cfg.recip;
   assign dist_flat   = cfg.ref_dist;
   assign refmap_flat = cfg.refmap;
 
-  for (genvar d = 0; d < 16; d++) begin : g_recip_table
-    assign recip_table[d] = recip_flat[13 * d +: 13];
-  end
-
   for (genvar l = 0; l < 2; l++) begin : g_list_table
     for (genvar i = 0; i < 4; i++) begin : g_index_table
-      assign dist_table[l][i]   = dist_flat[16 * l + 4 * i +: 4];
+      assign recip_table[l][i]  = recip_flat[15 * (4 * l + i) +: 15];
+      assign dist_table[l][i]   = dist_flat[9 * (4 * l + i) +: 9];
       assign refmap_table[l][i] = refmap_flat[8 * l + 2 * i +: 2];
     end
   end
@@ -120,6 +106,7 @@ module inter_mv_derive
   pu_cmd_t     cmd_q;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        direct_q;
+  logic        direct_b_q;
   logic        intra_q;
   logic        two_q;
 
@@ -145,7 +132,7 @@ module inter_mv_derive
 
   assign head_x        = pu_cmd.x8[8:3];
   assign head_y        = pu_cmd.y8[8:3];
-  assign head_direct   = (pu_cmd.mode == MODE_DIRECT) & cfg.b_picture;
+  assign head_direct   = pu_cmd.mode == MODE_DIRECT;
   // Mode 7 is not defined; it is taken as intra so that it never stalls
   assign head_intra    = (pu_cmd.mode == MODE_INTRA) | (pu_cmd.mode == 3'd7);
   assign head_same     = started_q & (head_x == lcu_x_q) & (head_y == lcu_y_q);
@@ -172,8 +159,8 @@ module inter_mv_derive
 
   assign cur_lcu = pu_valid ? head_lcu : lcu_index_q;
 
-  // Take one PU at a time; a temporal PU also needs its LCU and the block
-  // register, because its vectors go out at a fixed cycle
+  // Take one PU at a time. A direct PU also needs its LCU and the block
+  // register, because its temporal vectors go out at a fixed cycle.
   assign accept = pu_valid & ~active_q & ~commit_pulse & (~pu_cmd.pic_start | fresh)
                   & (~head_direct | (head_resident & ~blk_valid));
 
@@ -196,10 +183,12 @@ module inter_mv_derive
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      cmd_q    <= pu_cmd;
-      direct_q <= head_direct;
-      intra_q  <= head_intra;
-      two_q    <= (pu_cmd.mode == MODE_BI) | (pu_cmd.mode == MODE_SYM) | (pu_cmd.mode == MODE_DUAL) | head_direct;
+      cmd_q      <= pu_cmd;
+      direct_q   <= head_direct;
+      direct_b_q <= head_direct & cfg.b_picture;
+      intra_q    <= head_intra;
+      two_q      <= (pu_cmd.mode == MODE_BI) | (pu_cmd.mode == MODE_SYM) | (pu_cmd.mode == MODE_DUAL)
+                    | (head_direct & cfg.b_picture);
     end
   end
 
@@ -478,7 +467,7 @@ module inter_mv_derive
     end
   end
 
-  // Spatial prediction: read, factor, two scaling stages, median, add
+  // Spatial prediction: read, factor, two scaling stages, predictor, add
 
   logic        spatial_started_q;
   logic        issuing_q;
@@ -497,21 +486,25 @@ module inter_mv_derive
   logic        is_bi;
   logic        is_sym;
   logic        is_dual;
+  logic        two_jobs;
+  logic        direct_spatial_q;
 
-  assign is_bi   = cmd_q.mode == MODE_BI;
-  assign is_sym  = cmd_q.mode == MODE_SYM;
-  assign is_dual = cmd_q.mode == MODE_DUAL;
+  assign is_bi    = cmd_q.mode == MODE_BI;
+  assign is_sym   = cmd_q.mode == MODE_SYM;
+  assign is_dual  = cmd_q.mode == MODE_DUAL;
+  assign two_jobs = is_bi | direct_spatial_q;
 
+  // A direct PU predicts index 0 of both lists, without a difference
   assign job_list[0]   = cmd_q.mode == MODE_L1;
   assign job_list[1]   = 1'b1;
-  assign job_target[0] = (cmd_q.mode == MODE_DIRECT) ? 2'd0 : cmd_q.ref0;
-  assign job_target[1] = cmd_q.ref1;
-  assign job_mvd_x[0]  = (cmd_q.mode == MODE_DIRECT) ? 16'd0 : cmd_q.mvd0x;
-  assign job_mvd_y[0]  = (cmd_q.mode == MODE_DIRECT) ? 16'd0 : cmd_q.mvd0y;
-  assign job_mvd_x[1]  = cmd_q.mvd1x;
-  assign job_mvd_y[1]  = cmd_q.mvd1y;
+  assign job_target[0] = direct_q ? 2'd0 : cmd_q.ref0;
+  assign job_target[1] = direct_q ? 2'd0 : cmd_q.ref1;
+  assign job_mvd_x[0]  = direct_q ? 16'd0 : cmd_q.mvd0x;
+  assign job_mvd_y[0]  = direct_q ? 16'd0 : cmd_q.mvd0y;
+  assign job_mvd_x[1]  = direct_q ? 16'd0 : cmd_q.mvd1x;
+  assign job_mvd_y[1]  = direct_q ? 16'd0 : cmd_q.mvd1y;
 
-  assign spatial_go = active_q & ~direct_q & ~intra_q & ~spatial_started_q & ~seq_busy;
+  assign spatial_go = active_q & (~direct_q | direct_spatial_q) & ~intra_q & ~spatial_started_q & ~seq_busy;
 
   // Issue A, B and C (or D) for each list in use
   always_ff @(posedge clk) begin
@@ -519,7 +512,7 @@ module inter_mv_derive
       issuing_q <= 1'b0;
     end else if (spatial_go) begin
       issuing_q <= 1'b1;
-    end else if (issuing_q && issue_n_q == 2'd2 && (issue_job_q || !is_bi)) begin
+    end else if (issuing_q && issue_n_q == 2'd2 && (issue_job_q || !two_jobs)) begin
       issuing_q <= 1'b0;
     end
   end
@@ -586,19 +579,21 @@ module inter_mv_derive
   assign issue_list   = job_list[a_job_q];
   assign issue_motion = issue_list ? port_entry.l1 : port_entry.l0;
 
-  // Read stage; look up the reciprocal of the candidate's own distance
+  // Read stage; look up the reciprocal of the candidate's own reference
   // here, off the factor stage
   logic        r_valid_q;
   logic        r_job_q;
   logic [1:0]  r_n_q;
   logic        r_candidate_q;
-  logic        r_keep_q;
-  logic [12:0] r_recip_q;
+  logic        r_match_q;
+  logic [14:0] r_recip_q;
   logic [15:0] r_mvx_q;
   logic [15:0] r_mvy_q;
   logic        issue_candidate;
+  logic        issue_match;
 
   assign issue_candidate = a_avail_q & issue_motion.valid;
+  assign issue_match     = issue_candidate & (issue_motion.refidx == job_target[a_job_q]);
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -612,27 +607,48 @@ module inter_mv_derive
       r_job_q       <= a_job_q;
       r_n_q         <= a_n_q;
       r_candidate_q <= issue_candidate;
-      r_keep_q      <= ~issue_candidate | (issue_motion.refidx == job_target[a_job_q]);
-      r_recip_q     <= recip_table[dist_table[issue_list][issue_motion.refidx]];
+      r_match_q     <= issue_match;
+      r_recip_q     <= recip_table[issue_list][issue_motion.refidx];
       r_mvx_q       <= issue_motion.mvx;
       r_mvy_q       <= issue_motion.mvy;
     end
   end
 
-  // Factor stage, also entered by the second vector of symmetric and
-  // dual-hypothesis PUs
+  // Factor stage, entered by the neighbors, by the second vector of
+  // symmetric and dual-hypothesis PUs, and by the collocated entry of a
+  // direct PU in C3
+  localparam logic [1:0] KIND_NEIGHBOR = 2'd0;
+  localparam logic [1:0] KIND_ROUND    = 2'd1;
+  localparam logic [1:0] KIND_MIRROR   = 2'd2;
+  localparam logic [1:0] KIND_FORWARD  = 2'd3;
+
+  logic        d2_q;
+  logic        d3_q;
+  logic        d4_q;
+  logic        d5_q;
   logic        second_go_q;
-  logic [3:0]  job_dist_q [2];
-  logic [3:0]  second_dist_q;
-  logic [12:0] second_recip_q;
-  logic [3:0]  target_dist;
-  logic [12:0] source_recip;
-  logic [15:0] factor;
+  logic [8:0]  job_dist_q [2];
+  logic [8:0]  second_dist_q;
+  logic [14:0] second_recip_q;
+  logic [8:0]  target_dist;
+  logic [14:0] source_recip;
+  logic [23:0] factor;
+  logic [23:0] factor_backward;
   logic        keep;
   logic [15:0] result0_x_q;
   logic [15:0] result0_y_q;
   logic [15:0] result1_x_q;
   logic [15:0] result1_y_q;
+
+  logic [15:0] col_mvx;
+  logic [15:0] col_mvy;
+  logic [14:0] col_recip;
+  logic        col_valid;
+
+  assign col_mvx   = col_rd_data[15:0];
+  assign col_mvy   = col_rd_data[31:16];
+  assign col_recip = col_rd_data[46:32];
+  assign col_valid = col_rd_data[47];
 
   // Look up the distances that depend on the PU alone ahead of the factor
   // stage. They settle two cycles after intake, before the first read.
@@ -640,11 +656,21 @@ module inter_mv_derive
     job_dist_q[0]  <= dist_table[job_list[0]][job_target[0]];
     job_dist_q[1]  <= dist_table[job_list[1]][job_target[1]];
     second_dist_q  <= is_sym ? dist_table[1][0] : dist_table[0][cmd_q.ref1];
-    second_recip_q <= recip_table[dist_table[0][cmd_q.ref0]];
+    second_recip_q <= recip_table[0][cmd_q.ref0];
   end
 
-  assign target_dist  = second_go_q ? second_dist_q : job_dist_q[r_job_q];
-  assign source_recip = second_go_q ? second_recip_q : r_recip_q;
+  always_comb begin
+    if (d3_q) begin
+      target_dist  = dist_table[0][0];
+      source_recip = col_recip;
+    end else if (second_go_q) begin
+      target_dist  = second_dist_q;
+      source_recip = second_recip_q;
+    end else begin
+      target_dist  = job_dist_q[r_job_q];
+      source_recip = r_recip_q;
+    end
+  end
 
   inter_mv_factor u_factor (
     .distance (target_dist),
@@ -652,19 +678,28 @@ module inter_mv_derive
     .factor   (factor)
   );
 
-  // A candidate with the target index, or none at all, passes unscaled:
-  // a factor of 4096 reproduces the vector exactly
-  assign keep = ~second_go_q & r_keep_q;
+  inter_mv_factor u_factor_backward (
+    .distance (dist_table[1][0]),
+    .recip    (col_recip),
+    .factor   (factor_backward)
+  );
+
+  // A candidate with the target index passes unscaled: a factor of 16384
+  // gives the vector back exactly
+  assign keep = ~d3_q & ~second_go_q & r_match_q;
 
   logic        f_valid_q;
   logic        f_second_q;
   logic        f_job_q;
   logic [1:0]  f_n_q;
   logic        f_candidate_q;
+  logic        f_match_q;
   logic [15:0] f_mx_q;
   logic [15:0] f_my_q;
-  logic [15:0] f_factor_q;
-  logic        f_negate_q;
+  logic [23:0] f_factor_q;
+  logic [1:0]  f_kind_q;
+  logic [23:0] f_factor_backward_q;
+  logic [14:0] f_recip_q;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -673,74 +708,84 @@ module inter_mv_derive
       f_valid_q <= r_valid_q | second_go_q;
   end
 
-  logic        d2_q;
-  logic        d3_q;
-  logic        d4_q;
-
   always_ff @(posedge clk) begin
     if (r_valid_q || second_go_q) begin
       f_second_q    <= second_go_q;
       f_job_q       <= r_job_q;
       f_n_q         <= r_n_q;
       f_candidate_q <= r_candidate_q;
+      f_match_q     <= r_match_q;
     end
   end
 
-  // Clear the lane operands ahead of a temporal scaling, which ORs in the
-  // collocated entry
+  // Load the lane operands; a non-candidate scales a zero vector
   always_ff @(posedge clk) begin
-    if (d2_q) begin
-      f_mx_q     <= 16'd0;
-      f_my_q     <= 16'd0;
-      f_factor_q <= 16'd0;
-      f_negate_q <= 1'b0;
+    if (d3_q) begin
+      f_mx_q     <= col_mvx;
+      f_my_q     <= col_mvy;
+      f_factor_q <= factor;
+      f_kind_q   <= direct_b_q ? KIND_FORWARD : KIND_ROUND;
     end else if (r_valid_q || second_go_q) begin
       f_mx_q     <= second_go_q ? (is_sym ? ~result0_x_q : result0_x_q) : (r_candidate_q ? r_mvx_q : 16'd0);
       f_my_q     <= second_go_q ? (is_sym ? ~result0_y_q : result0_y_q) : (r_candidate_q ? r_mvy_q : 16'd0);
-      f_factor_q <= keep ? 16'd4096 : factor;
-      f_negate_q <= second_go_q & is_sym;
+      f_factor_q <= keep ? 24'd16384 : factor;
+      f_kind_q   <= second_go_q ? (is_sym ? KIND_MIRROR : KIND_ROUND) : KIND_NEIGHBOR;
     end
   end
 
-  // Scaling lanes: 0 and 1 are shared with the temporal path, 2 and 3
-  // serve it alone; a negated scaling takes the one's complement
-  logic [15:0] col_mvx;
-  logic [15:0] col_mvy;
-  logic [15:0] col_factor_fwd;
-  logic [15:0] col_factor_bwd;
-  logic [15:0] lane_operand [4];
-  logic [15:0] lane_factor [4];
-  logic        lane_negate [4];
-  logic [15:0] scaled      [4];
+  always_ff @(posedge clk) begin
+    if (d3_q) begin
+      f_factor_backward_q <= factor_backward;
+      f_recip_q           <= col_recip;
+    end
+  end
 
-  assign col_mvx        = col_rd_data[15:0];
-  assign col_mvy        = col_rd_data[31:16];
-  assign col_factor_fwd = col_rd_data[47:32];
-  assign col_factor_bwd = col_rd_data[63:48];
+  // Every scaling is (operand * factor + correction) >> 14 on the signed
+  // operand. The correction gives the magnitude rounding of the neighbor
+  // rule, the temporal rule and, with the one's complement as operand, the
+  // negated results, without an adder after the shift.
+  function automatic logic [25:0] forward_correction(input logic [1:0] kind, input logic negative,
+                                                     input logic [23:0] scale, input logic [14:0] recip);
+    case (kind)
+      KIND_NEIGHBOR: return 26'd8192 - 26'(negative);
+      KIND_ROUND:    return 26'd8192;
+      KIND_MIRROR:   return 26'(scale) + 26'd8191;
+      default:       return negative ? 26'd16384 - 26'(recip) : 26'(recip) - 26'd1;
+    endcase
+  endfunction
 
-  // Combine the spatial operands and the collocated entry with an OR, which
-  // keeps the fanout of d3_q away from the multipliers. The spatial operands
-  // are cleared for d3, and the collocated read data is zero outside it.
-  assign lane_operand[0] = f_mx_q | col_mvx;
-  assign lane_operand[1] = f_my_q | col_mvy;
-  assign lane_operand[2] = ~col_mvx;
-  assign lane_operand[3] = ~col_mvy;
-  assign lane_factor[0] = f_factor_q | col_factor_fwd;
-  assign lane_factor[1] = f_factor_q | col_factor_fwd;
-  assign lane_factor[2] = col_factor_bwd;
-  assign lane_factor[3] = col_factor_bwd;
-  assign lane_negate[0] = f_negate_q;
-  assign lane_negate[1] = f_negate_q;
-  assign lane_negate[2] = 1'b1;
-  assign lane_negate[3] = 1'b1;
+  function automatic logic [25:0] backward_correction(input logic negative, input logic [23:0] scale,
+                                                      input logic [14:0] recip);
+    return negative ? 26'(scale) + 26'(recip) - 26'd1 : 26'(scale) - 26'(recip) + 26'd16384;
+  endfunction
+
+  // Scaling lanes: 0 and 1 serve every scaling, 2 and 3 the backward
+  // vector of a B-picture direct PU
+  logic [15:0] lane_operand    [4];
+  logic [23:0] lane_factor     [4];
+  logic [25:0] lane_correction [4];
+  logic [15:0] scaled          [4];
+
+  assign lane_operand[0]    = f_mx_q;
+  assign lane_operand[1]    = f_my_q;
+  assign lane_operand[2]    = ~f_mx_q;
+  assign lane_operand[3]    = ~f_my_q;
+  assign lane_factor[0]     = f_factor_q;
+  assign lane_factor[1]     = f_factor_q;
+  assign lane_factor[2]     = f_factor_backward_q;
+  assign lane_factor[3]     = f_factor_backward_q;
+  assign lane_correction[0] = forward_correction(f_kind_q, f_mx_q[15], f_factor_q, f_recip_q);
+  assign lane_correction[1] = forward_correction(f_kind_q, f_my_q[15], f_factor_q, f_recip_q);
+  assign lane_correction[2] = backward_correction(f_mx_q[15], f_factor_backward_q, f_recip_q);
+  assign lane_correction[3] = backward_correction(f_my_q[15], f_factor_backward_q, f_recip_q);
 
   for (genvar k = 0; k < 4; k++) begin : g_lane
     inter_mv_scale u_scale (
-      .clk     (clk),
-      .operand (lane_operand[k]),
-      .factor  (lane_factor[k]),
-      .negate  (lane_negate[k]),
-      .scaled  (scaled[k])
+      .clk        (clk),
+      .operand    (lane_operand[k]),
+      .factor     (lane_factor[k]),
+      .correction (lane_correction[k]),
+      .scaled     (scaled[k])
     );
   end
 
@@ -749,6 +794,7 @@ module inter_mv_derive
   logic        s1_job_q;
   logic [1:0]  s1_n_q;
   logic        s1_candidate_q;
+  logic        s1_match_q;
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -758,16 +804,18 @@ module inter_mv_derive
   end
 
   always_ff @(posedge clk) begin
-    s1_second_q <= f_second_q;
-    s1_job_q    <= f_job_q;
-    s1_n_q      <= f_n_q;
-    s1_candidate_q   <= f_candidate_q;
+    s1_second_q    <= f_second_q;
+    s1_job_q       <= f_job_q;
+    s1_n_q         <= f_n_q;
+    s1_candidate_q <= f_candidate_q;
+    s1_match_q     <= f_match_q;
   end
 
   // Collect the three candidates of a list
   logic [15:0] candidate_x_q [3];
   logic [15:0] candidate_y_q [3];
   logic [2:0]  candidate_q;
+  logic [2:0]  match_q;
   logic        med_go_q;
   logic        med_job_q;
   logic        candidate_last;
@@ -779,6 +827,7 @@ module inter_mv_derive
       candidate_x_q[s1_n_q] <= scaled[0];
       candidate_y_q[s1_n_q] <= scaled[1];
       candidate_q[s1_n_q]   <= s1_candidate_q;
+      match_q[s1_n_q]       <= s1_match_q;
     end
   end
 
@@ -794,34 +843,96 @@ module inter_mv_derive
       med_job_q <= s1_job_q;
   end
 
-  // Median of three, or the single candidate; a non-candidate is zero
+  // Average the two values of one sign when the third has the other strict
+  // sign, else the closest pair, taking (a, b), (b, c), (c, a) on a tie.
+  // The sum is kept and halved in the add stage.
+  function automatic logic [16:0] gap(input logic [15:0] u, input logic [15:0] v);
+    logic [16:0] difference;
+    difference = {u[15], u} - {v[15], v};
+    return difference[16] ? -difference : difference;
+  endfunction
+
+  function automatic logic [16:0] pair_of_three(input logic [15:0] a, input logic [15:0] b, input logic [15:0] c);
+    logic        negative_a;
+    logic        negative_b;
+    logic        negative_c;
+    logic        positive_a;
+    logic        positive_b;
+    logic        positive_c;
+    logic [16:0] sum_ab;
+    logic [16:0] sum_bc;
+    logic [16:0] sum_ca;
+    logic [16:0] gap_ab;
+    logic [16:0] gap_bc;
+    logic [16:0] gap_ca;
+    negative_a = a[15];
+    negative_b = b[15];
+    negative_c = c[15];
+    positive_a = ~a[15] & (|a);
+    positive_b = ~b[15] & (|b);
+    positive_c = ~c[15] & (|c);
+    sum_ab = {a[15], a} + {b[15], b};
+    sum_bc = {b[15], b} + {c[15], c};
+    sum_ca = {c[15], c} + {a[15], a};
+    gap_ab = gap(a, b);
+    gap_bc = gap(b, c);
+    gap_ca = gap(c, a);
+    if ((negative_a & positive_b & positive_c) | (positive_a & negative_b & negative_c))
+      return sum_bc;
+    else if ((negative_b & positive_c & positive_a) | (positive_b & negative_c & negative_a))
+      return sum_ca;
+    else if ((negative_c & positive_a & positive_b) | (positive_c & negative_a & negative_b))
+      return sum_ab;
+    else if (gap_ab <= gap_bc && gap_ab <= gap_ca)
+      return sum_ab;
+    else if (gap_bc <= gap_ca)
+      return sum_bc;
+    else
+      return sum_ca;
+  endfunction
+
+  // Pick one neighbor alone, by the PU's shape or as the only candidate,
+  // else apply the rule of three; a non-candidate counts as zero
   logic [1:0]  candidate_count;
-  logic [15:0] mvp_x;
-  logic [15:0] mvp_y;
-  logic [15:0] mvp_x_q;
-  logic [15:0] mvp_y_q;
+  logic        vertical;
+  logic        first_half;
+  logic [1:0]  shape_index;
+  logic        shape_hit;
+  logic        single;
+  logic [1:0]  single_index;
+  logic [16:0] pair_x;
+  logic [16:0] pair_y;
+  logic [16:0] pair_x_q;
+  logic [16:0] pair_y_q;
   logic        add_go_q;
   logic        add_job_q;
 
   assign candidate_count = 2'(candidate_q[0]) + 2'(candidate_q[1]) + 2'(candidate_q[2]);
 
+  assign vertical    = cmd_q.wlog < cmd_q.hlog;
+  assign first_half  = vertical ? ~cmd_q.x8[{2'd0, cmd_q.wlog}] : ~cmd_q.y8[{2'd0, cmd_q.hlog}];
+  assign shape_index = vertical ? (first_half ? 2'd0 : 2'd2) : (first_half ? 2'd1 : 2'd0);
+  assign shape_hit   = ~direct_q & (cmd_q.wlog != cmd_q.hlog) & match_q[shape_index];
+
   always_comb begin
-    if (candidate_count == 2'd0) begin
-      mvp_x = 16'd0;
-      mvp_y = 16'd0;
-    end else if (candidate_count == 2'd1) begin
-      mvp_x = candidate_x_q[0] | candidate_x_q[1] | candidate_x_q[2];
-      mvp_y = candidate_y_q[0] | candidate_y_q[1] | candidate_y_q[2];
+    if (shape_hit) begin
+      single       = 1'b1;
+      single_index = shape_index;
     end else begin
-      mvp_x = median3(candidate_x_q[0], candidate_x_q[1], candidate_x_q[2]);
-      mvp_y = median3(candidate_y_q[0], candidate_y_q[1], candidate_y_q[2]);
+      single       = candidate_count == 2'd1;
+      single_index = candidate_q[0] ? 2'd0 : (candidate_q[1] ? 2'd1 : 2'd2);
     end
   end
 
+  assign pair_x = single ? {candidate_x_q[single_index], 1'b0}
+                         : pair_of_three(candidate_x_q[0], candidate_x_q[1], candidate_x_q[2]);
+  assign pair_y = single ? {candidate_y_q[single_index], 1'b0}
+                         : pair_of_three(candidate_y_q[0], candidate_y_q[1], candidate_y_q[2]);
+
   always_ff @(posedge clk) begin
     if (med_go_q) begin
-      mvp_x_q   <= mvp_x;
-      mvp_y_q   <= mvp_y;
+      pair_x_q  <= pair_x;
+      pair_y_q  <= pair_y;
       add_job_q <= med_job_q;
     end
   end
@@ -833,14 +944,26 @@ module inter_mv_derive
       add_go_q <= med_go_q;
   end
 
-  // Add the vector difference
+  // Halve the pair toward zero and add the vector difference
+  // Bit 0 of the rounded pair is dropped
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [16:0] rounded_x;
+  logic [16:0] rounded_y;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [15:0] mvp_x;
+  logic [15:0] mvp_y;
   logic [15:0] sum_x;
   logic [15:0] sum_y;
   logic        need_second;
   logic        spatial_done;
 
-  assign sum_x       = clip16({mvp_x_q[15], mvp_x_q} + {job_mvd_x[add_job_q][15], job_mvd_x[add_job_q]});
-  assign sum_y       = clip16({mvp_y_q[15], mvp_y_q} + {job_mvd_y[add_job_q][15], job_mvd_y[add_job_q]});
+  assign rounded_x = pair_x_q + {16'd0, pair_x_q[16]};
+  assign rounded_y = pair_y_q + {16'd0, pair_y_q[16]};
+  assign mvp_x     = rounded_x[16:1];
+  assign mvp_y     = rounded_y[16:1];
+
+  assign sum_x       = clip16({mvp_x[15], mvp_x} + {job_mvd_x[add_job_q][15], job_mvd_x[add_job_q]});
+  assign sum_y       = clip16({mvp_y[15], mvp_y} + {job_mvd_y[add_job_q][15], job_mvd_y[add_job_q]});
   assign need_second = is_sym | is_dual;
 
   always_ff @(posedge clk) begin
@@ -850,12 +973,12 @@ module inter_mv_derive
       second_go_q <= add_go_q & ~add_job_q & need_second;
   end
 
-  assign spatial_done = (add_go_q & (add_job_q | (~is_bi & ~need_second)))
+  assign spatial_done = (add_go_q & (add_job_q | (~two_jobs & ~need_second)))
                    | (s1_valid_q & s1_second_q);
 
   // Results, from the spatial stages or from the temporal lanes
   always_ff @(posedge clk) begin
-    if (d4_q) begin
+    if (d5_q) begin
       result0_x_q <= scaled[0];
       result0_y_q <= scaled[1];
     end else if (add_go_q && !add_job_q) begin
@@ -865,27 +988,45 @@ module inter_mv_derive
   end
 
   always_ff @(posedge clk) begin
-    if (d4_q || (s1_valid_q && s1_second_q)) begin
-      result1_x_q <= d4_q ? scaled[2] : scaled[0];
-      result1_y_q <= d4_q ? scaled[3] : scaled[1];
+    if (d5_q || (s1_valid_q && s1_second_q)) begin
+      result1_x_q <= d5_q ? scaled[2] : scaled[0];
+      result1_y_q <= d5_q ? scaled[3] : scaled[1];
     end else if (add_go_q && add_job_q) begin
       result1_x_q <= sum_x;
       result1_y_q <= sum_y;
     end
   end
 
-  // Temporal direct: C1 read, C2 macro, C3 and C4 scaling, block in C5
+  // Temporal direct: C1 read, C2 macro, C3 factors, C4 and C5 scaling,
+  // block register in C6
+  logic col_valid_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       d2_q <= 1'b0;
       d3_q <= 1'b0;
       d4_q <= 1'b0;
+      d5_q <= 1'b0;
     end else begin
       d2_q <= col_rd_req;
       d3_q <= d2_q;
       d4_q <= d3_q;
+      d5_q <= d4_q & (col_valid_q | ~direct_b_q);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (d3_q)
+      col_valid_q <= col_valid;
+  end
+
+  // A B-picture direct PU whose collocated block has no motion takes the
+  // spatial predictors of both lists instead
+  always_ff @(posedge clk) begin
+    if (rst || accept)
+      direct_spatial_q <= 1'b0;
+    else if (d4_q && direct_b_q && !col_valid_q)
+      direct_spatial_q <= 1'b1;
   end
 
   assert property (@(posedge clk) disable iff (rst) !d3_q || col_rd_valid);
@@ -906,12 +1047,12 @@ module inter_mv_derive
   always_ff @(posedge clk) begin
     if (accept)
       results_q <= head_intra;
-    else if (spatial_done || d4_q)
+    else if (spatial_done || d5_q)
       results_q <= 1'b1;
   end
 
   // Load the block register
-  assign blk_load = d4_q | (active_q & results_q & ~blk_done_q & ~blk_valid);
+  assign blk_load = d5_q | (active_q & results_q & ~blk_done_q & ~blk_valid);
 
   always_ff @(posedge clk) begin
     if (accept)
@@ -947,11 +1088,11 @@ module inter_mv_derive
       blk.hlog        <= cmd_q.hlog;
       blk.bi          <= two_q;
       blk.hyp0.refbuf <= refmap_table[word0_list][word0_ref];
-      blk.hyp0.mvx    <= d4_q ? scaled[0] : result0_x_q;
-      blk.hyp0.mvy    <= d4_q ? scaled[1] : result0_y_q;
+      blk.hyp0.mvx    <= d5_q ? scaled[0] : result0_x_q;
+      blk.hyp0.mvy    <= d5_q ? scaled[1] : result0_y_q;
       blk.hyp1.refbuf <= refmap_table[word1_list][word1_ref];
-      blk.hyp1.mvx    <= d4_q ? scaled[2] : result1_x_q;
-      blk.hyp1.mvy    <= d4_q ? scaled[3] : result1_y_q;
+      blk.hyp1.mvx    <= d5_q ? scaled[2] : result1_x_q;
+      blk.hyp1.mvy    <= d5_q ? scaled[3] : result1_y_q;
     end
   end
 
@@ -1031,7 +1172,7 @@ module inter_mv_derive
   assign motion.l0.refidx = word0_ref;
   assign motion.l0.mvx    = result0_x_q;
   assign motion.l0.mvy    = result0_y_q;
-  assign motion.l1.valid  = (cmd_q.mode == MODE_L1) | is_bi | is_sym | direct_q;
+  assign motion.l1.valid  = (cmd_q.mode == MODE_L1) | is_bi | is_sym | direct_b_q;
   assign motion.l1.refidx = is_bi ? cmd_q.ref1 : ((cmd_q.mode == MODE_L1) ? cmd_q.ref0 : 2'd0);
   assign motion.l1.mvx    = (cmd_q.mode == MODE_L1) ? result0_x_q : result1_x_q;
   assign motion.l1.mvy    = (cmd_q.mode == MODE_L1) ? result0_y_q : result1_y_q;

@@ -2,52 +2,44 @@
 module inter_mv_scale (
   input  logic        clk,
   input  logic [15:0] operand,
-  input  logic [15:0] factor,
-  input  logic        negate,
+  input  logic [23:0] factor,
+  input  logic [25:0] correction,
   output logic [15:0] scaled
 );
 
   logic signed [15:0] operand_signed;
-  logic signed [8:0]  factor_low;
-  logic signed [8:0]  factor_high;
-  logic signed [24:0] partial_low_q;
-  logic signed [24:0] partial_high_q;
-  logic [16:0]        correction_q;
-  logic               negate_q;
-  // The 12 fraction bits of the sum are dropped
+  logic signed [8:0]  factor_byte [3];
+  logic signed [24:0] partial_q   [3];
+  logic signed [25:0] correction_q;
+  // The 14 fraction bits of the sum are dropped
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [33:0]        sum;
+  logic signed [40:0] sum;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [21:0] shifted;
+  logic signed [26:0] shifted;
   logic               over;
   logic               under;
 
-  // Form the two 16x8 partial products; the operand is the vector, or its
-  // one's complement when negate is set
+  // Form three 16x8 partial products of the signed operand
   assign operand_signed = operand;
-  assign factor_low     = {1'b0, factor[7:0]};
-  assign factor_high    = {1'b0, factor[15:8]};
 
-  always_ff @(posedge clk) begin
-    partial_low_q  <= operand_signed * factor_low;
-    partial_high_q <= operand_signed * factor_high;
-    negate_q       <= negate;
+  for (genvar k = 0; k < 3; k++) begin : g_partial
+    assign factor_byte[k] = {1'b0, factor[8 * k +: 8]};
+
+    always_ff @(posedge clk) begin
+      partial_q[k] <= operand_signed * factor_byte[k];
+    end
   end
 
-  // Round by 2048; a complemented operand takes the factor once more and
-  // one less, which gives exactly neg16 of the plain scaling before the clip
   always_ff @(posedge clk) begin
-    correction_q <= negate ? {1'b0, factor} + 17'd2047 : 17'd2048;
+    correction_q <= correction;
   end
 
-  // Add the halves, drop 12 fraction bits and clip
-  assign sum     = {partial_high_q[24], partial_high_q, 8'd0}
-                   + {{9{partial_low_q[24]}}, partial_low_q}
-                   + {17'd0, correction_q};
-  assign shifted = sum[33:12];
-  assign over    = shifted > 22'sd32767;
-  assign under   = negate_q ? (shifted < -22'sd32767) : (shifted < -22'sd32768);
+  // Add the partials and the correction, drop 14 fraction bits and clip
+  assign sum = (41'(partial_q[2]) <<< 16) + (41'(partial_q[1]) <<< 8) + 41'(partial_q[0]) + 41'(correction_q);
+  assign shifted = sum[40:14];
+  assign over    = shifted > 27'sd32767;
+  assign under   = shifted < -27'sd32768;
 
-  assign scaled = over ? 16'h7FFF : (under ? {1'b1, 14'd0, negate_q} : shifted[15:0]);
+  assign scaled = over ? 16'h7FFF : (under ? 16'h8000 : shifted[15:0]);
 
 endmodule

@@ -35,12 +35,12 @@ package inter_pkg;
     logic [8:0]             luma_stride;
     logic [8:0]             chroma_stride;
     logic [5:0]             lcu_stride;
-    logic [1:0][3:0][3:0]   ref_dist;
+    logic [1:0][3:0][8:0]   ref_dist;
     logic [1:0][3:0][1:0]   refmap;
     logic [39:0]            col_base;
     logic [3:0][39:0]       luma_base;
     logic [3:0][39:0]       chroma_base;
-    logic [15:0][12:0]      recip;
+    logic [1:0][3:0][14:0]  recip;
   } cfg_t;
 
   // One hypothesis of a predicted block
