@@ -1,8 +1,11 @@
-// Vector derivation read-port checks
+// Vector derivation checks
 module inter_mv_derive_checks (
   input logic        clk,
   input logic        rst,
-  input logic [39:0] port_select
+  input logic [39:0] port_select,
+  input logic        col_rd_req,
+  input logic        direct_spatial,
+  input logic        blk_valid
 );
 
   logic armed = 1'b0;
@@ -12,6 +15,7 @@ module inter_mv_derive_checks (
     if (rst && !armed) begin
       armed <= 1'b1;
       $display("CHECK %m: read-port select one-hot or zero from the end of reset");
+      $display("CHECK %m: temporal direct PU in the block register in C6");
     end
   end
 
@@ -24,10 +28,100 @@ module inter_mv_derive_checks (
     $error("read-port select not one-hot");
   end
 
+  // the collocated read is C1, so the temporal vectors load the block register
+  // at the end of C5, unless a B-picture PU found no motion and went spatial
+  a_direct_block_in_c6 : assert property (@(posedge clk) disable iff (rst || !armed)
+    $past(col_rd_req, 5) |-> (direct_spatial || $rose(blk_valid)))
+  else begin
+    $display("BENCH FAIL: %m direct PU read in C1 has no block in C6 at %.3f ns", $realtime);
+    $error("direct PU block late");
+  end
+
+endmodule
+
+// Lookup time of a temporal direct PU
+module inter_direct_lookup_checks (
+  input logic         clk,
+  input logic         rst,
+  input logic         pu_valid,
+  input logic         pu_ready,
+  input logic [2:0]   pu_mode,
+  input logic         block_idle,
+  input logic         col_rd_req,
+  input logic         col_rd_valid,
+  input logic         col_valid,
+  input logic         b_picture,
+  input logic         lookup_fire
+);
+
+  localparam int BOUND = 7;
+
+  logic       armed = 1'b0;
+  logic       taken_q;
+  logic       timing;
+  logic [4:0] age;
+
+  always @(posedge clk) begin
+    if (rst && !armed) begin
+      armed <= 1'b1;
+      $display("CHECK %m: temporal direct PU taken by an idle block looks up by C%0d", BOUND);
+    end
+  end
+
+  // C0 is the cycle in which the PU sits in the input register
+  always @(posedge clk) begin
+    if (rst)
+      taken_q <= 1'b0;
+    else
+      taken_q <= pu_valid & pu_ready & (pu_mode == inter_pkg::MODE_DIRECT);
+  end
+
+  // Count from C0 of a PU that the idle block takes into decode in C1; stop
+  // at the first lookup, or when a B-picture PU finds no collocated motion
+  always @(posedge clk) begin
+    if (rst || !armed) begin
+      timing <= 1'b0;
+      age    <= '0;
+    end else if (taken_q && block_idle && !timing) begin
+      timing <= 1'b1;
+      age    <= 5'd1;
+    end else if (timing) begin
+      age <= age + 5'd1;
+      if (age == 5'd1 && !col_rd_req) begin
+        timing <= 1'b0;
+      end else if (age == 5'd3 && col_rd_valid && !col_valid && b_picture) begin
+        timing <= 1'b0;
+      end else if (lookup_fire) begin
+        timing <= 1'b0;
+      end else if (age >= 5'(BOUND)) begin
+        timing <= 1'b0;
+        $display("BENCH FAIL: %m temporal direct PU without a lookup by C%0d at %.3f ns", BOUND, $realtime);
+        $error("direct PU lookup late");
+      end
+    end
+  end
+
 endmodule
 
 bind inter_mv_derive inter_mv_derive_checks u_mv_derive_checks (
-  .clk         (clk),
-  .rst         (rst),
-  .port_select (port_select_q)
+  .clk            (clk),
+  .rst            (rst),
+  .port_select    (port_select_q),
+  .col_rd_req     (col_rd_req),
+  .direct_spatial (direct_spatial_q),
+  .blk_valid      (blk_valid)
+);
+
+bind inter inter_direct_lookup_checks u_direct_lookup_checks (
+  .clk          (clk),
+  .rst          (rst),
+  .pu_valid     (pu_valid),
+  .pu_ready     (pu_ready),
+  .pu_mode      (pu_data[24:22]),
+  .block_idle   (block_idle),
+  .col_rd_req   (col_rd_req),
+  .col_rd_valid (col_rd_valid),
+  .col_valid    (col_rd_data[47]),
+  .b_picture    (cfg.b_picture),
+  .lookup_fire  (lookup_fire)
 );
