@@ -262,10 +262,12 @@ Units
      - APB4 register file in the ``apb_clk`` domain, commit request.
    * - Vector derivation (``inter_mv_derive``)
      - Motion field of the current LCU, above strip, vector prediction and
-       modes, scaling multipliers, the two above-row SRAMs, vector FIFO.
+       modes, factor multipliers (``inter_mv_factor``) and scaling lanes
+       (``inter_mv_scale``), the two above-row SRAMs, vector FIFO.
    * - Collocated prefetch (``inter_col_prefetch``)
      - Collocated SRAM, prefetch of the current LCU and the next seven over
-       AXI ID 2, scale factors stored with each entry.
+       AXI ID 2 in P and B pictures, each entry stored with its reciprocal
+       and valid bit.
    * - Block scheduler (``inter_scheduler``)
      - Split into units and tiles, hypothesis order, tile windows.
    * - Reference cache (``inter_ref_cache``)
@@ -318,8 +320,9 @@ Gray code, one synchronizer per bit.
 Pipeline of a direct PU
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A B-picture direct PU must reach its first cache lookup within 8 cycles of
-the input register. The stages are:
+A temporal direct PU (a B-picture direct PU whose collocated entry is valid,
+or any P-picture skip PU) must reach its first cache lookup within 8 cycles
+of the input register. The stages are:
 
 .. list-table::
    :header-rows: 1
@@ -333,22 +336,32 @@ the input register. The stages are:
        wrapper alone has no input register).
    * - C2
      - SRAM read into the wrapper's output register.
-   * - C3, C4
-     - The two stages of the scaling multiply, with the factors stored in the
-       entry.
-   * - C5
-     - Vector plus PU position gives the first tile's window.
+   * - C3
+     - Factors ``DIST[0][0] * col_recip`` and ``DIST[1][0] * col_recip``
+       (9 x 15 bits) from the entry, entry vector into the lane operands.
+   * - C4, C5
+     - The two stages of the 16 x 24-bit scaling multiply. The block
+       register is loaded at the end of C5.
    * - C6
+     - Vector plus PU position gives the first tile's window.
+   * - C7
      - Expected tag of every entry, compare and hit decision.
 
-Two cycles are spare. The prefetch must have the PU's LCU resident. A late
-prefetch stalls the PU ahead of C1, outside the eight cycles.
+One cycle is spare. The prefetch must have the PU's LCU resident. A late
+prefetch stalls the PU ahead of C1, outside the eight cycles. A P-picture
+skip PU takes the same stages with one hypothesis, and its collocated entry,
+stored as zero when it is not valid, gives the zero vector.
 
-A miss found at C6 is queued at C7, wins the AR arbitration at C8 (ID 0 and
-1 come before ID 2) and is in the ``axi_arvalid`` register at C9. Seen at the
-ports, a direct PU taken on an idle block with a cold cache and its LCU
-resident raises ``axi_arvalid`` within 10 ``clk`` edges of its ``pu_valid``
-and ``pu_ready`` edge.
+A B-picture direct PU whose collocated entry is not valid is spatial. The
+derivation sees the valid bit in C4, runs the neighbor stages for
+``MVP(0, 0)`` and ``MVP(1, 0)`` and loads the block register in C18, so on an
+idle block this PU reaches its first lookup in C20, outside the eight cycles.
+
+A miss found at C7 is queued at C8, wins the AR arbitration at C9 (ID 0 and
+1 come before ID 2) and is in the ``axi_arvalid`` register at C10. Seen at
+the ports, a temporal direct PU taken on an idle block with a cold cache and
+its LCU resident raises ``axi_arvalid`` within 10 ``clk`` edges of its
+``pu_valid`` and ``pu_ready`` edge.
 
 Memories
 ~~~~~~~~
@@ -467,7 +480,7 @@ function was not cut and nothing was added to reach a size. The difference
 comes from three places that the estimate did not carry:
 
 * Storage in flops: 17,868 registers in all, among them 1,568 tag bits, about
-  1,460 bits of configuration and shadow registers, the neighbor store of the
+  1,360 bits of configuration and shadow registers, the neighbor store of the
   vector derivation (40 entries of 70 bits), the row aligners of the cache,
   the 16-beat chroma hold buffer of the packer and the FIFOs.
 * The filter lanes: the vertical passes work on 16-bit intermediate samples,
@@ -475,8 +488,12 @@ comes from three places that the estimate did not carry:
   twice as wide as an 8-bit datapath. The two filters map to about 34,000
   cells.
 * The direct-PU path of DR6 needs both components of both vectors scaled in
-  the same two cycles, so the vector derivation has four 16 x 16 scaling
-  multipliers.
+  the same two cycles, so the vector derivation has four 16 x 24-bit scaling
+  lanes, beside two 9 x 15-bit factor multipliers. A synthesis of each
+  module alone (RVT cells, slow corner) gives 29,067 cells for the vector
+  derivation and 2,170 for the collocated prefetch, about 4,500 more than
+  the two modules with the 16 x 16-bit lanes of release 1.0, while the
+  figures of the whole block above are those of its first synthesis.
 
 The locked cell limit is a ceiling of 100,000, and the size check allows 1.5
 times that in the synthesized netlist, so the corrected size stays inside
