@@ -109,6 +109,8 @@ module inter_mv_derive
   logic        direct_b_q;
   logic        intra_q;
   logic        two_q;
+  logic        first_q;
+  logic        last_q;
 
   logic        started_q;
   logic [5:0]  lcu_x_q;
@@ -126,6 +128,10 @@ module inter_mv_derive
   logic [11:0] head_lcu;
   logic        head_resident;
   logic [11:0] stride_step;
+  logic        head_quartered;
+  logic [1:0]  quarter_q;
+  logic [8:0]  half_size;
+  pu_cmd_t     unit_cmd;
   logic        accept;
   logic        new_lcu;
   logic        done;
@@ -159,18 +165,41 @@ module inter_mv_derive
 
   assign cur_lcu = pu_valid ? head_lcu : lcu_index_q;
 
-  // Take one PU at a time. A direct PU also needs its LCU and the block
-  // register, because its temporal vectors go out at a fixed cycle.
-  assign accept = pu_valid & ~active_q & ~commit_pulse & (~pu_cmd.pic_start | fresh)
+  // Take a square direct PU of 32x32 or 64x64 as four quarters in z-order,
+  // each with its own collocated entry, and pop it with the last quarter.
+  // The PU is aligned to its size, so a quarter's offset is an OR.
+  assign head_quartered = head_direct & (pu_cmd.wlog == pu_cmd.hlog) & pu_cmd.wlog[1];
+  assign half_size      = 9'd1 << (pu_cmd.wlog - 2'd1);
+
+  always_comb begin
+    unit_cmd = pu_cmd;
+    if (head_quartered) begin
+      unit_cmd.x8   = pu_cmd.x8 | (quarter_q[0] ? half_size : 9'd0);
+      unit_cmd.y8   = pu_cmd.y8 | (quarter_q[1] ? half_size : 9'd0);
+      unit_cmd.wlog = pu_cmd.wlog - 2'd1;
+      unit_cmd.hlog = pu_cmd.hlog - 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      quarter_q <= 2'd0;
+    else if (accept && head_quartered)
+      quarter_q <= quarter_q + 2'd1;
+  end
+
+  // Take one PU or quarter at a time. A direct PU also needs its LCU and the
+  // block register, because its temporal vectors go out at a fixed cycle.
+  assign accept = pu_valid & ~active_q & ~commit_pulse & (~pu_cmd.pic_start | fresh | (quarter_q != 2'd0))
                   & (~head_direct | (head_resident & ~blk_valid));
 
-  assign pu_ready    = accept;
+  assign pu_ready    = accept & (~head_quartered | (quarter_q == 2'd3));
   assign new_lcu     = ~head_same;
-  assign pic_started = accept & pu_cmd.pic_start;
+  assign pic_started = accept & pu_cmd.pic_start & (quarter_q == 2'd0);
 
   // Read the collocated entry straight from the head register
   assign col_rd_req  = accept & head_direct;
-  assign col_rd_addr = {head_lcu[2:0], pu_cmd.y8[2:1], pu_cmd.x8[2:1]};
+  assign col_rd_addr = {head_lcu[2:0], unit_cmd.y8[2:1], unit_cmd.x8[2:1]};
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -183,7 +212,9 @@ module inter_mv_derive
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      cmd_q      <= pu_cmd;
+      cmd_q      <= unit_cmd;
+      first_q    <= quarter_q == 2'd0;
+      last_q     <= ~head_quartered | (quarter_q == 2'd3);
       direct_q   <= head_direct;
       direct_b_q <= head_direct & cfg.b_picture;
       intra_q    <= head_intra;
@@ -259,7 +290,6 @@ module inter_mv_derive
   // PU geometry inside the LCU
   logic [2:0]  pos_x;
   logic [2:0]  pos_y;
-  logic [3:0]  size_w;
   logic [3:0]  right_x;
   logic [3:0]  below_y;
   logic        avail_a;
@@ -277,38 +307,47 @@ module inter_mv_derive
 
   logic [3:0]  head_right;
   logic [3:0]  head_below;
+  logic [3:0]  head_whole_right;
   logic [3:0]  right_x_q;
   logic [3:0]  below_y_q;
+  logic [3:0]  whole_right_q;
+  logic [9:0]  whole_right_x8;
 
   assign pos_x   = cmd_q.x8[2:0];
   assign pos_y   = cmd_q.y8[2:0];
-  assign size_w  = 4'd1 << cmd_q.wlog;
 
   // Register the right and bottom edges at intake
-  assign head_right = {1'b0, pu_cmd.x8[2:0]} + (4'd1 << pu_cmd.wlog);
-  assign head_below = {1'b0, pu_cmd.y8[2:0]} + (4'd1 << pu_cmd.hlog);
+  assign head_right       = {1'b0, unit_cmd.x8[2:0]} + (4'd1 << unit_cmd.wlog);
+  assign head_below       = {1'b0, unit_cmd.y8[2:0]} + (4'd1 << unit_cmd.hlog);
+  assign head_whole_right = {1'b0, pu_cmd.x8[2:0]} + (4'd1 << pu_cmd.wlog);
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      right_x_q <= head_right;
-      below_y_q <= head_below;
+      right_x_q     <= head_right;
+      below_y_q     <= head_below;
+      whole_right_q <= head_whole_right;
     end
   end
 
   assign right_x = right_x_q;
   assign below_y = below_y_q;
 
-  // Find the neighbors; the row above the LCU comes from the strip
+  // Find the neighbors; the row above the LCU comes from the strip. C lies
+  // above the right edge of the whole PU, which only the first quarter of a
+  // quartered PU looks up.
+  assign whole_right_x8 = {1'b0, cmd_q.x8[8:3], 3'd0} + {6'd0, whole_right_q};
+
   assign avail_a   = cmd_q.x8 != 9'd0;
   assign avail_b   = cmd_q.y8 != 9'd0;
   assign avail_d   = avail_a & avail_b;
-  assign c_inside  = avail_b & (({1'b0, cmd_q.x8} + {6'd0, size_w}) < cfg.width[12:3]);
-  assign c_decoded = (pos_y == 3'd0) | (~right_x[3] & (height_q[right_x[2:0]] >= {1'b0, pos_y}));
+  assign c_inside  = avail_b & (whole_right_x8 < cfg.width[12:3]);
+  assign c_decoded = (pos_y == 3'd0) | (~whole_right_q[3] & (height_q[whole_right_q[2:0]] >= {1'b0, pos_y}));
   assign avail_c   = c_inside & c_decoded;
 
   assign index_a  = {3'd0, pos_y};
   assign index_b  = (pos_y == 3'd0) ? BASE_STRIP + 6'd1 + {3'd0, pos_x} : BASE_COLUMN + {3'd0, pos_x};
-  assign index_c  = (pos_y == 3'd0) ? BASE_STRIP + 6'd1 + {2'd0, right_x} : BASE_COLUMN + {3'd0, right_x[2:0]};
+  assign index_c  = (pos_y == 3'd0) ? BASE_STRIP + 6'd1 + {2'd0, whole_right_q}
+                                    : BASE_COLUMN + {3'd0, whole_right_q[2:0]};
   assign index_d  = (pos_y == 3'd0) ? BASE_STRIP + {3'd0, pos_x} : BASE_DIAG + 6'd7 + {3'd0, pos_x} - {3'd0, pos_y};
   assign index_cd = avail_c ? index_c : index_d;
   assign avail_cd = avail_c | avail_d;
@@ -487,12 +526,11 @@ module inter_mv_derive
   logic        is_sym;
   logic        is_dual;
   logic        two_jobs;
-  logic        direct_spatial_q;
 
   assign is_bi    = cmd_q.mode == MODE_BI;
   assign is_sym   = cmd_q.mode == MODE_SYM;
   assign is_dual  = cmd_q.mode == MODE_DUAL;
-  assign two_jobs = is_bi | direct_spatial_q;
+  assign two_jobs = is_bi | direct_q;
 
   // A direct PU predicts index 0 of both lists, without a difference
   assign job_list[0]   = cmd_q.mode == MODE_L1;
@@ -504,7 +542,9 @@ module inter_mv_derive
   assign job_mvd_x[1]  = direct_q ? 16'd0 : cmd_q.mvd1x;
   assign job_mvd_y[1]  = direct_q ? 16'd0 : cmd_q.mvd1y;
 
-  assign spatial_go = active_q & (~direct_q | direct_spatial_q) & ~intra_q & ~spatial_started_q & ~seq_busy;
+  // A B-picture direct PU derives its spatial predictors, the fallback for a
+  // collocated block without motion, beside its first temporal read
+  assign spatial_go = active_q & ~intra_q & ~spatial_started_q & ~seq_busy & (~direct_q | (direct_b_q & first_q));
 
   // Issue A, B and C (or D) for each list in use
   always_ff @(posedge clk) begin
@@ -634,7 +674,6 @@ module inter_mv_derive
   logic [14:0] source_recip;
   logic [23:0] factor;
   logic [23:0] factor_backward;
-  logic        keep;
   logic [15:0] result0_x_q;
   logic [15:0] result0_y_q;
   logic [15:0] result1_x_q;
@@ -684,10 +723,6 @@ module inter_mv_derive
     .factor   (factor_backward)
   );
 
-  // A candidate with the target index passes unscaled: a factor of 16384
-  // gives the vector back exactly
-  assign keep = ~d3_q & ~second_go_q & r_match_q;
-
   logic        f_valid_q;
   logic        f_second_q;
   logic        f_job_q;
@@ -728,7 +763,7 @@ module inter_mv_derive
     end else if (r_valid_q || second_go_q) begin
       f_mx_q     <= second_go_q ? (is_sym ? ~result0_x_q : result0_x_q) : (r_candidate_q ? r_mvx_q : 16'd0);
       f_my_q     <= second_go_q ? (is_sym ? ~result0_y_q : result0_y_q) : (r_candidate_q ? r_mvy_q : 16'd0);
-      f_factor_q <= keep ? 24'd16384 : factor;
+      f_factor_q <= factor;
       f_kind_q   <= second_go_q ? (is_sym ? KIND_MIRROR : KIND_ROUND) : KIND_NEIGHBOR;
     end
   end
@@ -973,33 +1008,24 @@ module inter_mv_derive
       second_go_q <= add_go_q & ~add_job_q & need_second;
   end
 
-  assign spatial_done = (add_go_q & (add_job_q | (~two_jobs & ~need_second)))
+  assign spatial_done = (add_go_q & ~direct_q & (add_job_q | (~two_jobs & ~need_second)))
                    | (s1_valid_q & s1_second_q);
-
-  // Results, from the spatial stages or from the temporal lanes
-  always_ff @(posedge clk) begin
-    if (d5_q) begin
-      result0_x_q <= scaled[0];
-      result0_y_q <= scaled[1];
-    end else if (add_go_q && !add_job_q) begin
-      result0_x_q <= sum_x;
-      result0_y_q <= sum_y;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (d5_q || (s1_valid_q && s1_second_q)) begin
-      result1_x_q <= d5_q ? scaled[2] : scaled[0];
-      result1_y_q <= d5_q ? scaled[3] : scaled[1];
-    end else if (add_go_q && add_job_q) begin
-      result1_x_q <= sum_x;
-      result1_y_q <= sum_y;
-    end
-  end
 
   // Temporal direct: C1 read, C2 macro, C3 factors, C4 and C5 scaling,
   // block register in C6
-  logic col_valid_q;
+  logic        col_valid_q;
+  logic        use_fallback;
+  logic        fallback_ready_q;
+  logic        waiting_q;
+  logic        direct_load;
+  logic [15:0] fallback0_x_q;
+  logic [15:0] fallback0_y_q;
+  logic [15:0] fallback1_x_q;
+  logic [15:0] fallback1_y_q;
+  logic [15:0] direct0_x;
+  logic [15:0] direct0_y;
+  logic [15:0] direct1_x;
+  logic [15:0] direct1_y;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1011,7 +1037,7 @@ module inter_mv_derive
       d2_q <= col_rd_req;
       d3_q <= d2_q;
       d4_q <= d3_q;
-      d5_q <= d4_q & (col_valid_q | ~direct_b_q);
+      d5_q <= d4_q;
     end
   end
 
@@ -1020,13 +1046,66 @@ module inter_mv_derive
       col_valid_q <= col_valid;
   end
 
+  // Keep the spatial predictors of a direct PU for all its quarters
+  always_ff @(posedge clk) begin
+    if (add_go_q && direct_q && !add_job_q) begin
+      fallback0_x_q <= sum_x;
+      fallback0_y_q <= sum_y;
+    end
+    if (add_go_q && direct_q && add_job_q) begin
+      fallback1_x_q <= sum_x;
+      fallback1_y_q <= sum_y;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || (accept && quarter_q == 2'd0))
+      fallback_ready_q <= 1'b0;
+    else if (add_go_q && direct_q && add_job_q)
+      fallback_ready_q <= 1'b1;
+  end
+
   // A B-picture direct PU whose collocated block has no motion takes the
-  // spatial predictors of both lists instead
+  // spatial predictors, and waits for them when they are still running
+  assign use_fallback = direct_b_q & ~col_valid_q;
+  assign direct_load  = (d5_q | waiting_q) & (~use_fallback | fallback_ready_q);
+
   always_ff @(posedge clk) begin
     if (rst || accept)
-      direct_spatial_q <= 1'b0;
-    else if (d4_q && direct_b_q && !col_valid_q)
-      direct_spatial_q <= 1'b1;
+      waiting_q <= 1'b0;
+    else if (d5_q && !direct_load)
+      waiting_q <= 1'b1;
+    else if (direct_load)
+      waiting_q <= 1'b0;
+  end
+
+  assign direct0_x = use_fallback ? fallback0_x_q : scaled[0];
+  assign direct0_y = use_fallback ? fallback0_y_q : scaled[1];
+  assign direct1_x = use_fallback ? fallback1_x_q : scaled[2];
+  assign direct1_y = use_fallback ? fallback1_y_q : scaled[3];
+
+  // Results, from the spatial stages or from the direct path
+  always_ff @(posedge clk) begin
+    if (direct_load) begin
+      result0_x_q <= direct0_x;
+      result0_y_q <= direct0_y;
+    end else if (add_go_q && !add_job_q && !direct_q) begin
+      result0_x_q <= sum_x;
+      result0_y_q <= sum_y;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (direct_load) begin
+      result1_x_q <= direct1_x;
+      result1_y_q <= direct1_y;
+    end else if (s1_valid_q && s1_second_q) begin
+      result1_x_q <= scaled[0];
+      result1_y_q <= scaled[1];
+    end else if (add_go_q && add_job_q && !direct_q) begin
+      result1_x_q <= sum_x;
+      result1_y_q <= sum_y;
+    end
   end
 
   assert property (@(posedge clk) disable iff (rst) !d3_q || col_rd_valid);
@@ -1047,12 +1126,12 @@ module inter_mv_derive
   always_ff @(posedge clk) begin
     if (accept)
       results_q <= head_intra;
-    else if (spatial_done || d5_q)
+    else if (spatial_done || direct_load)
       results_q <= 1'b1;
   end
 
   // Load the block register
-  assign blk_load = d5_q | (active_q & results_q & ~blk_done_q & ~blk_valid);
+  assign blk_load = direct_load | (active_q & results_q & ~blk_done_q & ~blk_valid);
 
   always_ff @(posedge clk) begin
     if (accept)
@@ -1088,11 +1167,11 @@ module inter_mv_derive
       blk.hlog        <= cmd_q.hlog;
       blk.bi          <= two_q;
       blk.hyp0.refbuf <= refmap_table[word0_list][word0_ref];
-      blk.hyp0.mvx    <= d5_q ? scaled[0] : result0_x_q;
-      blk.hyp0.mvy    <= d5_q ? scaled[1] : result0_y_q;
+      blk.hyp0.mvx    <= direct_load ? direct0_x : result0_x_q;
+      blk.hyp0.mvy    <= direct_load ? direct0_y : result0_y_q;
       blk.hyp1.refbuf <= refmap_table[word1_list][word1_ref];
-      blk.hyp1.mvx    <= d5_q ? scaled[2] : result1_x_q;
-      blk.hyp1.mvy    <= d5_q ? scaled[3] : result1_y_q;
+      blk.hyp1.mvx    <= direct_load ? direct1_x : result1_x_q;
+      blk.hyp1.mvy    <= direct_load ? direct1_y : result1_y_q;
     end
   end
 
@@ -1155,7 +1234,10 @@ module inter_mv_derive
   logic [7:0]  column_hit;
   logic [7:0]  row_hit;
 
-  assign updating = active_q & results_q & ~seq_busy & ~update_done_q;
+  // The spatial predictors of a direct PU read the store before its first
+  // quarter writes it
+  assign updating = active_q & results_q & ~seq_busy & ~update_done_q
+                    & (~direct_b_q | ~first_q | fallback_ready_q);
 
   always_ff @(posedge clk) begin
     if (accept) begin
@@ -1247,7 +1329,7 @@ module inter_mv_derive
 
   // Retire the PU
   assign done      = active_q & results_q & blk_done_q & words_done & update_done_q;
-  assign pic_ended = done & cmd_q.pic_end;
+  assign pic_ended = done & cmd_q.pic_end & last_q;
   assign idle      = ~active_q & ~blk_valid & mv_empty;
 
 endmodule

@@ -4,7 +4,7 @@ module inter_mv_derive_checks (
   input logic        rst,
   input logic [39:0] port_select,
   input logic        col_rd_req,
-  input logic        direct_spatial,
+  input logic        waiting,
   input logic        blk_valid
 );
 
@@ -28,10 +28,11 @@ module inter_mv_derive_checks (
     $error("read-port select not one-hot");
   end
 
-  // the collocated read is C1, so the temporal vectors load the block register
-  // at the end of C5, unless a B-picture PU found no motion and went spatial
+  // the collocated read is C1, so the direct vectors load the block register
+  // at the end of C5, unless a B-picture PU without collocated motion still
+  // waits for its spatial predictors
   a_direct_block_in_c6 : assert property (@(posedge clk) disable iff (rst || !armed)
-    $past(col_rd_req, 5) |-> (direct_spatial || $rose(blk_valid)))
+    $past(col_rd_req, 5) |-> (waiting || $rose(blk_valid)))
   else begin
     $display("BENCH FAIL: %m direct PU read in C1 has no block in C6 at %.3f ns", $realtime);
     $error("direct PU block late");
@@ -108,7 +109,7 @@ bind inter_mv_derive inter_mv_derive_checks u_mv_derive_checks (
   .rst            (rst),
   .port_select    (port_select_q),
   .col_rd_req     (col_rd_req),
-  .direct_spatial (direct_spatial_q),
+  .waiting        (waiting_q),
   .blk_valid      (blk_valid)
 );
 
