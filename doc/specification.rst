@@ -446,10 +446,21 @@ prefetch stalls the PU ahead of C1, outside the eight cycles. A P-picture
 skip PU takes the same stages with one hypothesis, and its collocated entry,
 stored as zero when it is not valid, gives the zero vector.
 
-A B-picture direct PU whose collocated entry is not valid is spatial. The
-derivation sees the valid bit in C4, runs the neighbor stages for
-``MVP(0, 0)`` and ``MVP(1, 0)`` and loads the block register in C18, so on an
-idle block this PU reaches its first lookup in C20, outside the eight cycles.
+Every B-picture direct PU runs the neighbor stages for ``MVP(0, 0)`` and
+``MVP(1, 0)`` of the whole PU from C2 on, beside the temporal stages, and
+keeps the result as the fallback for a collocated entry that is not valid.
+The derivation sees the valid bit in C4. When the entry is not valid, the
+PU waits for the fallback, which is in place in C15 when the LCU's above
+strip is already loaded. The block register is then loaded at the end of
+C15, so on an idle block this PU reaches its first lookup in C17, outside
+the eight cycles.
+
+A square direct PU of 32x32 or 64x64 is taken as four quarters in z-order,
+and the PU FIFO is popped with the last one. The first quarter takes the
+stages above. Each later quarter reads its own collocated entry, is taken
+once the block register of the one before has been emptied and its vector
+words and motion update are done, and loads its block at the end of its
+own C5, with the fallback of the first quarter if its entry is not valid.
 
 A miss found at C7 is queued at C8, wins the AR arbitration at C9 (ID 0 and
 1 come before ID 2) and is in the ``axi_arvalid`` register at C10. Seen at
