@@ -190,12 +190,14 @@ module inter_mv_derive
 
   // Take one PU or quarter at a time. A direct PU also needs its LCU and the
   // block register, because its temporal vectors go out at a fixed cycle.
-  assign accept = pu_valid & ~active_q & ~commit_pulse & (~pu_cmd.pic_start | fresh | (quarter_q != 2'd0))
+  // The picture starts when its first PU leaves the FIFO, so that no commit
+  // is taken between the quarters of that PU.
+  assign accept = pu_valid & ~active_q & ~commit_pulse & (~pu_cmd.pic_start | fresh)
                   & (~head_direct | (head_resident & ~blk_valid));
 
   assign pu_ready    = accept & (~head_quartered | (quarter_q == 2'd3));
   assign new_lcu     = ~head_same;
-  assign pic_started = accept & pu_cmd.pic_start & (quarter_q == 2'd0);
+  assign pic_started = pu_ready & pu_cmd.pic_start;
 
   // Read the collocated entry straight from the head register
   assign col_rd_req  = accept & head_direct;
