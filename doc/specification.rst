@@ -595,9 +595,9 @@ comes from three places that the estimate did not carry:
 * The direct-PU path of DR6 needs both components of both vectors scaled in
   the same two cycles, so the vector derivation has four 16 x 24-bit scaling
   lanes, beside two 9 x 15-bit factor multipliers. A synthesis of each
-  module alone (RVT cells, slow corner) gives 29,067 cells for the vector
-  derivation and 2,170 for the collocated prefetch, about 4,500 more than
-  the two modules with the 16 x 16-bit lanes of release 1.0, while the
+  module alone (RVT cells, slow corner) gives 29,421 cells for the vector
+  derivation and 2,170 for the collocated prefetch, about 4,900 more than
+  the two modules of release 1.0 with their 16 x 16-bit lanes, while the
   figures of the whole block above are those of its first synthesis.
 
 The locked cell limit is a ceiling of 100,000, and the size check allows 1.5
