@@ -41,6 +41,8 @@ module inter_cache_chroma_reader
   logic               busy_q;
   logic [1:0]         phase_q;
   logic [3:0]         row_q;
+  logic [3:0]         last_row_q;
+  logic               fetch_row_q;
   logic signed [15:0] y_q;
   logic [1:0]         credits_q;
   logic               hyp_q;
@@ -65,7 +67,9 @@ module inter_cache_chroma_reader
   logic               left_out;
   logic               right_out;
   logic               far_left;
+  logic [2:0]         left_limit;
   logic [2:0]         right_limit;
+  logic [5:0]         ahead;
   logic [5:0]         beyond;
   logic [5:0]         left;
   logic [5:0]         right;
@@ -78,13 +82,18 @@ module inter_cache_chroma_reader
   assign free        = ~busy_q | last_read;
   assign busy        = busy_q;
 
-  // Slot p of a row holds word floor(x/2) + p, two pairs. Picture edges fall
-  // on word boundaries, so a slot is either read or a copy of an edge pair.
+  // Slot p of a row holds word floor(x/2) + p of the span, two pairs.
+  // Picture edges fall on word boundaries, so a slot is either read or a
+  // copy of an edge pair. The span start is not clamped, and the fetch
+  // window's ends are.
   assign left_out    = signed'(start_x) < 0;
-  assign right_out   = ~left_out & (start_x != {5'b00000, start_x_first});
+  assign right_out   = ~left_out & (signed'(start_x) > signed'({5'b00000, start_x_first}));
   assign far_left    = signed'(start_x) < -16'sd12;
+  assign left_limit  = start_x_first[3:1] - start_x[3:1];
   assign right_limit = start_x_last - start_x[3:1];
 
+  // Words outside the fetch window are not read, as in the luma reader
+  assign ahead       = ~(6'h3f << left_limit);
   assign beyond      = 6'h3e << right_limit;
 
   for (genvar p = 0; p < 6; p++) begin : g_slot
@@ -115,6 +124,23 @@ module inter_cache_chroma_reader
     end
   end
 
+  // Read only the rows of the fetch window: span rows 0 to th/2 + 2 with a
+  // vertical fraction, else rows 1 to th/2
+  always_ff @(posedge clk) begin
+    if (start) begin
+      fetch_row_q <= (start_desc.chroma_fy != 3'd0);
+      if (start_desc.chroma_fy != 3'd0)
+        last_row_q <= start_desc.full_height ? 4'd10 : 4'd6;
+      else
+        last_row_q <= start_desc.full_height ? 4'd8 : 4'd4;
+    end else if (issue_last) begin
+      if (row_q == last_row_q)
+        fetch_row_q <= 1'b0;
+      else if (row_q == 4'd0)
+        fetch_row_q <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (start) begin
       y_q          <= signed'(start_y);
@@ -124,7 +150,7 @@ module inter_cache_chroma_reader
       fine_q       <= start_x[0];
       left_q       <= left;
       right_q      <= right;
-      read_q       <= ~left & ~right;
+      read_q       <= ~left & ~right & ~ahead;
       last_word_q  <= start_x_last;
       right_read_q <= right_out;
       edge_cycle_q <= right_out ? 2'd0 : right_limit[2:1];
@@ -156,7 +182,7 @@ module inter_cache_chroma_reader
     assign first_cycle  = (phase_q == 2'd0);
     assign left_edge    = (b == 0) & left_q[0] & first_cycle;
     assign right_edge   = right_read_q & (last_word_q[0] == 1'(b)) & first_cycle;
-    assign bank_read[b] = issue & (read_q[{phase_q, position}] | left_edge | right_edge);
+    assign bank_read[b] = fetch_row_q & issue & (read_q[{phase_q, position}] | left_edge | right_edge);
     always_comb begin
       if (left_edge)
         line_col = 2'd0;

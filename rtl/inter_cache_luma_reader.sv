@@ -41,6 +41,8 @@ module inter_cache_luma_reader
   logic               busy_q;
   logic               second_q;
   logic [4:0]         row_q;
+  logic [4:0]         last_row_q;
+  logic               fetch_row_q;
   logic signed [15:0] y_q;
   logic [1:0]         credits_q;
   logic               hyp_q;
@@ -64,7 +66,9 @@ module inter_cache_luma_reader
   logic               left_out;
   logic               right_out;
   logic               far_left;
+  logic [2:0]         left_limit;
   logic [2:0]         right_limit;
+  logic [6:0]         ahead;
   logic [6:0]         beyond;
   logic [6:0]         left;
   logic [6:0]         right;
@@ -76,13 +80,19 @@ module inter_cache_luma_reader
   assign free         = ~busy_q | last_read;
   assign busy         = busy_q;
 
-  // Slot p of a row holds group floor(x/4) + p. Picture edges fall on group
-  // boundaries, so a slot is either read or a copy of an edge sample.
+  // Slot p of a row holds group floor(x/4) + p of the span. Picture edges
+  // fall on group boundaries, so a slot is either read or a copy of an edge
+  // sample. The span start is not clamped, and the fetch window's ends are.
   assign left_out    = signed'(start_x) < 0;
-  assign right_out   = ~left_out & (start_x != {4'b0000, start_x_first});
+  assign right_out   = ~left_out & (signed'(start_x) > signed'({4'b0000, start_x_first}));
   assign far_left    = signed'(start_x) < -16'sd28;
+  assign left_limit  = start_x_first[4:2] - start_x[4:2];
   assign right_limit = start_x_last[2:0] - start_x[4:2];
 
+  // Groups outside the fetch window are never used, and their lines may be
+  // filling for the next tile, so they are not read. Past the window's last
+  // group the slots copy an edge sample, which is right at the picture edge.
+  assign ahead       = ~(7'h7f << left_limit);
   assign beyond      = 7'h7e << right_limit;
 
   for (genvar p = 0; p < 7; p++) begin : g_slot
@@ -114,7 +124,25 @@ module inter_cache_luma_reader
     end
   end
 
-  // Slots to read: in the picture, and inside the 23 samples after the fine offset
+  // Read only the rows of the fetch window: span rows 0 to th + 6 with a
+  // vertical fraction, else rows 3 to th + 2. The other rows keep their
+  // cycles, so that the pass time stays the same.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      fetch_row_q <= (start_desc.luma_fy != 2'd0);
+      if (start_desc.luma_fy != 2'd0)
+        last_row_q <= start_desc.full_height ? 5'd22 : 5'd14;
+      else
+        last_row_q <= start_desc.full_height ? 5'd18 : 5'd10;
+    end else if (issue_second) begin
+      if (row_q == last_row_q)
+        fetch_row_q <= 1'b0;
+      else if (row_q == 5'd2)
+        fetch_row_q <= 1'b1;
+    end
+  end
+
+  // Slots to read: in the picture and inside the fetch window
   always_ff @(posedge clk) begin
     if (start) begin
       y_q           <= signed'(start_y);
@@ -124,7 +152,7 @@ module inter_cache_luma_reader
       fine_q        <= start_x[1:0];
       left_q        <= left;
       right_q       <= right;
-      read_q        <= {1'b0, ~left & ~right & {start_x[1], 6'b111111}};
+      read_q        <= {1'b0, ~left & ~right & ~ahead};
       last_group_q  <= start_x_last;
       right_read_q  <= right_out;
       edge_second_q <= ~right_out & (right_limit >= 3'd4);
@@ -155,8 +183,8 @@ module inter_cache_luma_reader
     assign {wrap, position} = 3'(b) - {1'b0, group_q[1:0]};
     assign left_edge    = (b == 0) & left_q[0];
     assign right_edge   = right_read_q & (last_group_q[1:0] == 2'(b));
-    assign bank_read[b] = second_q ? (issue_second & read_q[{1'b1, position}])
-                                   : (issue_first & (read_q[{1'b0, position}] | left_edge | right_edge));
+    assign bank_read[b] = fetch_row_q & (second_q ? (issue_second & read_q[{1'b1, position}])
+                                                 : (issue_first & (read_q[{1'b0, position}] | left_edge | right_edge)));
     always_comb begin
       if (left_edge & ~second_q)
         line_col = 2'd0;

@@ -497,6 +497,23 @@ module inter_ref_cache
               & luma_miss_empty & luma_fill_empty
               & chroma_miss_empty & chroma_fill_empty;
 
+  // The readers read only entries of the window that is being read
+  for (genvar b = 0; b < 4; b++) begin : g_luma_read_check
+    assert property (@(posedge clk) disable iff (rst)
+      ~luma_read[b]
+      | ((luma_read_addr[b][7] == luma_pass_hyp_q)
+         & luma_pass_row_q[luma_read_addr[b][6:4]]
+         & luma_pass_col_q[luma_read_addr[b][3:2]]));
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_chroma_read_check
+    assert property (@(posedge clk) disable iff (rst)
+      ~chroma_read[b]
+      | ((chroma_read_addr[b][6] == chroma_pass_hyp_q)
+         & chroma_pass_row_q[chroma_read_addr[b][5:4]]
+         & chroma_pass_col_q[chroma_read_addr[b][3:2]]));
+  end
+
   // A fill never writes an entry of the window that is being read
   assert property (@(posedge clk) disable iff (rst)
     ~(luma_write & luma_busy

@@ -92,6 +92,10 @@ module inter_scheduler
   logic signed [15:0] mv_luma_y;
   logic signed [15:0] mv_chroma_x;
   logic signed [15:0] mv_chroma_y;
+  logic               luma_margin_x;
+  logic               luma_margin_y;
+  logic               chroma_margin_x;
+  logic               chroma_margin_y;
   logic signed [15:0] luma_x_start;
   logic signed [15:0] luma_x_stop;
   logic signed [15:0] luma_y_start;
@@ -108,6 +112,10 @@ module inter_scheduler
   logic signed [15:0] chroma_x_end;
   logic signed [15:0] chroma_y;
   logic signed [15:0] chroma_y_end;
+  logic signed [15:0] span_luma_x;
+  logic signed [15:0] span_luma_y;
+  logic signed [15:0] span_chroma_x;
+  logic signed [15:0] span_chroma_y;
   tile_desc_t         desc;
   logic [12:0]        chroma_width;
   logic [12:0]        chroma_height;
@@ -175,19 +183,33 @@ module inter_scheduler
   assign mv_chroma_x = signed'(vector.mvx) >>> 3;
   assign mv_chroma_y = signed'(vector.mvy) >>> 3;
 
-  // Windows of 23x23 samples and 11x11 pairs. The constant goes into the
-  // position first, so that each window edge is a single two-input add.
+  // Fetch windows: the tile, widened by the filter margin on each axis whose
+  // fraction is not zero. The offset goes into the position first, so that
+  // each window edge is a single two-input add after the vector.
   assign chroma_width  = cfg_width >> 1;
   assign chroma_height = cfg_height >> 1;
 
-  assign luma_x_start   = signed'({4'b0000, pos_x}) - 16'sd3;
-  assign luma_x_stop    = signed'({4'b0000, pos_x}) + 16'sd19;
-  assign luma_y_start   = signed'({4'b0000, pos_y}) - 16'sd3;
-  assign luma_y_stop    = signed'({4'b0000, pos_y}) + 16'sd19;
-  assign chroma_x_start = signed'({5'b00000, pos_x[11:1]}) - 16'sd1;
-  assign chroma_x_stop  = signed'({5'b00000, pos_x[11:1]}) + 16'sd9;
-  assign chroma_y_start = signed'({5'b00000, pos_y[11:1]}) - 16'sd1;
-  assign chroma_y_stop  = signed'({5'b00000, pos_y[11:1]}) + 16'sd9;
+  assign luma_margin_x   = (vector.mvx[1:0] != 2'd0);
+  assign luma_margin_y   = (vector.mvy[1:0] != 2'd0);
+  assign chroma_margin_x = (vector.mvx[2:0] != 3'd0);
+  assign chroma_margin_y = (vector.mvy[2:0] != 3'd0);
+
+  assign luma_x_start   = signed'({4'b0000, pos_x}) - (luma_margin_x ? 16'sd3 : 16'sd0);
+  assign luma_x_stop    = signed'({4'b0000, pos_x})
+                        + (desc.full_width ? (luma_margin_x ? 16'sd19 : 16'sd15)
+                                           : (luma_margin_x ? 16'sd11 : 16'sd7));
+  assign luma_y_start   = signed'({4'b0000, pos_y}) - (luma_margin_y ? 16'sd3 : 16'sd0);
+  assign luma_y_stop    = signed'({4'b0000, pos_y})
+                        + (desc.full_height ? (luma_margin_y ? 16'sd19 : 16'sd15)
+                                            : (luma_margin_y ? 16'sd11 : 16'sd7));
+  assign chroma_x_start = signed'({5'b00000, pos_x[11:1]}) - (chroma_margin_x ? 16'sd1 : 16'sd0);
+  assign chroma_x_stop  = signed'({5'b00000, pos_x[11:1]})
+                        + (desc.full_width ? (chroma_margin_x ? 16'sd9 : 16'sd7)
+                                           : (chroma_margin_x ? 16'sd5 : 16'sd3));
+  assign chroma_y_start = signed'({5'b00000, pos_y[11:1]}) - (chroma_margin_y ? 16'sd1 : 16'sd0);
+  assign chroma_y_stop  = signed'({5'b00000, pos_y[11:1]})
+                        + (desc.full_height ? (chroma_margin_y ? 16'sd9 : 16'sd7)
+                                            : (chroma_margin_y ? 16'sd5 : 16'sd3));
 
   assign luma_x       = luma_x_start + mv_luma_x;
   assign luma_x_end   = luma_x_stop + mv_luma_x;
@@ -197,6 +219,13 @@ module inter_scheduler
   assign chroma_x_end = chroma_x_stop + mv_chroma_x;
   assign chroma_y     = chroma_y_start + mv_chroma_y;
   assign chroma_y_end = chroma_y_stop + mv_chroma_y;
+
+  // Row reader span of 23x23 samples and 11x11 pairs, from the first tap of
+  // the widest filter, so that every tile takes the same pass time
+  assign span_luma_x   = signed'({4'b0000, pos_x}) - 16'sd3 + mv_luma_x;
+  assign span_luma_y   = signed'({4'b0000, pos_y}) - 16'sd3 + mv_luma_y;
+  assign span_chroma_x = signed'({5'b00000, pos_x[11:1]}) - 16'sd1 + mv_chroma_x;
+  assign span_chroma_y = signed'({5'b00000, pos_y[11:1]}) - 16'sd1 + mv_chroma_y;
 
   assign desc.hyp         = hyp;
   assign desc.bi          = source.bi;
@@ -268,21 +297,22 @@ module inter_scheduler
   end
 
   // Tile register, looked up in the cycle after it loads. The window ends
-  // keep only the index bits that the lookup and the readers use.
+  // keep only the index bits that the lookup and the readers use, and the
+  // span starts are not clamped.
   always_ff @(posedge clk) begin
     if (load) begin
       tile_desc             <= desc;
       tile_refbuf           <= vector.refbuf;
-      tile_luma_x           <= luma_x;
+      tile_luma_x           <= span_luma_x;
       tile_luma_x_first     <= clamp(luma_x, cfg_width);
       tile_luma_x_last      <= 4'(clamp(luma_x_end, cfg_width) >> 2);
-      tile_luma_y           <= luma_y;
+      tile_luma_y           <= span_luma_y;
       tile_luma_row_first   <= 10'(clamp(luma_y, cfg_height) >> 2);
       tile_luma_row_last    <= 3'(clamp(luma_y_end, cfg_height) >> 2);
-      tile_chroma_x         <= chroma_x;
+      tile_chroma_x         <= span_chroma_x;
       tile_chroma_x_first   <= 11'(clamp(chroma_x, chroma_width));
       tile_chroma_x_last    <= 3'(clamp(chroma_x_end, chroma_width) >> 1);
-      tile_chroma_y         <= chroma_y;
+      tile_chroma_y         <= span_chroma_y;
       tile_chroma_row_first <= 9'(clamp(chroma_y, chroma_height) >> 2);
       tile_chroma_row_last  <= 2'(clamp(chroma_y_end, chroma_height) >> 2);
     end
