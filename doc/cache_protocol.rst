@@ -48,10 +48,12 @@ The scheduler hands the cache one tile at a time, and a tile goes through
 these steps:
 
 #. Lookup, in one cycle. Every entry is compared with the tag that the
-   tile's window expects at its index, the entries outside the window are
-   masked, and the result is one hit bit. In the same cycle every missing
-   line is allocated (valid set, new tag written) and entered in the miss
-   list of its cache. A missing line whose entry lies in the window of the
+   tile's fetch window expects at its index, the entries outside the window
+   are masked, and the result is one hit bit. The window is sized by the
+   tile and the fractions of its vector (:doc:`specification`, section
+   "Reference cache"), from 1 to 21 luma and 1 to 16 chroma lines. In the
+   same cycle every missing line is allocated (valid set, new tag written)
+   and entered in the miss list of its cache. A missing line whose entry lies in the window of the
    tile that is being read is marked held.
 #. Requests. Each miss list sends the first line that is not held, in
    window order (row by row, left to right), to the AXI master as one burst:
@@ -95,6 +97,10 @@ assertion in the RTL or the testbench.
 * A fill never writes an entry in the window of the tile whose pass is
   running. The held line is requested only after that pass has ended, so
   its beats never wait in the beat buffer for the pass.
+* A pass reads only entries in its own window. The row reader's span is
+  larger than the fetch window of most tiles, and the reader issues no bank
+  read for the part of the span outside the window, because the next tile's
+  lines may be in flight or half written there.
 * The next tile's lookup may rewrite the tag of an entry that the running
   pass still reads. The pass reads by index and never looks at the tag
   again, and the banks keep the old line until the pass has ended. Do not
@@ -141,6 +147,11 @@ Decisions
        would leave the old tag valid over a partly written line and add a
        second write source to every tag. Either choice is safe while only
        one tile is between lookup and pass start.
+   * - What a pass reads outside its window
+     - Nothing. The span keeps its 23 rows of cycles, but only the window's
+       rows and groups are read.
+     - Only the window's entries are held back from fills, so a read
+       outside it could meet a line of the next tile.
    * - What a lookup sees for a line in flight
      - A hit. A tile starts its pass only when no line is queued or in
        flight in either cache.
@@ -229,7 +240,7 @@ a full beat buffer. A cover that is never hit fails the run.
    * - Lines per window
      - luma 1 or 2, chroma 1
      - 1 to 3
-     - up to 21, 16
+     - luma 1 to 21, chroma 1 to 16
    * - Beats per line
      - 2
      - 2, one bank each
@@ -262,6 +273,12 @@ The models leave out the following:
   window twice, instead of 23 rows with at most two reads per bank in four
   cycles. It reads the banks with no SRAM latency, and a beat takes one of
   two banks.
+* The row reader's span. A model's pass reads whole lines of its window,
+  while the RTL reads only the rows and groups of each line that lie in the
+  fetch window, and never an entry outside it. Assertions in the cache
+  check this. The windows are free inputs of every size that the model's
+  entries allow, so windows sized by the fractions need no change to the
+  models.
 * A commit requested in mid-picture. Both models take a commit only in a
   drained state, which is the condition above.
 * The vertical pass, the first-hypothesis SRAMs and the outputs, which read

@@ -412,18 +412,71 @@ Reference cache
    * - Bank address
      - index x 4 + row in line
      - index x 4 + row in line
-   * - Window of a tile
+   * - Largest fetch window
      - 23 x 23 samples, at most 3 x 7 lines
      - 11 x 11 pairs, at most 4 x 4 lines
 
-The window of a tile at luma position ``(tx, ty)`` with vector ``(mvx, mvy)``
-starts at ``(tx + (mvx >> 2) - 3, ty + (mvy >> 2) - 3)`` for luma and at
-``(tx/2 + (mvx >> 3) - 1, ty/2 + (mvy >> 3) - 1)`` in pairs for chroma. Its
-size is fixed, whatever the fractional position, so that every tile takes
-the same pass time. The window is clamped to the picture before lines are
-computed, and the row reader replicates edge samples for positions outside.
+A tile of ``tw x th`` luma samples (``tw`` and ``th`` are 8 or 16) at
+``(tx, ty)`` with vector ``(mvx, mvy)`` has a fetch window in each plane,
+which holds the samples that its filters use. In luma, the window's columns
+start at ``tx + (mvx >> 2) - 3`` and span ``tw + 7`` samples when
+``mvx & 3`` is not zero, and otherwise start at ``tx + (mvx >> 2)`` and span
+``tw``. In chroma, its columns start at ``tx/2 + (mvx >> 3) - 1`` and span
+``tw/2 + 3`` pairs when ``mvx & 7`` is not zero, and otherwise start at
+``tx/2 + (mvx >> 3)`` and span ``tw/2``. The rows follow the same rules with
+``ty``, ``mvy`` and ``th``. The window is clamped to the picture before its
+lines are computed, and the lookup, the miss list and the AXI reads cover
+exactly the lines of the clamped window.
 
-A tile window never holds two lines with one index, so the lookup compares
+Inside the picture, the number of lines that one axis of a window touches
+depends on where its first sample falls in a line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Luma extent
+     - Line columns (16 samples)
+     - Line rows (4 rows)
+     - Chroma extent
+     - Line columns or rows (4 pairs)
+   * - 8
+     - 1 or 2
+     - 2 or 3
+     - 4
+     - 1 or 2
+   * - 15
+     - 1 or 2
+     - 4 or 5
+     - 7
+     - 2 or 3
+   * - 16
+     - 1 or 2
+     - 4 or 5
+     - 8
+     - 2 or 3
+   * - 23
+     - 2 or 3
+     - 6 or 7
+     - 11
+     - 3 or 4
+
+A tile reads the product of its two axes. An 8x8 tile with both fractions
+non-zero, for example, has a 15 x 15 luma window in at most 2 x 5 = 10 lines
+and a 7 x 7 chroma window in at most 3 x 3 = 9 lines, and an 8x8 tile whose
+vector is a multiple of 8 in both components has an 8 x 8 luma window in at
+most 2 x 3 = 6 lines and a 4 x 4 chroma window in at most 2 x 2 = 4 lines.
+
+The row reader delivers a fixed span to the filters, so that every tile
+takes the same pass time: 23 rows of 23 samples from
+``(tx + (mvx >> 2) - 3, ty + (mvy >> 2) - 3)``, and 11 rows of 11 pairs from
+``(tx/2 + (mvx >> 3) - 1, ty/2 + (mvy >> 3) - 1)``. It reads the banks only
+for the rows and the 4-sample groups (2-pair words) of the span that lie in
+the fetch window, and it replicates the edge samples for positions outside
+the picture. The other positions of the span are undefined. No output uses
+them, and the next tile's fills may write their entries while the pass runs
+(see :doc:`cache_protocol`).
+
+A fetch window never holds two lines with one index, so the lookup compares
 every entry against the tag that the window expects at that index, masks the
 entries outside the window, and reduces to one hit bit in one cycle. The
 hypothesis bit keeps the two hypotheses of a block apart. A dual-hypothesis
@@ -433,21 +486,23 @@ not the list, and the reference-buffer tag tells the pictures apart.
 Throughput
 ~~~~~~~~~~
 
-On cache hits, a tile's luma horizontal pass takes 23 rows of 16 outputs,
-92 cycles at 4 lanes, and the vertical pass reads the 92 words of the other
-horizontal-pass SRAM in the same time. A bi-predicted 16x16 block is two
-tiles, 184 cycles, against the limit of 200. Chroma (11 rows of 8 pairs,
+The passes run over the whole span of the row reader, whatever the fetch
+window. On cache hits, a tile's luma horizontal pass takes 23 rows of 16
+outputs, 92 cycles at 4 lanes, and the vertical pass reads the 92 words of
+the other horizontal-pass SRAM in the same time. A bi-predicted 16x16 block
+is two tiles, 184 cycles, against the limit of 200. Chroma (11 rows of 8 pairs,
 44 cycles per pass at 4 lanes) runs beside it on its own lanes. ``LANES`` = 4
 is the least that meets the throughput and the most that the 64-bit banks
 and horizontal-pass SRAMs can feed. The RTL takes ``LANES`` from 2 to 4. At
 2 lanes the pass times double. ``LANES`` = 3 runs at the rate of 2 lanes,
 because each 64-bit word holds four samples.
 
-A 32x32 bi-predicted unit has a 39-row window per hypothesis, more than the
-32 rows that the cache holds per hypothesis, so its lower tiles refetch some
-lines in each hypothesis. Chroma refetches too, because the unit's window of
-19 x 19 pairs is larger than the 16 x 16 pairs held per hypothesis. At best a
-32x32 bi-predicted unit refetches 24 luma and 36 chroma lines, 336 beats. This
+A 32x32 bi-predicted unit whose vectors have non-zero fractions in both
+directions has a 39-row window per hypothesis, more than the 32 rows that the
+cache holds per hypothesis, so its lower tiles refetch some lines in each
+hypothesis. Chroma refetches too, because the unit's window of 19 x 19 pairs
+is larger than the 16 x 16 pairs held per hypothesis. At best a 32x32
+bi-predicted unit refetches 24 luma and 36 chroma lines, 336 beats. This
 costs throughput on large blocks only.
 
 A symmetric block's second vector mirrors the first, so its two windows move
