@@ -49,6 +49,17 @@ module inter_scheduler
       clamp = value[11:0];
   endfunction
 
+  // Sum of three terms through one carry-save level and one add
+  function automatic logic signed [15:0] sum3(input logic signed [15:0] a,
+                                              input logic signed [15:0] b,
+                                              input logic signed [15:0] c);
+    logic [15:0] sum;
+    logic [15:0] carry;
+    sum   = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    sum3  = signed'(sum + carry);
+  endfunction
+
   blk_cmd_t    block_q;
   logic        busy_q;
   logic        window_busy_q;
@@ -96,14 +107,14 @@ module inter_scheduler
   logic               luma_margin_y;
   logic               chroma_margin_x;
   logic               chroma_margin_y;
-  logic signed [15:0] luma_x_start;
-  logic signed [15:0] luma_x_stop;
-  logic signed [15:0] luma_y_start;
-  logic signed [15:0] luma_y_stop;
-  logic signed [15:0] chroma_x_start;
-  logic signed [15:0] chroma_x_stop;
-  logic signed [15:0] chroma_y_start;
-  logic signed [15:0] chroma_y_stop;
+  logic signed [15:0] luma_x_lead;
+  logic signed [15:0] luma_x_tail;
+  logic signed [15:0] luma_y_lead;
+  logic signed [15:0] luma_y_tail;
+  logic signed [15:0] chroma_x_lead;
+  logic signed [15:0] chroma_x_tail;
+  logic signed [15:0] chroma_y_lead;
+  logic signed [15:0] chroma_y_tail;
   logic signed [15:0] luma_x;
   logic signed [15:0] luma_x_end;
   logic signed [15:0] luma_y;
@@ -184,8 +195,9 @@ module inter_scheduler
   assign mv_chroma_y = signed'(vector.mvy) >>> 3;
 
   // Fetch windows: the tile, widened by the filter margin on each axis whose
-  // fraction is not zero. The offset goes into the position first, so that
-  // each window edge is a single two-input add after the vector.
+  // fraction is not zero. The position is a multiple of 8, so position + 7
+  // needs no add, and the margin and size select only the third term of one
+  // carry-save add with the vector.
   assign chroma_width  = cfg_width >> 1;
   assign chroma_height = cfg_height >> 1;
 
@@ -194,31 +206,23 @@ module inter_scheduler
   assign chroma_margin_x = (vector.mvx[2:0] != 3'd0);
   assign chroma_margin_y = (vector.mvy[2:0] != 3'd0);
 
-  assign luma_x_start   = signed'({4'b0000, pos_x}) - (luma_margin_x ? 16'sd3 : 16'sd0);
-  assign luma_x_stop    = signed'({4'b0000, pos_x})
-                        + (desc.full_width ? (luma_margin_x ? 16'sd19 : 16'sd15)
-                                           : (luma_margin_x ? 16'sd11 : 16'sd7));
-  assign luma_y_start   = signed'({4'b0000, pos_y}) - (luma_margin_y ? 16'sd3 : 16'sd0);
-  assign luma_y_stop    = signed'({4'b0000, pos_y})
-                        + (desc.full_height ? (luma_margin_y ? 16'sd19 : 16'sd15)
-                                            : (luma_margin_y ? 16'sd11 : 16'sd7));
-  assign chroma_x_start = signed'({5'b00000, pos_x[11:1]}) - (chroma_margin_x ? 16'sd1 : 16'sd0);
-  assign chroma_x_stop  = signed'({5'b00000, pos_x[11:1]})
-                        + (desc.full_width ? (chroma_margin_x ? 16'sd9 : 16'sd7)
-                                           : (chroma_margin_x ? 16'sd5 : 16'sd3));
-  assign chroma_y_start = signed'({5'b00000, pos_y[11:1]}) - (chroma_margin_y ? 16'sd1 : 16'sd0);
-  assign chroma_y_stop  = signed'({5'b00000, pos_y[11:1]})
-                        + (desc.full_height ? (chroma_margin_y ? 16'sd9 : 16'sd7)
-                                            : (chroma_margin_y ? 16'sd5 : 16'sd3));
+  assign luma_x_lead    = luma_margin_x ? -16'sd3 : 16'sd0;
+  assign luma_x_tail    = 16'({desc.full_width, luma_margin_x, 2'b00});
+  assign luma_y_lead    = luma_margin_y ? -16'sd3 : 16'sd0;
+  assign luma_y_tail    = 16'({desc.full_height, luma_margin_y, 2'b00});
+  assign chroma_x_lead  = chroma_margin_x ? -16'sd1 : 16'sd0;
+  assign chroma_x_tail  = 16'({desc.full_width, chroma_margin_x, 1'b0});
+  assign chroma_y_lead  = chroma_margin_y ? -16'sd1 : 16'sd0;
+  assign chroma_y_tail  = 16'({desc.full_height, chroma_margin_y, 1'b0});
 
-  assign luma_x       = luma_x_start + mv_luma_x;
-  assign luma_x_end   = luma_x_stop + mv_luma_x;
-  assign luma_y       = luma_y_start + mv_luma_y;
-  assign luma_y_end   = luma_y_stop + mv_luma_y;
-  assign chroma_x     = chroma_x_start + mv_chroma_x;
-  assign chroma_x_end = chroma_x_stop + mv_chroma_x;
-  assign chroma_y     = chroma_y_start + mv_chroma_y;
-  assign chroma_y_end = chroma_y_stop + mv_chroma_y;
+  assign luma_x       = sum3(signed'({4'b0000, pos_x}), mv_luma_x, luma_x_lead);
+  assign luma_x_end   = sum3(signed'({4'b0000, pos_x[11:3], 3'b111}), mv_luma_x, luma_x_tail);
+  assign luma_y       = sum3(signed'({4'b0000, pos_y}), mv_luma_y, luma_y_lead);
+  assign luma_y_end   = sum3(signed'({4'b0000, pos_y[11:3], 3'b111}), mv_luma_y, luma_y_tail);
+  assign chroma_x     = sum3(signed'({5'b00000, pos_x[11:1]}), mv_chroma_x, chroma_x_lead);
+  assign chroma_x_end = sum3(signed'({5'b00000, pos_x[11:3], 2'b11}), mv_chroma_x, chroma_x_tail);
+  assign chroma_y     = sum3(signed'({5'b00000, pos_y[11:1]}), mv_chroma_y, chroma_y_lead);
+  assign chroma_y_end = sum3(signed'({5'b00000, pos_y[11:3], 2'b11}), mv_chroma_y, chroma_y_tail);
 
   // Row reader span of 23x23 samples and 11x11 pairs, from the first tap of
   // the widest filter, so that every tile takes the same pass time
