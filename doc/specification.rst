@@ -470,11 +470,12 @@ The row reader delivers a fixed span to the filters, so that every tile
 takes the same pass time: 23 rows of 23 samples from
 ``(tx + (mvx >> 2) - 3, ty + (mvy >> 2) - 3)``, and 11 rows of 11 pairs from
 ``(tx/2 + (mvx >> 3) - 1, ty/2 + (mvy >> 3) - 1)``. It reads the banks only
-for the rows and the 4-sample groups (2-pair words) of the span that lie in
-the fetch window, and it replicates the edge samples for positions outside
-the picture. The other positions of the span are undefined. No output uses
-them, and the next tile's fills may write their entries while the pass runs
-(see :doc:`cache_protocol`).
+for the rows of the fetch window and the 4-sample groups (2-pair words) that
+hold its samples, and it replicates the edge samples for positions outside
+the picture. No output uses a position of the span outside the fetch window,
+and those in rows and groups that are not read are undefined. The reader
+skips them because their entries are not held back from the next tile's
+fills while the pass runs (see :doc:`cache_protocol`).
 
 A fetch window never holds two lines with one index, so the lookup compares
 every entry against the tag that the window expects at that index, masks the
