@@ -166,10 +166,6 @@ module inter #(
   logic    pu_cmd_valid;
   logic    pu_cmd_ready;
   pu_cmd_t pu_cmd;
-  logic    block_idle;
-  logic    direct_c0;
-
-  assign block_idle = derive_idle & prefetch_idle & fetch_idle & filter_idle;
 
   inter_pu_input u_pu_input (
     .clk            (clk),
@@ -178,15 +174,11 @@ module inter #(
     .pu_data        (pu_data),
     .pu_ready_q     (pu_ready_q),
     .configured     (configured),
-    .fresh          (fresh),
-    .b_picture      (cfg.b_picture),
-    .block_idle     (block_idle),
     .out_valid      (pu_cmd_valid),
     .out_ready      (pu_cmd_ready),
     .out_cmd        (pu_cmd),
     .empty          (pu_fifo_empty),
-    .head_pic_start (head_pic_start),
-    .direct_c0      (direct_c0)
+    .head_pic_start (head_pic_start)
   );
 
   assign pu_ready = pu_ready_q & core_rst_n;
@@ -561,21 +553,5 @@ module inter #(
 
   // Scan chain ends, connected when the chains are stitched
   assign scan_out = '0;
-
-  // A direct PU taken by an idle block reaches its first lookup by C6
-  logic [3:0] direct_age;
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      direct_age <= '0;
-    else if (direct_c0)
-      direct_age <= 4'd1;
-    else if (lookup_fire)
-      direct_age <= '0;
-    else if (direct_age != '0)
-      direct_age <= direct_age + 4'd1;
-  end
-
-  direct_lookup_in_time: assert property (@(posedge clk) disable iff (rst) direct_age <= 4'd6);
 
 endmodule

@@ -17,9 +17,6 @@ module inter_pu_input
 
   // Configuration state
   input  logic         configured,
-  input  logic         fresh,
-  input  logic         b_picture,
-  input  logic         block_idle,
 
   // Decoded PUs toward vector derivation
   output logic         out_valid,
@@ -28,8 +25,7 @@ module inter_pu_input
 
   // Status for the commit
   output logic         empty,
-  output logic         head_pic_start,
-  output logic         direct_c0
+  output logic         head_pic_start
 );
 
   localparam int CAPACITY = DEPTH + 1;
@@ -116,8 +112,6 @@ module inter_pu_input
   // Report the queue state
   assign empty          = fifo_empty & ~in_valid;
   assign head_pic_start = out_valid & out_cmd.pic_start;
-  assign direct_c0      = in_valid & (in_cmd.mode == MODE_DIRECT) & b_picture & fifo_empty & block_idle
-                          & (~in_cmd.pic_start | fresh);
 
   // The input register is never left without a place in the FIFO
   assert property (@(posedge clk) disable iff (rst) !in_valid || fifo_in_ready);
