@@ -33,7 +33,7 @@ module inter_chroma_filter
   localparam int CAPACITY   = FIFO_DEPTH + 1;
   localparam int CW         = $clog2(CAPACITY + 1);
 
-  // Sum widths (horizontal -8184 to 73656, vertical within 80 * 2**15)
+  // Sum widths (horizontal -8184 to 73658, vertical within 80 * 2**15)
   localparam int HSW        = 18;
   localparam int VSW        = 23;
 
@@ -167,14 +167,17 @@ module inter_chroma_filter
     logic [3:0][9:0] taps;
     logic            mirror;
     logic [3:0]      position;
+    logic            rounding;
 
     // Give each lane its own copy of the tap selects, to split their fanout.
     // The keep attribute stops synthesis from merging the copies.
+    // A tile with a vertical fraction rounds its horizontal sums.
     (* keep *)
     always_ff @(posedge clk) begin
       if (row_take) begin
         mirror   <= (ctile.chroma_fx > 3'd4);
         position <= position_select(ctile.chroma_fx);
+        rounding <= (ctile.chroma_fy != 3'd0);
       end
     end
 
@@ -197,6 +200,7 @@ module inter_chroma_filter
       .taps     (taps),
       .mirror   (mirror),
       .position (position),
+      .rounding (rounding),
       .sum      (hsum[lane])
     );
 
@@ -314,6 +318,7 @@ module inter_chroma_filter
       .taps     (taps),
       .mirror   (ymirror),
       .position (yposition),
+      .rounding (1'b0),
       .sum      (vsum[lane])
     );
 

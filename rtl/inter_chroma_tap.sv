@@ -8,6 +8,7 @@ module inter_chroma_tap #(
   input  logic [3:0][IW-1:0]   taps,
   input  logic                 mirror,
   input  logic [3:0]           position,
+  input  logic                 rounding,
   output logic signed [SW-1:0] sum
 );
 
@@ -31,7 +32,8 @@ module inter_chroma_tap #(
   // Select the shifted operands of the position in use (one-hot).
   // 1/8: -4 62 6 0, 2/8: -6 56 15 -1, 3/8: -5 47 25 -3, 4/8: -4 36 36 -4.
   // Negated operands are one's complements, and the last operand adds one
-  // for each of them.
+  // for each of them. The rounding offset of 2 is added to that constant,
+  // so the tree keeps its 11 operands and its depth.
   function automatic logic [SW-1:0] pick(input logic [3:0] select, input logic [SW-1:0] eighth,
                                          input logic [SW-1:0] quarter, input logic [SW-1:0] three_eighths,
                                          input logic [SW-1:0] half);
@@ -50,7 +52,8 @@ module inter_chroma_tap #(
     operands[7]  = pick(position, '0, '0, x[2], '0);
     operands[8]  = pick(position, '0, ~x[3], ~(x[3] << 2), ~(x[3] << 2));
     operands[9]  = pick(position, '0, '0, x[3], '0);
-    operands[10] = pick(position, SW'(2), SW'(5), SW'(5), SW'(2));
+    operands[10] = rounding ? pick(position, SW'(4), SW'(7), SW'(7), SW'(4))
+                            : pick(position, SW'(2), SW'(5), SW'(5), SW'(2));
   end
 
   // Reduce to two words and leave the carries to the next stage

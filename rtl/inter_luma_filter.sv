@@ -33,7 +33,7 @@ module inter_luma_filter
   localparam int CAPACITY   = FIFO_DEPTH + 1;
   localparam int CW         = $clog2(CAPACITY + 1);
 
-  // Sum widths (horizontal -24552 to 90024, vertical within 112 * 2**15)
+  // Sum widths (horizontal -24552 to 90026, vertical within 112 * 2**15)
   localparam int HSW        = 18;
   localparam int VSW        = 23;
 
@@ -181,14 +181,17 @@ module inter_luma_filter
     logic [7:0][9:0] taps;
     logic            mirror;
     logic            half;
+    logic            rounding;
 
     // Give each lane its own copy of the tap selects, to split their fanout.
     // The keep attribute stops synthesis from merging the copies.
+    // A tile with a vertical fraction rounds its horizontal sums.
     (* keep *)
     always_ff @(posedge clk) begin
       if (row_take) begin
-        mirror <= (ltile.luma_fx == 2'd3);
-        half   <= (ltile.luma_fx == 2'd2);
+        mirror   <= (ltile.luma_fx == 2'd3);
+        half     <= (ltile.luma_fx == 2'd2);
+        rounding <= (ltile.luma_fy != 2'd0);
       end
     end
 
@@ -207,11 +210,12 @@ module inter_luma_filter
       .SIGNED_IN (1'b0),
       .SW        (HSW)
     ) u_tap (
-      .clk    (clk),
-      .taps   (taps),
-      .mirror (mirror),
-      .half   (half),
-      .sum    (hsum[lane])
+      .clk      (clk),
+      .taps     (taps),
+      .mirror   (mirror),
+      .half     (half),
+      .rounding (rounding),
+      .sum      (hsum[lane])
     );
 
     always_ff @(posedge clk) begin
@@ -455,11 +459,12 @@ module inter_luma_filter
       .SIGNED_IN (1'b1),
       .SW        (VSW)
     ) u_tap (
-      .clk    (clk),
-      .taps   (taps),
-      .mirror (1'b0),
-      .half   (vhalf),
-      .sum    (vsum[lane])
+      .clk      (clk),
+      .taps     (taps),
+      .mirror   (1'b0),
+      .half     (vhalf),
+      .rounding (1'b0),
+      .sum      (vsum[lane])
     );
 
     always_ff @(posedge clk) begin

@@ -8,6 +8,7 @@ module inter_luma_tap #(
   input  logic [7:0][IW-1:0]   taps,
   input  logic                 mirror,
   input  logic                 half,
+  input  logic                 rounding,
   output logic signed [SW-1:0] sum
 );
 
@@ -31,7 +32,8 @@ module inter_luma_tap #(
   // Select the shifted operands of the position in use.
   // 1/4: -1 4 -10 57 19 -7 3 -1, 1/2: -1 4 -11 40 40 -11 4 -1.
   // Negated operands are one's complements, and the last operand adds one
-  // for each of them.
+  // for each of them. The rounding offset of 2 is added to that constant,
+  // so the tree keeps its 16 operands and its depth.
   always_comb begin
     operands[0]  = x[1] << 2;
     operands[1]  = half ? (x[6] << 2) : (x[6] << 1);
@@ -48,7 +50,7 @@ module inter_luma_tap #(
     operands[12] = half ? ~(x[5] << 1) : x[5];
     operands[13] = half ? '0 : x[4];
     operands[14] = ~(x[5] << 3);
-    operands[15] = half ? SW'(8) : SW'(6);
+    operands[15] = rounding ? (half ? SW'(10) : SW'(8)) : (half ? SW'(8) : SW'(6));
   end
 
   // Reduce to two words and leave the carries to the next stage
