@@ -125,7 +125,6 @@ module inter_bipred_path
   assign ram_req   = (take_data & store) | fetch_issue;
   assign ram_we    = store;
   assign ram_addr  = {slot, store ? count : fetch_count};
-  assign ram_wdata = in_data;
 
   inter_fifo #(
     .WIDTH (64),
@@ -142,29 +141,36 @@ module inter_bipred_path
     .empty     (first_empty)
   );
 
-  // Average two hypotheses as (p0 + p1 + 16) >> 5. One hypothesis gives
-  // (p + 8) >> 4, which equals (p + p + 16) >> 5, so both share one adder.
+  // Round each sample to 10 bits, clip10((p + 8) >> 4). The first
+  // hypothesis is stored already rounded, so two hypotheses need only the
+  // average (s0 + s1 + 1) >> 1.
   for (genvar k = 0; k < 4; k++) begin : g_sample
-    logic signed [15:0] second;
-    logic signed [15:0] other;
     /* verilator lint_off UNUSEDSIGNAL */
-    logic signed [17:0] total;
+    logic signed [15:0] intermediate;
+    logic [15:0]        first;
+    logic [10:0]        total;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic signed [12:0] scaled;
+    logic signed [12:0] rounded;
+    logic [9:0]         sample;
 
-    assign second = in_data[16*k +: 16];
-    assign other  = average ? first_data[16*k +: 16] : second;
-    assign total  = 18'(second) + 18'(other) + 18'sd16;
-    assign scaled = total[17:5];
+    assign intermediate = in_data[16*k +: 16];
+    assign rounded      = 13'($signed(intermediate[15:4])) + 13'(intermediate[3]);
 
     always_comb begin
-      if (scaled < 0)
-        result[k] = 10'd0;
-      else if (scaled > 13'sd1023)
-        result[k] = 10'd1023;
+      if (rounded < 0)
+        sample = 10'd0;
+      else if (rounded > 13'sd1023)
+        sample = 10'd1023;
       else
-        result[k] = scaled[9:0];
+        sample = rounded[9:0];
     end
+
+    assign ram_wdata[16*k +: 16] = {6'd0, sample};
+
+    // Average with the stored sample
+    assign first     = first_data[16*k +: 16];
+    assign total     = 11'(first[9:0]) + 11'(sample) + 11'd1;
+    assign result[k] = average ? total[10:1] : sample;
   end
 
   always_ff @(posedge clk) begin
