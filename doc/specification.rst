@@ -376,10 +376,11 @@ Memories
      - Horizontal-pass results, ping-pong by tile, 92 of 256 words used
    * - ``u_bipred.u_hyp_luma_ram``
      - ``fakeram_256x64``
-     - First hypothesis, 32x32 luma at 16 bits
+     - First hypothesis, 32x32 luma, rounded 10-bit samples in 16-bit slots
    * - ``u_bipred.u_hyp_chroma_ram``
      - ``fakeram7_128x64``
-     - First hypothesis, 2 x 16x16 chroma at 16 bits
+     - First hypothesis, 2 x 16x16 chroma, rounded 10-bit samples in 16-bit
+       slots
 
 Every wrapper registers the request and the read data beside the macro, so a
 read issued in cycle *n* is available in cycle *n+3* (*n+2* for the
