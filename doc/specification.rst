@@ -245,7 +245,8 @@ The collocated picture's motion is stored in memory as one 64-bit entry per
 The block needs only the reciprocal of *dc*. The entries of an LCU are 128
 contiguous bytes in raster order, and LCU ``(lx, ly)`` starts at
 ``COL_BASE + (ly * LCU_STRIDE + lx) * 128``. The field is read for P and B
-pictures.
+pictures. The prefetch reads every LCU of each field row in raster order,
+``LCU_STRIDE`` of them, the padding beyond the picture included.
 
 Reference storage
 ~~~~~~~~~~~~~~~~~
