@@ -384,9 +384,11 @@ request, or never. A write to a config register while a commit is pending is dro
 answered with ``apb_pslverr``. A second write to ``CTRL`` while pending is
 ignored without an error.
 
-The first PU of a picture (``pic_start``) waits until the core has taken a
-commit after the previous picture's first PU. After a core reset,
-``pu_ready`` stays low until the core has taken a commit.
+The core takes one commit per picture. A commit written before the previous
+commit's picture has started stays pending until that picture's first PU
+has left the PU FIFO. The first PU of a picture (``pic_start``) waits until
+the core has taken a commit after the previous picture's first PU. After a
+core reset, ``pu_ready`` stays low until the core has taken a commit.
 
 Collisions and ordering
 -----------------------

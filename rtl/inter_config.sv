@@ -45,10 +45,11 @@ module inter_config
     .sync_out (request_sync)
   );
 
-  // Take a commit between pictures with every block idle; a picture that
-  // has started is finished first, unless its successor already waits
+  // Take one commit per picture, between pictures with every block idle.
+  // A picture that has started is finished first, unless its successor
+  // already waits at the head of the PU FIFO.
   assign blocks_idle      = derive_idle & prefetch_idle & fetch_idle & filter_idle;
-  assign between_pictures = (fifo_empty & ~in_picture_q) | (head_pic_start & ~fresh);
+  assign between_pictures = ((fifo_empty & ~in_picture_q) | head_pic_start) & ~fresh;
   assign take             = request_sync & ~commit_ack & blocks_idle & between_pictures;
 
   always_ff @(posedge clk) begin
