@@ -374,9 +374,9 @@ cleared store), and the PU FIFO is empty or holds at its
 head the first PU of a picture, waiting for this commit. A PU FIFO that runs
 empty in the middle of a picture is not between pictures. The core then
 copies every config register in one cycle, clears every cache tag and the
-collocated store, and acknowledges. ``STATUS`` bit 0 is
-high from the ``CTRL`` write until the acknowledge has returned to the APB
-side. ``STATUS`` bit 1 (busy) is high while a PU is in the PU FIFO or the
+collocated store, and acknowledges. ``STATUS`` bit 0 is high from the
+``CTRL`` write until the acknowledge has returned to the APB side and fallen
+again. ``STATUS`` bit 1 (busy) is high while a PU is in the PU FIFO or the
 pipeline, or an AXI read is outstanding. A ``CTRL`` write that completes on
 one of the two ``apb_clk`` edges after ``apb_rst_n`` falls is an ordinary
 write, and the core may take that commit before the reset clears the
@@ -435,7 +435,14 @@ resource, and the outcome.
      - Pipelines, FIFOs, tags and shadow registers clear. PUs inside are lost,
        outstanding AXI reads are dropped by the fabric (the same reset), and
        ``pu_ready`` stays low until the next commit. The APB side keeps its
-       registers and a pending commit request, which the core then takes.
+       registers and a pending commit, which the core then takes, even if it
+       had taken it before the reset. If a ``STATUS`` read that starts
+       50 ns or more after ``rst_n`` falls returns bit 0 = 1, the core takes
+       the commit again once the reset ends, and bit 0 stays high until it
+       has. If bit 0 fell before ``rst_n`` fell, the commit is undone like
+       every earlier one. If it falls less than 50 ns after ``rst_n``,
+       either can happen. An APB reset before the core has taken the commit
+       again cancels it.
    * - APB reset alone (``apb_rst_n``), mid-traffic
      - The APB bus state, the commit request and ``STATUS`` clear. Config
        registers keep their values. A commit that the core has not yet taken

@@ -309,11 +309,40 @@ the pin, because the fabric shares ``rst_n`` and AXI wants the valid
 outputs low as soon as ARESETn asserts.
 
 The config registers cross to the core as held data, qualified by the commit
-handshake: the request level and the acknowledge level each pass a two-flop
-``inter_sync``, and the APB side drops writes to the config registers while
-a request is open, so the data are stable whenever the core copies them. The
-core's busy flag passes one synchronizer, and its picture counter crosses in
-Gray code, one synchronizer per bit.
+handshake. The APB side sends two levels to the core, each through a two-flop
+``inter_sync``. The request rises with the ``CTRL`` write and falls when the
+acknowledge arrives. The open flag rises with the request and falls only
+after the acknowledge has fallen again, and it is what ``STATUS`` bit 0
+shows. The core raises the acknowledge when it takes the commit and lowers
+it once it has seen the request fall. The APB side drops writes to the
+config registers while the commit is open, so the data are stable whenever
+the core copies them.
+
+A core reset clears the commit that the core holds but leaves the
+acknowledge high for as long as the open flag is high. When the core finds
+its acknowledge high without a commit, it takes the same registers again,
+and only then lets the acknowledge fall. The core's request and open
+synchronizers have no reset, so they follow the APB side during the core
+reset and in the first cycle after it. An acknowledge that the APB side
+saw before or during a core reset therefore never finishes a commit that
+the reset undid, whatever the length of the reset and its phase against the
+APB side's synchronizer. The commit stays open until the acknowledge falls,
+and the acknowledge falls only when the core holds the commit. A core reset
+that reaches the core after the acknowledge has fallen undoes the commit,
+as it undoes every earlier one, and ``STATUS`` bit 0 can still read 1 for
+up to four ``apb_clk`` cycles after that.
+
+An APB reset clears the request and the open flag and holds them low for at
+least one ``apb_clk`` cycle, which the core always sees. The core then
+lowers its acknowledge. It keeps a commit that it holds, and it gives up a
+commit that it would have taken again after its own reset, so when both
+resets meet, the commit is either taken again or cancelled, and bit 0 is 0
+after the APB reset either way. At power-on the APB reset has cleared the
+open flag by the time the core leaves reset, so an acknowledge that powers
+up high falls without any commit being taken.
+
+The core's busy flag passes one synchronizer, and its picture counter
+crosses in Gray code, one synchronizer per bit.
 
 Pipeline of a direct PU
 ~~~~~~~~~~~~~~~~~~~~~~~

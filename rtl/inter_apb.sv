@@ -19,6 +19,7 @@ module inter_apb
   // Configuration and commit handshake
   output cfg_t        cfg_raw,
   output logic        commit_req,
+  output logic        commit_open,
   input  logic        commit_ack,
 
   // Core status, asynchronous
@@ -50,6 +51,7 @@ module inter_apb
   logic        write;
   logic [31:0] byte_mask;
   logic        config_hit;
+  logic        commit_start;
   logic        pending;
   logic        ack_sync;
   logic        busy_sync;
@@ -141,20 +143,31 @@ module inter_apb
     assign count_binary[i] = ^count_gray_sync[7:i];
   end
 
-  // Hold the commit request until the acknowledge returns; the handshake
-  // stays pending until the acknowledge has fallen again
-  assign pending = request_q | ack_sync;
+  // Raise the request and open the commit on a CTRL write. The request falls
+  // when the acknowledge arrives, and the commit stays open (pending) until
+  // the acknowledge has fallen again.
+  assign commit_start = write && paddr_q == ADDR_CTRL && pstrb_q[0] && pwdata_q[0] && !pending;
 
   always_ff @(posedge apb_clk) begin
     if (apb_rst)
       request_q <= 1'b0;
-    else if (write && paddr_q == ADDR_CTRL && pstrb_q[0] && pwdata_q[0] && !pending)
+    else if (commit_start)
       request_q <= 1'b1;
     else if (ack_sync)
       request_q <= 1'b0;
   end
 
-  assign commit_req = request_q;
+  always_ff @(posedge apb_clk) begin
+    if (apb_rst)
+      pending <= 1'b0;
+    else if (commit_start)
+      pending <= 1'b1;
+    else if (!request_q && !ack_sync)
+      pending <= 1'b0;
+  end
+
+  assign commit_req  = request_q;
+  assign commit_open = pending;
 
   // Write config registers while no commit is pending
   always_ff @(posedge apb_clk) begin

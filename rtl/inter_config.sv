@@ -8,6 +8,7 @@ module inter_config
   // Commit handshake with the APB side
   input  cfg_t       cfg_raw,
   input  logic       commit_req,
+  input  logic       commit_open,
   output logic       commit_ack,
 
   // Work state of the core
@@ -30,6 +31,7 @@ module inter_config
 );
 
   logic       request_sync;
+  logic       open_sync;
   logic       blocks_idle;
   logic       between_pictures;
   logic       take;
@@ -37,12 +39,21 @@ module inter_config
   logic [7:0] pic_count_q;
   logic [7:0] pic_count_next;
 
-  // Synchronize the request level
+  // Synchronize the request and open levels. Neither synchronizer is reset
+  // with the core, so that the acknowledge logic sees the APB side's state
+  // during the core reset and in the first cycle after it.
   inter_sync u_request_sync (
     .clk      (clk),
-    .rst      (rst),
+    .rst      (1'b0),
     .async_in (commit_req),
     .sync_out (request_sync)
+  );
+
+  inter_sync u_open_sync (
+    .clk      (clk),
+    .rst      (1'b0),
+    .async_in (commit_open),
+    .sync_out (open_sync)
   );
 
   // Take one commit per picture, between pictures with every block idle.
@@ -50,24 +61,31 @@ module inter_config
   // already waits at the head of the PU FIFO.
   assign blocks_idle      = derive_idle & prefetch_idle & fetch_idle & filter_idle;
   assign between_pictures = ((fifo_empty & ~in_picture_q) | head_pic_start) & ~fresh;
-  assign take             = request_sync & ~commit_ack & blocks_idle & between_pictures;
+
+  // A held acknowledge without a commit behind it is left over from a core
+  // reset, so the core takes the same registers again. They cannot have
+  // changed, because the APB side keeps the commit open while it sees the
+  // acknowledge.
+  assign take = open_sync & blocks_idle & between_pictures & (commit_ack ? ~configured : request_sync);
 
   always_ff @(posedge clk) begin
     if (take)
       cfg <= cfg_raw;
   end
 
-  // Acknowledge until the request falls
+  // Hold the acknowledge through a core reset for as long as the APB side
+  // keeps the commit open. It falls only once the request has fallen and the
+  // core holds the commit, or when an APB reset has closed the commit.
   always_ff @(posedge clk) begin
     if (rst) begin
-      commit_ack   <= 1'b0;
+      commit_ack   <= commit_ack & open_sync;
       commit_pulse <= 1'b0;
       configured   <= 1'b0;
     end else begin
       commit_pulse <= take;
       if (take)
         commit_ack <= 1'b1;
-      else if (!request_sync)
+      else if (!open_sync || (!request_sync && configured))
         commit_ack <= 1'b0;
       if (take)
         configured <= 1'b1;
