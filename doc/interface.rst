@@ -314,6 +314,8 @@ read as 0 and ignore writes. Registers marked *config* have no reset.
      - R
      - Bit 0: commit pending. Bit 1: core busy. Bits 15:8: pictures whose
        last PU has passed vector derivation since the core reset, modulo 256.
+       A new count shows within five ``apb_clk`` cycles once it has stood
+       for two. Around a core reset they show the old count, then 0.
    * - 0x008
      - ``PIC_SIZE``
      - config

@@ -341,8 +341,23 @@ after the APB reset either way. At power-on the APB reset has cleared the
 open flag by the time the core leaves reset, so an acknowledge that powers
 up high falls without any commit being taken.
 
-The core's busy flag passes one synchronizer, and its picture counter
-crosses in Gray code, one synchronizer per bit.
+The core's busy flag passes one synchronizer. The picture count crosses in
+Gray code, one synchronizer per bit, which is safe only while the code
+changes one bit at a time, also across a core reset. The core therefore
+never loads a new Gray value. At every ``clk`` edge it changes the lowest
+bit in which its Gray register differs from the Gray code of the count,
+which in normal counting is the single bit of the increment. A core reset
+clears the binary count at once, and the Gray register then steps to zero,
+clearing its lowest set bit on each edge, for at most eight edges (9.4 ns).
+After a reset shorter than that, the steps go on once it ends. The values
+on the way are codes of counts that never happened, so the APB side takes a
+new count into ``STATUS`` only when two successive synchronized samples
+agree. Each of those values lasts one ``clk`` cycle, and all of them
+together less than one ``apb_clk`` cycle, so none can be sampled twice, and
+``STATUS`` shows the old count until it shows 0. A count that stands for
+two ``apb_clk`` cycles or more is always shown. A shorter one, which only a
+picture of a few PUs can give, may be skipped, and ``STATUS`` then goes
+straight to the next count.
 
 Pipeline of a direct PU
 ~~~~~~~~~~~~~~~~~~~~~~~

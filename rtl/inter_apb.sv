@@ -56,6 +56,8 @@ module inter_apb
   logic        ack_sync;
   logic        busy_sync;
   logic [7:0]  count_gray_sync;
+  logic [7:0]  count_gray_last;
+  logic [7:0]  count_gray_shown;
   logic [7:0]  count_binary;
   logic [31:0] read_data;
 
@@ -138,9 +140,23 @@ module inter_apb
     );
   end
 
+  // Show a new picture count only once two samples in a row agree. The core
+  // steps its Gray count to zero at a core reset one bit per clk cycle, and
+  // no value of that walk lasts long enough to be sampled twice.
+  always_ff @(posedge apb_clk) begin
+    if (apb_rst) begin
+      count_gray_last  <= 8'd0;
+      count_gray_shown <= 8'd0;
+    end else begin
+      count_gray_last <= count_gray_sync;
+      if (count_gray_sync == count_gray_last)
+        count_gray_shown <= count_gray_sync;
+    end
+  end
+
   // Convert the picture count back to binary
   for (genvar i = 0; i < 8; i++) begin : g_count_binary
-    assign count_binary[i] = ^count_gray_sync[7:i];
+    assign count_binary[i] = ^count_gray_shown[7:i];
   end
 
   // Raise the request and open the commit on a CTRL write. The request falls

@@ -38,6 +38,10 @@ module inter_config
   logic       in_picture_q;
   logic [7:0] pic_count_q;
   logic [7:0] pic_count_next;
+  logic [7:0] gray_target;
+  logic [7:0] gray_diff;
+  logic [7:0] gray_step;
+  logic [7:0] gray_held;
 
   // Synchronize the request and open levels. Neither synchronizer is reset
   // with the core, so that the acknowledge logic sees the APB side's state
@@ -112,19 +116,41 @@ module inter_config
       in_picture_q <= 1'b0;
   end
 
-  // Count finished pictures in Gray code for the APB side
+  // Count finished pictures
   assign pic_count_next = pic_count_q + 8'(pic_ended);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pic_count_q    <= 8'd0;
-      pic_count_gray <= 8'd0;
-      busy           <= 1'b0;
+      pic_count_q <= 8'd0;
+      busy        <= 1'b0;
     end else begin
-      pic_count_q    <= pic_count_next;
-      pic_count_gray <= pic_count_next ^ (pic_count_next >> 1);
-      busy           <= ~(blocks_idle & fifo_empty);
+      pic_count_q <= pic_count_next;
+      busy        <= ~(blocks_idle & fifo_empty);
     end
+  end
+
+  // Move the Gray copy toward the count by its lowest differing bit
+  assign gray_target = pic_count_next ^ (pic_count_next >> 1);
+  assign gray_diff   = pic_count_gray ^ gray_target;
+
+  for (genvar i = 0; i < 8; i++) begin : g_gray_step
+    if (i == 0) begin : g_low
+      assign gray_step[i] = gray_diff[i];
+      assign gray_held[i] = 1'b0;
+    end else begin : g_high
+      assign gray_step[i] = gray_diff[i] & ~|gray_diff[i-1:0];
+      assign gray_held[i] = pic_count_gray[i] & |pic_count_gray[i-1:0];
+    end
+  end
+
+  // Step the Gray copy to zero over a core reset, one bit per edge, because
+  // the APB side samples every bit on its own. In reset each bit clears once
+  // every bit below it is clear, which also settles an unknown power-up value.
+  always_ff @(posedge clk) begin
+    if (rst)
+      pic_count_gray <= gray_held;
+    else
+      pic_count_gray <= pic_count_gray ^ gray_step;
   end
 
 endmodule
