@@ -87,13 +87,13 @@ reason = "each reset pin passes a two-flop synchronizer in its own domain; the A
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.commit_req_reg"]
-reason = "commit request level into the core"
+from = ["u_apb.commit_req_reg", "u_apb.commit_open_reg"]
+reason = "commit request and open levels into the core; their synchronizers have no reset, so that the core sees them during its own reset"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config.commit_ack_reg", "u_config.busy_reg", "u_config.pic_count_gray[*]_reg", "u_config.pic_count_q[7]_reg"]
-reason = "commit acknowledge, busy and the Gray-coded picture count back to the APB side; the Gray count's top bit equals the binary count's, so synthesis keeps one register (pic_count_q[7]) for both"
+from = ["u_config.commit_ack_reg", "u_config.busy_reg", "u_config.pic_count_gray[*]_reg"]
+reason = "commit acknowledge, busy and the Gray-coded picture count back to the APB side; the Gray register changes one bit per clk edge, in a core reset too"
 
 [[crossing]]
 scheme = "qualified"
