@@ -97,6 +97,7 @@ module inter #(
   cfg_t       cfg_raw;
   cfg_t       cfg;
   logic       commit_req;
+  logic       commit_open;
   logic       commit_ack;
   logic       commit_pulse;
   logic       configured;
@@ -121,6 +122,7 @@ module inter #(
     .pslverr_q      (apb_pslverr_q),
     .cfg_raw        (cfg_raw),
     .commit_req     (commit_req),
+    .commit_open    (commit_open),
     .commit_ack     (commit_ack),
     .core_busy      (core_busy),
     .pic_count_gray (pic_count_gray)
@@ -144,6 +146,7 @@ module inter #(
     .rst            (rst),
     .cfg_raw        (cfg_raw),
     .commit_req     (commit_req),
+    .commit_open    (commit_open),
     .commit_ack     (commit_ack),
     .derive_idle    (derive_idle),
     .prefetch_idle  (prefetch_idle),

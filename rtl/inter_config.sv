@@ -8,6 +8,7 @@ module inter_config
   // Commit handshake with the APB side
   input  cfg_t       cfg_raw,
   input  logic       commit_req,
+  input  logic       commit_open,
   output logic       commit_ack,
 
   // Work state of the core
@@ -30,43 +31,65 @@ module inter_config
 );
 
   logic       request_sync;
+  logic       open_sync;
   logic       blocks_idle;
   logic       between_pictures;
   logic       take;
   logic       in_picture_q;
   logic [7:0] pic_count_q;
   logic [7:0] pic_count_next;
+  logic [7:0] gray_target;
+  logic [7:0] gray_diff;
+  logic [7:0] gray_step;
+  logic [7:0] gray_held;
 
-  // Synchronize the request level
+  // Synchronize the request and open levels. Neither synchronizer is reset
+  // with the core, so that the acknowledge logic sees the APB side's state
+  // during the core reset and in the first cycle after it.
   inter_sync u_request_sync (
     .clk      (clk),
-    .rst      (rst),
+    .rst      (1'b0),
     .async_in (commit_req),
     .sync_out (request_sync)
   );
 
-  // Take a commit between pictures with every block idle; a picture that
-  // has started is finished first, unless its successor already waits
+  inter_sync u_open_sync (
+    .clk      (clk),
+    .rst      (1'b0),
+    .async_in (commit_open),
+    .sync_out (open_sync)
+  );
+
+  // Take one commit per picture, between pictures with every block idle.
+  // A picture that has started is finished first, unless its successor
+  // already waits at the head of the PU FIFO.
   assign blocks_idle      = derive_idle & prefetch_idle & fetch_idle & filter_idle;
-  assign between_pictures = (fifo_empty & ~in_picture_q) | (head_pic_start & ~fresh);
-  assign take             = request_sync & ~commit_ack & blocks_idle & between_pictures;
+  assign between_pictures = ((fifo_empty & ~in_picture_q) | head_pic_start) & ~fresh;
+
+  // A held acknowledge without a commit behind it is left over from a core
+  // reset, so the core takes the same registers again. They cannot have
+  // changed, because the APB side keeps the commit open while it sees the
+  // acknowledge.
+  assign take = open_sync & blocks_idle & between_pictures & (commit_ack ? ~configured : request_sync);
 
   always_ff @(posedge clk) begin
     if (take)
       cfg <= cfg_raw;
   end
 
-  // Acknowledge until the request falls
+  // Hold the acknowledge through a core reset for as long as the APB side
+  // keeps the commit open. It falls only once the request has fallen and the
+  // core holds the commit, or when an APB reset has closed the commit.
   always_ff @(posedge clk) begin
     if (rst) begin
-      commit_ack   <= 1'b0;
+      commit_ack   <= commit_ack & open_sync;
       commit_pulse <= 1'b0;
       configured   <= 1'b0;
     end else begin
       commit_pulse <= take;
       if (take)
         commit_ack <= 1'b1;
-      else if (!request_sync)
+      else if (!open_sync || (!request_sync && configured))
         commit_ack <= 1'b0;
       if (take)
         configured <= 1'b1;
@@ -93,19 +116,41 @@ module inter_config
       in_picture_q <= 1'b0;
   end
 
-  // Count finished pictures in Gray code for the APB side
+  // Count finished pictures
   assign pic_count_next = pic_count_q + 8'(pic_ended);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pic_count_q    <= 8'd0;
-      pic_count_gray <= 8'd0;
-      busy           <= 1'b0;
+      pic_count_q <= 8'd0;
+      busy        <= 1'b0;
     end else begin
-      pic_count_q    <= pic_count_next;
-      pic_count_gray <= pic_count_next ^ (pic_count_next >> 1);
-      busy           <= ~(blocks_idle & fifo_empty);
+      pic_count_q <= pic_count_next;
+      busy        <= ~(blocks_idle & fifo_empty);
     end
+  end
+
+  // Move the Gray copy toward the count by its lowest differing bit
+  assign gray_target = pic_count_next ^ (pic_count_next >> 1);
+  assign gray_diff   = pic_count_gray ^ gray_target;
+
+  for (genvar i = 0; i < 8; i++) begin : g_gray_step
+    if (i == 0) begin : g_low
+      assign gray_step[i] = gray_diff[i];
+      assign gray_held[i] = 1'b0;
+    end else begin : g_high
+      assign gray_step[i] = gray_diff[i] & ~|gray_diff[i-1:0];
+      assign gray_held[i] = pic_count_gray[i] & |pic_count_gray[i-1:0];
+    end
+  end
+
+  // Step the Gray copy to zero over a core reset, one bit per edge, because
+  // the APB side samples every bit on its own. In reset each bit clears once
+  // every bit below it is clear, which also settles an unknown power-up value.
+  always_ff @(posedge clk) begin
+    if (rst)
+      pic_count_gray <= gray_held;
+    else
+      pic_count_gray <= pic_count_gray ^ gray_step;
   end
 
 endmodule

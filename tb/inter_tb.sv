@@ -2163,4 +2163,5 @@ endmodule
 // reach inside the design.
 `ifdef BIND_CHECKS
 `include "inter_mv_derive_checks.svh"
+`include "inter_config_checks.svh"
 `endif

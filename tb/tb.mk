@@ -6,7 +6,7 @@ TB_JOBS     ?= 4
 TB_TESTS    := workload modes edges commit apb_reset core_reset wide fill_pass dual_sym large direct stalls
 TB_RTL      ?= rtl/inter_pkg.sv $(filter-out rtl/inter_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard sim/*.sv))
 TB_SOURCES  := tb/axi_mem_model.sv tb/apb_master.sv tb/inter_tb.sv
-TB_HEADERS  := tb/inter_mv_derive_checks.svh
+TB_HEADERS  := tb/inter_mv_derive_checks.svh tb/inter_config_checks.svh
 TB_BINARY   := $(TB_BUILD)/obj/inter_tb
 
 .PHONY: bench bench-one
