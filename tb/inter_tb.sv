@@ -10,8 +10,8 @@ module inter_tb;
   localparam int MV_MAX = 131072;
   localparam int APB_MAX = 16384;
   localparam int COL_MAX = 32768;
-  localparam int CASE_MAX = 1024;
-  localparam int RECORD_MAX = 256;
+  localparam int CASE_MAX = 2048;
+  localparam int RECORD_MAX = 512;
   localparam int HOLD_MAX = 16;
   localparam int GUARD_MAX = 8;
 
@@ -25,6 +25,10 @@ module inter_tb;
   localparam int     HELD_PU_CYCLES = 64;
   localparam int     INPUT_FULL_CYCLES = 16;
   localparam int     STATUS_SETTLE_CYCLES = 8;
+  localparam real    COUNT_CLEAR_NS = 200.0;
+  localparam longint SWEEP_QUIET_CYCLES = 40;
+  localparam int     SWEEP_STATUS_READS = 400;
+  localparam longint SWEEP_READY_CYCLES = 1000;
   localparam longint DIRECT_BOUND = 10;
   localparam int     WARMUP_PUS = 4;
   localparam int     ERROR_LIMIT = 10;
@@ -313,6 +317,15 @@ module inter_tb;
   // pictures whose last PU was taken since the core reset, and APB resets of the run
   int     pictures_taken;
   int     apb_resets;
+
+  // picture count when the core last entered reset, which STATUS may show for a while after it
+  int     count_before_reset;
+  real    reset_entry_time;
+
+  // core resets that follow a CTRL write (APB op 0x08) in the segment
+  int     sweep_resets;
+  int     sweep_lost;
+  logic   sweep_released;
 
   // APB progress, for PUs that wait for a CTRL write
   int     apb_progress;
@@ -1022,6 +1035,10 @@ module inter_tb;
   always @(posedge clk) begin
     if (checks_on && !finished) begin
       if (!core_sync) begin
+        if (prev_core_sync) begin
+          count_before_reset = pictures_taken;
+          reset_entry_time = $realtime;
+        end
         check_reset_outputs("while the core is in reset");
         core_reset_seen = 1'b1;
         awaiting_commit = 1'b1;
@@ -1059,6 +1076,36 @@ module inter_tb;
       prev_mv_data = mv_data;
     end
   end
+
+`ifdef BIND_CHECKS
+  // Watch the Gray picture count where the APB side samples it. It may change by one bit per clk edge at
+  // most, also when the core enters reset, because two-state simulation cannot show the mixed sample that a
+  // larger change allows. The first fault fails the run, and the rest are counted.
+  logic [7:0] gray_previous;
+  logic       gray_armed = 1'b0;
+  longint     gray_edges = 0;
+  int         gray_faults = 0;
+
+  always @(posedge clk) begin
+    logic [7:0] gray;
+    if (checks_on && !finished) begin
+      gray = dut.u_apb.pic_count_gray;
+      if (gray_armed && $countones(gray ^ gray_previous) > 1) begin
+        gray_faults = gray_faults + 1;
+        if (gray_faults == 1) begin
+          report($sformatf("the Gray picture count went from %08b to %08b on one clk edge (core in reset: %0d)",
+                           gray_previous, gray, !core_sync));
+        end else if (gray_faults <= 5) begin
+          $display("Gray picture count from %08b to %08b at cycle %0d (core in reset: %0d)", gray_previous, gray,
+                   cycle, !core_sync);
+        end
+      end
+      gray_previous = gray;
+      gray_armed = gray_armed | core_reset_seen;
+      gray_edges = gray_edges + 1;
+    end
+  end
+`endif
 
   // Track the reads at the AXI ports: every beat must belong to a read accepted since the last core reset
   function automatic logic [7:0] burst_len(int id);
@@ -1315,14 +1362,14 @@ module inter_tb;
       12'h00C: return 32'h0000_0001;
       12'h010: return 32'h01FF_01FF;
       12'h014: return 32'h0000_003F;
-      12'h018: return 32'hFFFF_FFFF;
       12'h01C: return 32'h0000_FFFF;
       12'h020: return 32'hFFFF_FF80;
       12'h024: return 32'h0000_00FF;
       default: begin
         if (address >= 12'h040 && address < 12'h060) return address[2] ? 32'h0000_00FF : 32'hFFFF_FF80;
         if (address >= 12'h060 && address < 12'h080) return address[2] ? 32'h0000_00FF : 32'hFFFF_FFC0;
-        if (address >= 12'h080 && address < 12'h0C0) return 32'h0000_1FFF;
+        if (address >= 12'h080 && address < 12'h0A0) return 32'h0000_7FFF;
+        if (address >= 12'h0A0 && address < 12'h0C0) return 32'h0000_01FF;
         return 32'h0;
       end
     endcase
@@ -1340,9 +1387,11 @@ module inter_tb;
 
   // STATUS bit 0 must stay high while a flagged held read is requested and its held beat not yet taken
   task automatic apb_read(logic [11:0] address, output logic [31:0] data, output logic error, output logic aborted);
+    real started;
+    started = $realtime;
     u_apb.access(1'b0, address, 32'h0, data, error, aborted);
     if (address == STATUS && !aborted) begin
-      check_picture_count(data);
+      check_picture_count(data, started);
     end
     if (address == STATUS && !aborted && !data[0]) begin
       commit_open = 1'b0;
@@ -1359,11 +1408,17 @@ module inter_tb;
   endtask
 
   // No picture can have passed vector derivation before its last PU was taken. The synchronizers clear with
-  // apb_rst_n, so the count may also read lower, down to 0, for a few cycles after an APB reset.
-  task automatic check_picture_count(logic [31:0] status);
-    if (pictures_taken < 256 && int'(status[15:8]) > pictures_taken) begin
+  // apb_rst_n, so the count may also read lower, down to 0, for a few cycles after an APB reset. A read that
+  // starts within COUNT_CLEAR_NS of the core entering reset may still show the count from before it.
+  task automatic check_picture_count(logic [31:0] status, real started);
+    int limit;
+    limit = pictures_taken;
+    if (started < reset_entry_time + COUNT_CLEAR_NS && count_before_reset > limit) begin
+      limit = count_before_reset;
+    end
+    if (limit < 256 && int'(status[15:8]) > limit) begin
       report($sformatf("STATUS counts %0d pictures, only %0d have had their last PU taken since the core reset",
-                       status[15:8], pictures_taken));
+                       status[15:8], limit));
     end
   endtask
 
@@ -1397,6 +1452,90 @@ module inter_tb;
       polls = polls + 1;
     end
     $display("seg%0d op %0d: commit taken after %0d STATUS reads, cycle %0d", seg, op, polls, cycle);
+  endtask
+
+  // Commit with a core reset whose pin falls a given time after the CTRL write completes, while the
+  // acknowledge may be on its way back. The core must still take the commit and raise pu_ready. STATUS
+  // is read throughout, and its picture count may show only the count from before the reset, then 0.
+  task automatic commit_with_reset(int op, logic [31:0] data);
+    real         delay;
+    int          length;
+    int          count_old;
+    int          reads;
+    logic        zero_seen;
+    logic [31:0] status;
+    logic        error;
+    logic        aborted;
+    longint      ready_wait;
+    delay = real'(data[15:0]) / 1000.0;
+    length = int'(data[23:16]);
+
+    // wait for an idle block with every output of the PUs so far taken
+    wait (finished || (pred_count >= pred_first[pu_accepted] && mv_count >= mv_first[pu_accepted] &&
+          u_memory.outstanding == 0 && !axi_arvalid && u_memory.cycle - u_memory.last_ar_cycle >= SWEEP_QUIET_CYCLES));
+    repeat (STATUS_SETTLE_CYCLES) @(posedge apb_clk);
+    count_old = pictures_taken % 256;
+    apb_read(STATUS, status, error, aborted);
+    if (int'(status[15:8]) != count_old || status[0]) begin
+      report($sformatf("seg%0d op %0d: STATUS reads %08x before the CTRL write, expected %0d pictures and no commit pending",
+                       seg, op, status, count_old));
+    end
+
+    // CTRL write, then the reset pin in the background
+    sweep_released = 1'b0;
+    sweep_resets = sweep_resets + 1;
+    commit_write_cycle = cycle;
+    apb_write(CTRL, 32'h1, error, aborted);
+    if (error) report($sformatf("seg%0d op %0d: CTRL write answered with pslverr", seg, op));
+    commit_open = 1'b1;
+    fork
+      begin
+        #(delay);
+        rst_n = 1'b0;
+        repeat (length) @(posedge clk);
+        #(period_ns * 0.65);
+        rst_n = 1'b1;
+        wait (core_sync || finished);
+        awaiting_commit = 1'b0;
+        sweep_released = 1'b1;
+      end
+    join_none
+
+    // read STATUS until the core is out of reset, the commit is no longer pending and the count is 0
+    reads = 0;
+    zero_seen = 1'b0;
+    status = 32'h1;
+    while (!finished && reads < SWEEP_STATUS_READS && !(sweep_released && !status[0] && status[15:8] == 8'd0)) begin
+      apb_read(STATUS, status, error, aborted);
+      reads = reads + 1;
+      if (int'(status[15:8]) != count_old && status[15:8] != 8'd0) begin
+        report($sformatf("seg%0d op %0d: STATUS counts %0d pictures around the core reset, %0d before it", seg, op,
+                         status[15:8], count_old));
+      end else if (zero_seen && int'(status[15:8]) == count_old && count_old != 0) begin
+        report($sformatf("seg%0d op %0d: STATUS counts %0d pictures again after it showed 0", seg, op, count_old));
+      end
+      if (status[15:8] == 8'd0) zero_seen = 1'b1;
+    end
+    if (!finished && reads >= SWEEP_STATUS_READS) begin
+      report($sformatf("seg%0d op %0d: STATUS still reads %08x after %0d reads", seg, op, status, reads));
+    end
+
+    // the core must take the commit, or the reset lost it
+    ready_wait = cycle;
+    while (!finished && !pu_ready && cycle - ready_wait < SWEEP_READY_CYCLES) @(posedge clk);
+    if (!finished && !pu_ready) begin
+      sweep_lost = sweep_lost + 1;
+      $display("seg%0d op %0d: reset %0d, %.3f ns after the CTRL write for %0d cycles, lost the commit: STATUS reads %08x and pu_ready is low %0d cycles later; writing CTRL again",
+               seg, op, sweep_resets, delay, length, status, SWEEP_READY_CYCLES);
+      commit_and_wait(op);
+      ready_wait = cycle;
+      while (!finished && !pu_ready && cycle - ready_wait < SWEEP_READY_CYCLES) @(posedge clk);
+      if (!pu_ready) report($sformatf("seg%0d op %0d: pu_ready low after the second CTRL write", seg, op));
+    end else if (!finished) begin
+      $display("seg%0d op %0d: reset %0d, %.3f ns after the CTRL write for %0d cycles: %0d STATUS reads, counts %0d then 0, pu_ready at cycle %0d",
+               seg, op, sweep_resets, delay, length, reads, count_old, cycle);
+    end
+    commit_open = 1'b0;
   endtask
 
   task automatic run_program();
@@ -1442,6 +1581,7 @@ module inter_tb;
           if (error) report($sformatf("seg%0d op %0d: read of 0x%03x answered with pslverr", seg, i, address));
           if (read_data != data) report($sformatf("seg%0d op %0d: 0x%03x reads %08x, expected %08x", seg, i, address, read_data, data));
         end
+        8'h08: commit_with_reset(i, data);
         8'h07: begin
           program_idle = 1'b1;
           wait (mv_count >= int'(data[31:16]) || segment_abort || finished);
@@ -1482,6 +1622,7 @@ module inter_tb;
     int          checked;
     int          placement;
     int          waiting;
+    real         read_start;
     string       phase [3];
 
     phase[0] = "last access";
@@ -1501,6 +1642,7 @@ module inter_tb;
       end
     end
 
+    read_start = $realtime;
     u_apb.start(1'b0, STATUS, 32'h0);
     case (placement)
       0: wait ((u_apb.state == 2 && u_apb.wait_cycles == 1) || u_apb.response_count == u_apb.command_count);
@@ -1515,7 +1657,7 @@ module inter_tb;
     if (placement < 2 && u_apb.response_aborted) begin
       report($sformatf("the STATUS read that ends on apb_clk edge %0d after apb_rst_n fell was aborted", placement + 1));
     end else if (placement < 2) begin
-      check_picture_count(u_apb.response_data);
+      check_picture_count(u_apb.response_data, read_start);
     end
     if (placement == 2 && !u_apb.response_aborted) begin
       report("the STATUS read in its setup cycle when apb_rst_n fell was not aborted");
@@ -1697,6 +1839,8 @@ module inter_tb;
     boundaries_checked = 0;
     boundaries_wanted = 0;
     cancel_open = 1'b0;
+    sweep_resets = 0;
+    sweep_lost = 0;
     u_memory.pattern_period = 0;
 
     // without records, the direct run times every direct PU that starts a picture
@@ -1890,6 +2034,12 @@ module inter_tb;
       report($sformatf("seg%0d: %0d of the %0d picture boundaries were reached", seg, boundaries_checked, boundaries_wanted));
     end
     if (u_memory.pattern_period > 0) check_patterns();
+    if (sweep_resets > 0) begin
+      $display("seg%0d: %0d core resets after a CTRL write, %0d of them lost the commit", seg, sweep_resets, sweep_lost);
+      if (sweep_lost > 0) begin
+        report($sformatf("seg%0d: %0d of %0d core resets after a CTRL write lost the commit", seg, sweep_lost, sweep_resets));
+      end
+    end
   endtask
 
   // Every handshake sequence counted above must have occurred on every port
@@ -2027,6 +2177,11 @@ module inter_tb;
     commit_write_cycle = 0;
     pictures_taken = 0;
     apb_resets = 0;
+    count_before_reset = 0;
+    reset_entry_time = -1.0e9;
+    sweep_resets = 0;
+    sweep_lost = 0;
+    sweep_released = 1'b0;
     hold_total = 0;
     guard_total = 0;
     record_total = 0;
@@ -2136,6 +2291,9 @@ module inter_tb;
     end
 
     if (!finished) begin
+`ifdef BIND_CHECKS
+      $display("Gray picture count checked at %0d clk edges, %0d changed more than one bit", gray_edges, gray_faults);
+`endif
       if (test == "core_reset" && !reset_done) report("the core reset run needs seg0 and seg1");
       if (test == "direct" && direct_checked == 0) report("no direct PU was timed");
       if (measure_modes != 0) begin
