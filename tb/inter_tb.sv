@@ -31,7 +31,6 @@ module inter_tb;
   localparam longint SWEEP_READY_CYCLES = 1000;
   localparam longint DIRECT_BOUND = 10;
   localparam int     WARMUP_PUS = 4;
-  localparam int     ERROR_LIMIT = 10;
 
   // record kinds of case.hex
   localparam int IDLE_PU = 1;
@@ -181,6 +180,7 @@ module inter_tb;
   int     apb_errors;
   longint cycle;
   longint max_cycles;
+  int     error_limit;
   longint last_progress;
   longint last_output_cycle;
   longint memory_transfers;
@@ -1349,7 +1349,7 @@ module inter_tb;
         finish_run($sformatf("watchdog: no progress for %0d cycles (%s)", STALL_LIMIT, state_text()));
       end else if (cycle > max_cycles) begin
         finish_run($sformatf("watchdog: run exceeds %0d cycles (%s)", max_cycles, state_text()));
-      end else if (total_errors() >= ERROR_LIMIT) begin
+      end else if (total_errors() >= error_limit) begin
         finish_run($sformatf("stopped after %0d errors (%s)", total_errors(), state_text()));
       end
     end
@@ -2229,6 +2229,7 @@ module inter_tb;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("cases=%s", cases_dir)) cases_dir = "tests/cases";
     if (!$value$plusargs("max_cycles=%d", max_cycles)) max_cycles = 3000000;
+    if (!$value$plusargs("error_limit=%d", error_limit)) error_limit = 10;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     case_path = {cases_dir, "/", test};
     $display("run %s: cases from %s, clk period %.3f ns, apb_clk period %.1f ns", test, case_path, period_ns, APB_PERIOD);
