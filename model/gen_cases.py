@@ -6,7 +6,7 @@ import random
 import shutil
 import sys
 import time
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 from pathlib import Path
 
 sys.dont_write_bytecode = True
@@ -178,8 +178,25 @@ def vector_to(x, y, window_x, window_y, fx, fy):
     return ((window_x + 3 - x) * 4 + fx, (window_y + 3 - y) * 4 + fy)
 
 
+def derive_parts(picture, pu):
+    """The parts of a PU and their hypotheses, as the model decodes it: a square skip or direct PU of 32x32
+    or 64x64 in four quarters, each from its own collocated block."""
+    if pu.mode != m.SKIP or pu.wlog != pu.hlog or pu.wlog < 2:
+        return [(pu, picture.derive(pu))]
+    fallback = None
+    if picture.config.b_picture:
+        fallback = (picture.predictor(pu, 0, 0, split=False), picture.predictor(pu, 1, 0, split=False))
+    parts = []
+    for dy in (0, pu.h8 // 2):
+        for dx in (0, pu.w8 // 2):
+            quarter = replace(pu, x8=pu.x8 + dx, y8=pu.y8 + dy, wlog=pu.wlog - 1, hlog=pu.hlog - 1)
+            parts.append((quarter, picture.derive(quarter, fallback)))
+    return parts
+
+
 class PictureBuilder:
-    """Adds PUs in decoding order, choosing vector differences for target vectors."""
+    """Adds PUs in decoding order, choosing vector differences for target vectors. hyps holds the hypotheses
+    of each PU (of its first quarter, for a PU derived in quarters), parts every part of it."""
 
     def __init__(self, cfg, memory, refs=(4, 4)):
         self.cfg = cfg
@@ -187,6 +204,7 @@ class PictureBuilder:
         self.refs = refs
         self.pus = []
         self.hyps = []
+        self.parts = []
 
     def add(self, x, y, w, h, mode, ref0=0, ref1=0, mv0=None, mv1=None, mvd0=(0, 0), mvd1=(0, 0)):
         pu = m.Pu(x // 8, y // 8, LOG2[w], LOG2[h], mode, ref0, ref1, mvd0=mvd0, mvd1=mvd1)
@@ -196,10 +214,11 @@ class PictureBuilder:
         if mv1 is not None:
             mvp = self.picture.predictor(pu, 1, ref1)
             pu.mvd1 = (saturate16(mv1[0] - mvp[0]), saturate16(mv1[1] - mvp[1]))
-        hyps = self.picture.derive(pu)
+        parts = derive_parts(self.picture, pu)
         self.pus.append(pu)
-        self.hyps.append(hyps)
-        return hyps
+        self.hyps.append(parts[0][1])
+        self.parts.append(parts)
+        return parts[0][1]
 
 
 class Segment:
@@ -242,7 +261,7 @@ class Segment:
         return builder
 
     def word_count(self):
-        return sum(max(1, len(hyps)) for builder in self.builders for hyps in builder.hyps)
+        return sum(max(1, len(hyps)) for builder in self.builders for parts in builder.parts for _, hyps in parts)
 
     def pu_words(self):
         words = []
@@ -361,7 +380,7 @@ def check_picture(cfg, builder):
         if pu.mode == m.BI:
             assert pu.ref1 < refs1, pu
         if pu.mode == m.DUAL:
-            assert pu.ref1 < refs0 and pu.ref1 != pu.ref0, pu
+            assert pu.ref1 < refs0 and pu.ref1 == int(pu.ref0 == 0), pu
     assert len(covered) == cols * rows
 
 
@@ -431,12 +450,13 @@ def tile_misses(segment):
     index = 0
     for cfg, builder in zip(segment.configs, segment.builders):
         cache.clear()
-        for pu, hyps in zip(builder.pus, builder.hyps):
-            for unit in tiles(pu):
-                for h, hyp in enumerate(hyps):
-                    buffer = cfg.refmap[hyp.lst][hyp.ref]
-                    for tx, ty, tw, th in unit:
-                        yield index, cache.tile(cfg, h, buffer, tx, ty, hyp.mvx, hyp.mvy, tw, th)
+        for parts in builder.parts:
+            for pu, hyps in parts:
+                for unit in tiles(pu):
+                    for h, hyp in enumerate(hyps):
+                        buffer = cfg.refmap[hyp.lst][hyp.ref]
+                        for tx, ty, tw, th in unit:
+                            yield index, cache.tile(cfg, h, buffer, tx, ty, hyp.mvx, hyp.mvy, tw, th)
             index += 1
 
 
@@ -725,8 +745,8 @@ def picture_outputs(segment, number, cfg, first=0):
 
 def words_before(segment, count):
     """Vector words of the first `count` PUs of a segment."""
-    hyps = [hyps for builder in segment.builders for hyps in builder.hyps]
-    return sum(max(1, len(pu_hyps)) for pu_hyps in hyps[:count])
+    parts = [parts for builder in segment.builders for parts in builder.parts]
+    return sum(max(1, len(hyps)) for pu_parts in parts[:count] for _, hyps in pu_parts)
 
 
 def forward_pus(rng, positions, refs=2):
@@ -845,7 +865,7 @@ def random_picture(rng, segment, cfg, refs, weights, spread, forced=None, noise=
         if mode == m.BI:
             ref1 = rng.randrange(refs1)
         if mode == m.DUAL:
-            ref1 = rng.choice([r for r in range(refs0) if r != ref0])
+            ref1 = int(ref0 == 0)
         builder.add(px, py, w, h, mode, ref0, ref1, vector(), vector() if mode == m.BI else None,
                     mvd1=fields.get("mvd1", (0, 0)))
 
@@ -1113,8 +1133,8 @@ def scaling_pictures(rng, segment):
     hyps = builder.add(8, 0, 8, 8, m.FORWARD, 0)
     assert hyps[0] == m.Hypothesis(0, 0, -1, -2)
 
-    # neighbors scaled between 16, 34, 64 and 511, and dual second vectors up to saturation
-    far = picture_config(64, 32, 0, plane_bases(35, segment.col_base), dist=[[16, 34, 64, 511], [2, 2, 2, 2]])
+    # neighbors scaled between 511, 16, 34 and 64, and dual second vectors up to saturation
+    far = picture_config(64, 32, 0, plane_bases(35, segment.col_base), dist=[[511, 16, 34, 64], [2, 2, 2, 2]])
     segment.apb.append(apb_wait(segment.pu_count))
     segment.configure(far)
     segment.apb.append(apb_commit())
@@ -1124,7 +1144,7 @@ def scaling_pictures(rng, segment):
     for number, (x, y, size) in enumerate(coding_units(64, 32, lambda x, y, s: s > 16)):
         ref0 = [1, 0, 3, 0, 1, 2, 0, 3][number]
         if plan[number] == m.DUAL:
-            ref1 = 3 if ref0 != 3 else 0
+            ref1 = int(ref0 == 0)
             mv0 = (rng.choice([-1, 1]) * rng.randint(1100, 2500), rng.randint(-900, 900))
             hyps = builder.add(x, y, size, size, m.DUAL, ref0, ref1, mv0=mv0)
             saturated |= any(abs(v) in (32767, 32768) for v in (hyps[1].mvx, hyps[1].mvy))
@@ -1197,7 +1217,7 @@ def edges_covered(segment):
     """Every edge crossed partly and fully, every 16-bit limit reached, both second vectors saturated."""
     seen = set()
     for cfg, builder in zip(segment.configs, segment.builders):
-        for pu, hyps in zip(builder.pus, builder.hyps):
+        for pu, hyps in ((part, hyps) for parts in builder.parts for part, hyps in parts):
             for hyp in hyps:
                 x = pu.x8 * 8 + (hyp.mvx >> 2)
                 y = pu.y8 * 8 + (hyp.mvy >> 2)
@@ -1494,7 +1514,7 @@ def cancelled_commit_segment(rng, previous, index, pictures_before):
     pus = {}
     for number, (x, y) in enumerate([(0, 0), (16, 16), (32, 0), (48, 32), (64, 16), (96, 48)]):
         ref0 = number % 4
-        pus[(x, y)] = (16, m.DUAL, dict(ref0=ref0, ref1=(ref0 + 1 + number // 4) % 4,
+        pus[(x, y)] = (16, m.DUAL, dict(ref0=ref0, ref1=int(ref0 == 0),
                                          mv0=(rng.randint(40, 90) * rng.choice([-1, 1]), rng.randint(30, 70))))
     sparse_picture(segment, final, (4, 0), pus)
 
@@ -1750,7 +1770,7 @@ def case_direct(rng):
                 entry = m.col_entry(mvx, mvy, 16384 // rng.choice(COL_DISTANCES))
             segment.col_entries[index] = entry
             builder.picture.memory.col_entries[index] = entry
-            hyp = trial(builder.picture).derive(pu)[0]
+            hyp = derive_parts(trial(builder.picture), pu)[0][1][0]
             tile = min(16, size)
             luma, _ = CacheEstimate.lines(cfg, x, y, hyp.mvx, hyp.mvy, tile, tile)
             buffer = cfg.refmap[0][0]
@@ -1759,11 +1779,12 @@ def case_direct(rng):
         else:
             raise RuntimeError("no missing window")
         held.append(len(builder.pus))
-        hyps = builder.add(x, y, size, size, m.SKIP)
-        for unit in tiles(builder.pus[-1]):
-            for h, hyp in enumerate(hyps):
-                for tx, ty, tw, th in unit:
-                    cache.tile(cfg, h, cfg.refmap[hyp.lst][hyp.ref], tx, ty, hyp.mvx, hyp.mvy, tw, th)
+        builder.add(x, y, size, size, m.SKIP)
+        for part, hyps in builder.parts[-1]:
+            for unit in tiles(part):
+                for h, hyp in enumerate(hyps):
+                    for tx, ty, tw, th in unit:
+                        cache.tile(cfg, h, cfg.refmap[hyp.lst][hyp.ref], tx, ty, hyp.mvx, hyp.mvy, tw, th)
     records = [Record(IDLE_PU, 0, [index], f"PU {index} sent into an idle block") for index in held]
     late, late_records = cold_hold_segment(segment, 1)
     temporal, temporal_records = temporal_segment(rng, late, 2)
@@ -1949,6 +1970,12 @@ def generate(name, folder):
         segment.apb.append(0)
         pu_words = segment.pu_words()
         mv_words, beats = m.run(segment.configs, pu_words, segment.memory())
+
+        # the builder's vectors, which the cache estimate and the APB waits rest on, are the model's
+        intra = [m.Hypothesis(0, 0, 0, 0)]
+        vectors = [(h.mvx, h.mvy) for builder in segment.builders for parts in builder.parts
+                   for _, hyps in parts for h in hyps or intra]
+        assert vectors == [(m.signed16(w), m.signed16(w >> 16)) for w in mv_words], (name, k)
         stats = estimate(segment)
         seg = folder / f"seg{k}"
         seg.mkdir()

@@ -634,19 +634,24 @@ module inter_tb;
       finish_run($sformatf("pu.hex gives %0d prediction beats, pred.hex holds %0d", beats, pred_total));
       return;
     end
+    // a square skip or direct PU of 32x32 or 64x64 gives the words of its four quarters, each with a last flag
     words = 0;
-    for (int k = 0; k < mv_total; k++) begin
-      if (words < pu_total && (k == 0 || mv_words[k - 1][35])) begin
-        mv_first[words] = k;
+    for (int i = 0; i < pu_total; i++) begin
+      int parts;
+      pu = pu_words[i];
+      parts = (pu[24:22] == 3'd6 && pu[19:18] == pu[21:20] && pu[19:18] >= 2'd2) ? 4 : 1;
+      mv_first[i] = words;
+      while (parts > 0 && words < mv_total) begin
+        if (mv_words[words][35]) parts = parts - 1;
         words = words + 1;
       end
+      if (parts > 0) begin
+        finish_run($sformatf("mv.hex ends inside the words of PU %0d of %0d", i, pu_total));
+        return;
+      end
     end
-    if (mv_total > 0 && !mv_words[mv_total - 1][35]) begin
-      finish_run("the last word of mv.hex has no last flag");
-      return;
-    end
-    if (words != pu_total) begin
-      finish_run($sformatf("mv.hex holds words of %0d PUs, pu.hex holds %0d PUs", words, pu_total));
+    if (words != mv_total) begin
+      finish_run($sformatf("mv.hex holds %0d words after the last PU's", mv_total - words));
       return;
     end
     mv_first[pu_total] = mv_total;
