@@ -2,7 +2,7 @@ Verification
 ============
 
 The top-level testbench ``inter_tb`` checks ``inter`` at its ports. Only the
-build of ``make bench`` adds one assertion inside the design (see "Checks
+build of ``make bench`` adds two checks inside the design (see "Checks
 inside the design" below). The testbench instantiates the design once, as
 ``dut``, with its default parameters. It drives PUs and an APB program taken
 from case files, serves the AXI reads from a memory model, and compares every
@@ -76,6 +76,9 @@ run, use ``make bench-one TEST=<run>``, and add plusargs with
    * - ``+max_cycles=<n>``
      - 3,000,000
      - Upper limit of a run in ``clk`` cycles.
+   * - ``+error_limit=<n>``
+     - 10
+     - Errors after which the run stops.
 
 ``apb_clk`` has a period of 10 ns and its first rising edge at 3.217 ns, so
 its edges move against the ``clk`` edges through the run. Both resets are
@@ -133,7 +136,8 @@ that differs from ``counts.hex``.
 The bench checks that the files agree with each other: the PUs that are not
 intra must give as many prediction beats as ``pred.hex`` holds (a PU of
 *w* x *h* luma samples gives ``3wh/16`` beats), and the vector words must
-carry exactly one ``last`` flag per PU.
+carry one ``last`` flag per PU, or four for a square skip or direct PU of
+32x32 or 64x64, which gives the words of its quarters.
 
 Bits 63:56 of an APB program word give the operation, bits 43:32 the register
 address and bits 31:0 the data.
@@ -168,6 +172,13 @@ address and bits 31:0 the data.
        After 8 more ``apb_clk`` cycles, read ``STATUS`` and compare bits 15:8
        (picture count) and bit 0 (commit pending) with the same bits of the
        data. Bit 1 (busy) is not compared.
+   * - 0x08
+     - Commit with a core reset: wait until every output of the PUs taken so
+       far has been taken and no read has been outstanding or requested for
+       40 cycles, and read ``STATUS``, which must show the picture count and
+       no commit pending. Then write 1 to ``CTRL``, pull ``rst_n`` low bits
+       15:0 of the data in ps after that write completes, and hold it low for
+       bits 23:16 ``clk`` cycles. See "Commit and core reset sweep".
 
 A run folder may also hold ``case.hex`` with the run parameters, described
 below under "Run parameters".
@@ -408,15 +419,18 @@ Checks in every run
    * - ``pu_ready`` after a core reset
      - Low from the third edge after the fall of ``rst_n`` until the bench
        issues the next write of 1 to ``CTRL``. The power-on reset counts as a
-       core reset.
+       core reset. After a 0x08 operation, whose write comes before the reset,
+       the core must raise ``pu_ready`` without another write.
    * - Line reads
      - At the end of a segment that has a line reads record, the number of
        reads of ID 0 and of ID 1 accepted in the segment equals the record.
    * - ``STATUS`` picture count
      - In every ``STATUS`` read, bits 15:8 are at most the number of PUs with
-       ``pic_end`` taken since the last core reset. At the end of a segment
-       that runs to its end, after the 400 drain cycles, the bench reads
-       ``STATUS`` once more and bits 15:8 must equal that number modulo 256.
+       ``pic_end`` taken since the last core reset. A read that starts less
+       than 200 ns after the core entered reset may still show the count from
+       before the reset. At the end of a segment that runs to its end, after
+       the 400 drain cycles, the bench reads ``STATUS`` once more and bits
+       15:8 must equal that number modulo 256.
    * - ``apb_pready``, ``apb_pslverr``
      - High only in an access phase (``apb_psel`` and ``apb_penable`` high),
        ``apb_pslverr`` only together with ``apb_pready``. ``apb_pready`` is
@@ -435,10 +449,20 @@ Checks in every run
        operation has completed for 20,000 ``clk`` cycles, or when the run
        passes ``+max_cycles``. The message gives the counts reached.
 
-A run stops with ``BENCH FAIL`` after 10 errors.
+A run stops with ``BENCH FAIL`` after 10 errors, or the number given with
+``+error_limit``.
 
 Checks inside the design
 ~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench reads the Gray-coded picture count ``pic_count_gray`` at the input
+of ``u_apb``, where the APB side's synchronizers sample it, by a hierarchical
+reference at every ``clk`` edge from the power-on reset on. It may change by
+one bit per edge at most, also when the core enters reset. A change of more
+bits could be sampled as a mix of the old and the new count, which two-state
+simulation never shows, so the check stands in for it. The first such change
+fails the run, and the log gives the first five and their number at the end
+of the run.
 
 The vector derivation reads its neighbor store (row and column entries,
 diagonal entries and the above strip) through one AND-OR read port, which the
@@ -448,11 +472,11 @@ cycle. The assertion ``a_port_select_onehot`` checks this at every ``clk``
 edge from the first core reset on, except while the core is in reset. A
 failure prints ``BENCH FAIL`` with the select value and ends the run.
 
-The assertion is bound to ``inter_mv_derive`` and is compiled only when
-``BIND_CHECKS`` is defined, which ``make bench`` does. A sign-off bench may
-not reach inside the design, so the sign-off run builds the bench without
-it. Its runs on the netlists would not need it either, because the flat
-netlists hold no ``inter_mv_derive``.
+The assertion is bound to ``inter_mv_derive``. It and the Gray count check are
+compiled only when ``BIND_CHECKS`` is defined, which ``make bench`` does. A
+sign-off bench may not reach inside the design, so the sign-off run builds the
+bench without them. Its runs on the netlists would not need them either,
+because the flat netlists hold no ``inter_mv_derive``.
 
 The assertion was seen to fail on a copy of the RTL whose select also set the
 next entry whenever a strip entry was read. All twelve runs failed at the
@@ -475,8 +499,9 @@ Runs
    * - ``modes``
      - Every mode and PU size, P and B pictures, several pictures. ``seg1``
        is a P picture on padded line strides in which every lower PU of a
-       2NxN split takes D in place of C.
-     - See "Neighbor D and padded strides".
+       2NxN split takes D in place of C. ``seg2`` holds the arithmetic of
+       the specification's "Function" section at chosen inputs.
+     - See "Neighbor D and padded strides" and "Function cases".
    * - ``edges``
      - Windows beyond every picture edge and the largest vectors.
      - None.
@@ -486,9 +511,11 @@ Runs
        commit is pending. ``seg1`` moves the buffer and the collocated field
        between two B pictures and sweeps the late collocated beat. ``seg2``
        sends four pictures without gaps, with commits before and after the
-       first PU of a picture arrives and a pause in mid-picture.
-     - The 0x04 write gets ``apb_pslverr``. See "Cache scenarios" and
-       "Picture boundaries".
+       first PU of a picture arrives and a pause in mid-picture. ``seg3``
+       checks the register map and writes two commits before the first
+       picture's first PU.
+     - The 0x04 write gets ``apb_pslverr``. See "Cache scenarios",
+       "Picture boundaries" and "Second commit before a picture".
    * - ``apb_reset``
      - APB reset alone, mid-traffic and during a commit. ``seg1`` adds 32
        intra pictures of one LCU, each after its own commit, so that the
@@ -498,8 +525,9 @@ Runs
      - See "APB reset run" and "Cancelled commit".
    * - ``core_reset``
      - Core reset alone during a transfer with reads outstanding, twice,
-       then the cut picture again.
-     - See "Core reset run".
+       then the cut picture again. ``seg3`` resets the core 144 times just
+       after a ``CTRL`` write.
+     - See "Core reset run" and "Commit and core reset sweep".
    * - ``wide``
      - Width 3840, two LCU rows, skip, direct and forward PUs at the top-left
        of every LCU of the second row, the last LCU included. ``seg1`` is a
@@ -521,8 +549,10 @@ Runs
      - Prints ``FIGURE large_unit_cycles N``.
    * - ``direct``
      - Temporal-direct PUs into an idle block with a cold cache. ``seg1``
-       holds the last beat of a cold tile.
-     - See "Direct run" and "Cache scenarios".
+       holds the last beat of a cold tile. ``seg2`` holds skip and direct
+       PUs at chosen inputs, and ``seg3`` to ``seg5`` one cold PU each.
+     - See "Direct run", "Cache scenarios", "Skip and direct cases" and
+       "Reads of one PU".
    * - ``stalls``
      - A mix of modes under heavy back-pressure on every port. ``seg1`` and
        ``seg2`` return one cold tile's reads in two fixed orders. ``seg3``
@@ -548,8 +578,10 @@ Line reads
 ~~~~~~~~~~
 
 The generator replays every segment through the cache geometry of
-:doc:`specification`, section "Reference cache": the clamped 23 x 23 and
-11 x 11 windows, the index and tag of each line, tiles in the order of
+:doc:`specification`, section "Reference cache": each tile's window, which is
+the tile plus the filter margin of each direction whose fraction is not 0 (3
+samples before and 4 after in luma, 1 pair before and 2 after in chroma),
+clamped to the picture, the index and tag of each line, tiles in the order of
 :doc:`interface`, section "Prediction output order", with the first
 hypothesis of a processing unit before the second, and every tag cleared at
 each commit. A line is read when its entry holds another tag or is not
@@ -566,23 +598,29 @@ Neighbor D and padded strides
 
 ``seg1`` of ``modes`` is a P picture 64x128 whose ``STRIDE`` holds 9 luma
 and 20 chroma lines per line row, more than the picture needs (4 and 8).
-The upper half of LCU 0 is made of 16x16 CUs split 2NxN into forward PUs with
-reference index 0, and the rest is intra. For the lower PU of each CU the
-block C lies in the CU to the right, which is not yet decoded, so D takes its
-place. The horizontal vectors grow from left to right in the upper PUs and
-lie far to the left in the lower ones, so that the median of A, B and D is
-D's own component, which no other PU of the picture has. A wrong or stale
-D therefore changes the vector word. The vertical vectors place the
-chroma window of the *n*-th PU on chroma line row *n*, so that every line
-row of the picture starts a window. The generator checks both properties
-and stops when a draw misses one. It was seen to stop with the order of the
-upper vectors reversed, and with the windows folded onto eight line rows.
+The upper half of LCU 0 is made of 16x16 CUs split 2NxN into forward PUs, and
+the rest is intra. For the lower PU of each CU the block C lies in the CU to
+the right, which is not yet decoded, so D takes its place. The upper PUs use
+reference index 0, and the lower PUs alternate between index 0 and 1 from
+left to right, so that the A of a lower PU has another index than the PU
+itself. The bottom half of a split CU therefore does not take A alone, and
+its predictor comes from A, B and D by the three-neighbor rule. The
+horizontal vectors grow from left to right in the upper PUs and lie far to
+the left in the lower ones, so that D is one of the pair that the rule
+averages. The generator requires that the predictor of every lower PU
+right of the first changes when D is replaced by no motion or by any other
+upper PU's motion, so a wrong or stale D changes the vector word. The
+vertical vectors place the chroma window of the *n*-th PU on chroma line row
+*n*, so that every line row of the picture starts a window. The generator
+stops when a draw misses one of these properties. It was seen to stop with
+every lower PU on index 0, and with the windows folded onto eight line
+rows.
 
 Direct run
 ~~~~~~~~~~
 
-The idle PU records of ``case.hex`` list the PUs of ``seg0`` to time. The
-bench holds such
+The idle PU records of ``case.hex`` list the PUs of ``seg0`` and ``seg2`` to
+time, B-picture direct and P-picture skip PUs. The bench holds such
 a PU until the block is idle: every earlier prediction beat and vector word
 has been taken, no read is outstanding, no AR has been taken for 400 cycles
 (so the collocated prefetch has finished), the APB program is waiting or has
@@ -813,11 +851,14 @@ Motion behind intra blocks
 
 ``seg1`` of ``wide`` is a P picture 128x192 of three LCU rows. Forward PUs
 with large vectors lie at the bottom of LCU row 0, every block of LCU row 1
-is intra, and the top of LCU row 2 holds a forward PU and two skip PUs under
-those columns, at 8-sample columns 2, 7 and 10. The last column of LCU 0 is
-among them. Their above and above-right neighbors are intra, so their
-predictors must not use the motion of LCU row 0. Inside LCU 0 a skip PU at
-(16, 40) has an intra block above it and motion above that.
+is intra, and the top of LCU row 2 holds three forward PUs under those
+columns, at 8-sample columns 2, 7 and 10, the last two with a zero vector
+difference. The last column of LCU 0 is among them. Their above and
+above-right neighbors are intra, so their predictors must not use the motion
+of LCU row 0. Inside LCU 0 a forward PU with a zero vector difference at
+(16, 40) has an intra block above it and motion above that. A P-picture skip
+PU would not show the fault, because it takes its vector from the collocated
+field.
 
 The generator replays the picture through a model in which an intra PU
 leaves older motion in place, either in the above-row store or in the
@@ -826,6 +867,193 @@ the first case and one in the second. The unit tests show that the replay
 finds nothing when an inter PU lies between. The other cases have no
 picture of three LCU rows, so they do not reach the above-row case. The
 inside case also occurs in ``modes``, ``edges`` and ``core_reset``.
+
+Function cases
+~~~~~~~~~~~~~~
+
+``seg2`` of ``modes`` holds ten pictures, each after its own commit, that
+reach the rules of :doc:`specification`, section "Function", at inputs where
+a different rule gives other outputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Rule
+     - Pictures
+     - Check
+   * - Rounding of the horizontal step at a position with two fractions
+     - P picture 64x32 of forward 16x16 PUs with both fractions in use, the
+       first at (0, 0) with vector (29, 33), and P picture 48x24 of 8x8 PUs
+       with each of the nine pairs of fractions.
+     - Samples. The inter PUs lie on a checkerboard of intra CUs, so that no
+       PU has more than one candidate neighbor and its vector does not
+       depend on the predictor's rule.
+   * - Average of two hypotheses
+     - B picture 64x32 of bi-predicted 16x16 PUs on the same checkerboard,
+       the first with vectors (5, 12) and (17, 8).
+     - Samples.
+   * - Vector predictor
+     - P picture 32x16 whose 8x8 PU at (16, 8), with a zero vector
+       difference, has the neighbor vectors (4, -20), (8, -8) and
+       (100, 30), and must take (6, -14). Then a P picture of one LCU in which
+       a tie, the left and right halves of a vertical split, the top half and
+       the bottom half of a horizontal split, and a case of one opposite sign
+       each give another predictor than the median of A, B and C.
+     - Vector words. The generator checks both properties of the second
+       picture against a median predictor and redraws until they hold.
+   * - Scaling
+     - P picture 16x8 with index 0 at distance 1 and index 1 at distance 2,
+       where the PU at (8, 0) must take (-1, -2) from the neighbor vector
+       (-1, -3). Then a P picture at distances 511, 16, 34 and 64 with
+       neighbors on other indices and dual-hypothesis second vectors that
+       saturate, and a B picture of symmetric PUs at distance 48.
+     - Vector words and samples.
+
+Skip and direct cases
+~~~~~~~~~~~~~~~~~~~~~
+
+``seg2`` of ``direct`` holds five pictures, each after its own commit, with
+the collocated field of each picture in its own LCU of ``col.hex``. The first
+four each time one PU into an idle block, as in "Direct run".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Picture
+     - Expected vectors
+   * - B picture 16x16, one direct PU, collocated vector (1, 3) at distance
+       2 (``col_recip`` 8192), both references at distance 1
+     - (0, 1) on list 0 and (0, -1) on list 1.
+   * - P picture 16x16, one skip PU, collocated vector (6, -10) at distance
+       4, the reference at distance 2
+     - (3, -5).
+   * - P picture 32x16, a forward PU at (0, 0) and a skip PU at (16, 0)
+       whose collocated entry is not valid and holds random bits elsewhere
+     - (0, 0) for the skip PU.
+   * - B picture 32x16, a forward PU at (0, 0) with vector (12, -8) and a
+       direct PU at (16, 0) whose collocated entry is not valid
+     - (12, -8) on list 0 and (0, 0) on list 1.
+   * - B picture 64x64 of direct 16x16 PUs at the distances of a hierarchical
+       group of pictures, with collocated vectors of both signs
+     - The model's.
+
+Reads of one PU
+~~~~~~~~~~~~~~~
+
+``seg3`` to ``seg5`` of ``direct`` each hold one P picture 128x128 of 8x8
+intra PUs and one forward PU at (64, 64) on reference index 0, on a cold
+cache after the commit. The line reads record of each segment gives the reads
+of that PU alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - PU and vector
+     - Luma and chroma reads
+   * - ``seg3``
+     - 8x8, (1, 1)
+     - 8 and 9
+   * - ``seg4``
+     - 8x8, (8, -4), integer in luma
+     - 3 and 6
+   * - ``seg5``
+     - 16x16, (-3, -11), a luma window that spans 3 line columns and 7 line
+       rows
+     - 21 and 12
+
+Second commit before a picture
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``seg3`` of ``commit`` first writes an unmapped address (0x018, 0x0C0 and
+0x0FC) and all ones to ``RECIP[3]`` and ``DIST[5]``, and reads each back: 0
+from the unmapped addresses, and only the bits of the fields from the
+others. It then writes the registers of picture N and commits with 0x02, so
+that the core takes that commit. It writes picture N+1's registers, of the
+same size and type but with other bases, ``REFMAP`` and ``DIST``, and
+writes ``CTRL`` with 0x05. No PU has been sent yet. A 0x07 operation waits
+until no read has been requested for 400 cycles and must find the commit
+still pending, because the core takes one commit per picture. Only then
+does a PU gate let picture N's PUs go, followed at once by picture N+1's.
+Each picture must run on its own registers, which the generator checks to
+change the outputs of both, and a last 0x07 operation finds no commit
+pending.
+
+Commit and core reset sweep
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``seg3`` of ``core_reset`` is a run of P pictures 64x64, each with a forward
+and a skip 16x16 PU, started by a 0x08 operation. ``rst_n`` falls 0 to 15 ns
+after the ``CTRL`` write completes, in steps of about 105 ps over the 144
+resets, and stays low 3 to 20 ``clk`` cycles, each length eight times. The
+core has usually taken the commit before the fall, and its acknowledge may
+be on its way to the APB side, which still holds the request. After each
+reset the core must take the commit again and raise ``pu_ready`` within
+1,000 cycles, and the next picture's PUs, which a PU gate holds until the
+operation ends, must give their outputs. A reset that loses the commit is
+logged, and the bench writes ``CTRL`` again so that the sweep goes on. The
+segment fails at its end when any reset lost its commit.
+
+Between the resets, intra pictures of one PU, each after its own commit, set
+the picture count at the reset to 1, 2, 3 or 5, and to 10, 21, 42, 85 and 170
+at five of them, whose Gray codes have four to eight bits set. From the
+``CTRL`` write on, ``STATUS`` is read back to back until the core is out of
+reset, the commit is no longer pending and the count is 0. Every read must
+show the count from before the reset or 0, and never the old count again
+once it has shown 0. The Gray count check of "Checks inside the design"
+watches the same resets at every ``clk`` edge.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+The checks of the five sections above were run on the RTL of commit
+f74580b, which implemented the earlier rules, with each segment, and each
+picture of ``seg2`` of ``modes``, as the only segment of a run and a high
+``+error_limit``. Every one failed except where the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Test
+     - Result on that RTL
+   * - Two fractions
+     - Every vector right, 69 of 300 prediction beats with samples one too
+       low or too high, the first in beat 4 of the PU with vector (29, 33).
+   * - Average
+     - 180 of 192 beats differ. Beat 0 of the first PU, whose luma
+       hypotheses have one fraction each, is one too low in three samples.
+   * - Predictor
+     - The PU at (16, 8) gives (8, -8). 10 of 28 vector words differ,
+       every rule of the second picture among them.
+   * - Scaling
+     - The PU at (8, 0) gives (0, 0), and 28 of 29 vector words differ.
+       That RTL has no ``DIST[n]``, and the case does not write its ``DIST``
+       at 0x018, so this result also reflects the register map.
+   * - Skip and direct
+     - B direct (0, 0) and (0, 0), because that RTL reads the valid bit at
+       bit 36. P skip (0, 0), and no AR within 10 edges. P skip on an intra
+       block (-200, 120). B direct on an intra block (0, 0) and (0, 0).
+   * - Reads of one PU
+     - 18 and 16 reads in ``seg3``, 18 and 12 in ``seg4``. ``seg5`` reads 21
+       and 12 lines on that RTL too, as it should.
+   * - Register map
+     - 0x018 reads 0x12345678, ``RECIP[3]`` 0x1FFF and ``DIST[5]`` 0x1FFF.
+   * - Second commit
+     - The 0x07 operation finds no commit pending. Picture N runs on N+1's
+       registers, and N+1's first PU waits in the PU FIFO until the
+       watchdog ends the run.
+   * - Commit and core reset sweep
+     - 99 of 144 resets lost the commit: ``STATUS`` showed neither pending
+       nor busy, and ``pu_ready`` stayed low. Every reset of 14 cycles or more
+       lost it, and fewer of the shorter ones. The ``STATUS`` reads showed
+       only the old count or 0, as two-state simulation must.
+   * - Gray count
+     - 77 edges changed more than one bit, each a core reset at a count
+       whose Gray code has two or more bits set (the first from 00000011 to
+       00000000).
 
 Cache scenarios
 ---------------
@@ -904,7 +1132,7 @@ gives them different content.
      - pipeline 3
      - ``fill_pass`` ``seg2``
      - S1's PUs on a cold cache, 200 cycles of latency on every read.
-     - No ``axi_arvalid`` with an address of buffer 1 before A's 34 reads
+     - No ``axi_arvalid`` with an address of buffer 1 before A's 8 reads
        have returned their last beat. Data.
    * - S8
      - pipeline 4
@@ -1051,11 +1279,19 @@ What is not checked
 * ``axi_rresp`` is always 0, and ``scan_out``, ``scan_en`` and ``test_mode``
   are not exercised.
 * ``apb_pprot`` is 0 and ``apb_pstrb`` is all ones on writes. Partial strobes
-  and reads of unmapped addresses are not tried.
+  are not tried, and unmapped addresses only at 0x018, 0x0C0 and 0x0FC.
 * The ``STATUS`` busy bit is checked only where a case reads it with a 0x06
   operation. The picture count is exact only at the end of a segment and in
-  0x07 operations. In other reads it is held to its upper bound, because the
-  synchronizers may show an older value.
+  0x07 and 0x08 operations. In other reads it is held to its upper bound,
+  because the synchronizers may show an older value.
+* A mixed sample of the Gray count by the APB side's synchronizers cannot
+  occur in two-state simulation. Only the per-edge check inside the design,
+  which the sign-off bench leaves out, would see a count that changes more
+  than one bit at once. A core reset while a picture ends, so that the count
+  steps and clears together, is not tried.
+* The sweep of "Commit and core reset sweep" places every reset after a
+  ``CTRL`` write with the block idle. A core reset during a commit that the
+  core has not yet taken because PUs are in flight is not tried.
 * The base address words above bit 32 do not enter the address hash, so a
   stale high word after a commit shows only in the AR address, which is not
   compared. ``seg2`` of ``apb_reset`` therefore keeps every base below
