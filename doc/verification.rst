@@ -216,8 +216,8 @@ starts.
      - Arguments and effect
    * - 1
      - idle PU
-     - PU index. The PU is sent only into an idle block and timed, as in
-       "Direct run".
+     - PU index and bound in ``clk`` edges. The PU is sent only into an idle
+       block and timed, as in "Direct run".
    * - 2
      - APB reset
      - APB operation index in bits 15:0. ``apb_rst_n`` is pulsed after that
@@ -626,10 +626,14 @@ has been taken, no read is outstanding, no AR has been taken for 400 cycles
 (so the collocated prefetch has finished), the APB program is waiting or has
 ended, and ``axi_arvalid`` is low. It then sends the PU and counts the
 ``clk`` edges after the edge that took it. The first AR of ID 0 or 1 must
-have been set in ``axi_arvalid`` by the 10th edge, which is the port-level
-bound of :doc:`specification`, section "Pipeline of a direct PU" (9 edges
-nominally). Each timed PU prints its count. The run fails when no PU was
-timed.
+have been set in ``axi_arvalid`` by the edge that the record gives. For a
+temporal direct PU (a B-picture direct PU whose collocated entry is valid,
+and every P-picture skip PU) this is the 10th edge, the port-level bound of
+:doc:`specification`, section "Pipeline of a direct PU". A B-picture direct
+PU whose collocated entry is not valid waits for its spatial predictors and
+looks up in C17 there, so its bound is the 20th edge. Without records, every
+direct PU that starts a picture of ``seg0`` is timed against the 10th edge.
+Each timed PU prints its count. The run fails when no PU was timed.
 
 APB reset run
 ~~~~~~~~~~~~~

@@ -67,6 +67,11 @@ COVER_LAST_FIRST_CHROMA = 4
 # Least read latency on IDs 0, 1 and 2
 FASTEST = [(0, 0)] * 3
 
+# clk edges from an idle PU to its first luma or chroma AR: a temporal direct or P skip PU looks up in C7, a
+# B direct PU without collocated motion, which waits for its spatial predictors, in C17
+DIRECT_EDGES = 10
+FALLBACK_EDGES = 20
+
 
 # APB program words
 def apb_write(address, data):
@@ -1754,7 +1759,7 @@ def case_direct(rng):
             return (x // 32 + y // 32) % 2 == 1
         return x % 32 == 0 and y % 32 == 0
 
-    held = []
+    held = {}
     for x, y, size in coding_units(width, height, split):
         # one direct PU per collocated block, intra elsewhere
         if size == 8 and (x % 16 or y % 16):
@@ -1778,14 +1783,15 @@ def case_direct(rng):
                 break
         else:
             raise RuntimeError("no missing window")
-        held.append(len(builder.pus))
+        held[len(builder.pus)] = DIRECT_EDGES if entry else FALLBACK_EDGES
         builder.add(x, y, size, size, m.SKIP)
         for part, hyps in builder.parts[-1]:
             for unit in tiles(part):
                 for h, hyp in enumerate(hyps):
                     for tx, ty, tw, th in unit:
                         cache.tile(cfg, h, cfg.refmap[hyp.lst][hyp.ref], tx, ty, hyp.mvx, hyp.mvy, tw, th)
-    records = [Record(IDLE_PU, 0, [index], f"PU {index} sent into an idle block") for index in held]
+    records = [Record(IDLE_PU, 0, [index, bound], f"PU {index} sent into an idle block, first AR within {bound} edges")
+               for index, bound in held.items()]
     late, late_records = cold_hold_segment(segment, 1)
     temporal, temporal_records = temporal_segment(rng, late, 2)
     bursts = [
@@ -1816,31 +1822,34 @@ def temporal_segment(rng, previous, index):
             segment.configure(cfg, full=True)
         segment.apb.append(apb_commit())
         builder, indices = sparse_picture(segment, cfg, (2, 2) if b_picture else (2, 0), pus)
-        for position in timed:
-            records.append(Record(IDLE_PU, index, [indices[position]],
-                                  f"segment {index}: PU {indices[position]} sent into an idle block"))
+        for position, bound in timed:
+            records.append(Record(IDLE_PU, index, [indices[position], bound],
+                                  f"segment {index}: PU {indices[position]} sent into an idle block, first AR within "
+                                  f"{bound} edges"))
         first = segment.pu_count - len(builder.pus)
         return {position: builder.hyps[k - first] for position, k in indices.items()}
 
     # B temporal direct: collocated (1, 3) at distance 2, both references at distance 1
     hyps = picture(16, 16, 1, [[1, 2, 4, 6], [1, 2, 4, 6]], [m.col_entry(1, 3, 16384 // 2)],
-                   {(0, 0): (16, m.SKIP, {})}, [(0, 0)])
+                   {(0, 0): (16, m.SKIP, {})}, [((0, 0), DIRECT_EDGES)])
     assert [(h.mvx, h.mvy) for h in hyps[(0, 0)]] == [(0, 1), (0, -1)]
 
     # P skip: collocated (6, -10) at distance 4, the reference at distance 2
     hyps = picture(16, 16, 0, [[2, 4, 6, 8], [2, 2, 2, 2]], [m.col_entry(6, -10, 16384 // 4)],
-                   {(0, 0): (16, m.SKIP, {})}, [(0, 0)])
+                   {(0, 0): (16, m.SKIP, {})}, [((0, 0), DIRECT_EDGES)])
     assert [(h.mvx, h.mvy) for h in hyps[(0, 0)]] == [(3, -5)]
 
     # P skip on an intra collocated block beside motion: (0, 0); the entry's other fields hold junk
     junk = rng.getrandbits(47)
     hyps = picture(32, 16, 0, [[2, 4, 6, 8], [2, 2, 2, 2]], [m.col_entry(40, 40, 4096), junk],
-                   {(0, 0): (16, m.FORWARD, dict(ref0=0, mv0=(-200, 120))), (16, 0): (16, m.SKIP, {})}, [(16, 0)])
+                   {(0, 0): (16, m.FORWARD, dict(ref0=0, mv0=(-200, 120))), (16, 0): (16, m.SKIP, {})},
+                   [((16, 0), DIRECT_EDGES)])
     assert [(h.mvx, h.mvy) for h in hyps[(16, 0)]] == [(0, 0)]
 
     # B direct on an intra collocated block: the spatial predictors
     hyps = picture(32, 16, 1, [[2, 4, 6, 8], [2, 4, 6, 8]], [m.col_entry(40, 40, 4096), 0],
-                   {(0, 0): (16, m.FORWARD, dict(ref0=0, mv0=(12, -8))), (16, 0): (16, m.SKIP, {})}, [(16, 0)])
+                   {(0, 0): (16, m.FORWARD, dict(ref0=0, mv0=(12, -8))), (16, 0): (16, m.SKIP, {})},
+                   [((16, 0), FALLBACK_EDGES)])
     assert [(h.mvx, h.mvy) for h in hyps[(16, 0)]] == [(12, -8), (0, 0)]
 
     # B direct PUs of every sign and rounding, at distances of a hierarchical group of pictures

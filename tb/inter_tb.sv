@@ -29,7 +29,7 @@ module inter_tb;
   localparam longint SWEEP_QUIET_CYCLES = 40;
   localparam int     SWEEP_STATUS_READS = 400;
   localparam longint SWEEP_READY_CYCLES = 1000;
-  localparam longint DIRECT_BOUND = 10;
+  localparam int     DIRECT_BOUND = 10;
   localparam int     WARMUP_PUS = 4;
 
   // record kinds of case.hex
@@ -261,6 +261,7 @@ module inter_tb;
   int           mv_first [PU_MAX + 1];
   int           picture_start [PU_MAX];
   logic         hold_pu [PU_MAX];
+  int           hold_bound [PU_MAX];
   logic         pause_pu [PU_MAX];
   int           boundary_order [PU_MAX];
   longint       first_beat_cycle [PU_MAX];
@@ -394,6 +395,7 @@ module inter_tb;
 
   // direct PU timing
   int     direct_index;
+  int     direct_bound;
   logic   direct_waiting;
   longint direct_edge;
   int     direct_checked;
@@ -663,8 +665,8 @@ module inter_tb;
   // Each record is a header (kind, segment, argument count) and its arguments
   function automatic int record_length(int kind);
     case (kind)
-      IDLE_PU, APB_RESET, REPLAY, PAUSED_PU: return 1;
-      CORE_RESET, PU_GATE, LINE_READS, PICTURE_BOUNDARY: return 2;
+      APB_RESET, REPLAY, PAUSED_PU: return 1;
+      IDLE_PU, CORE_RESET, PU_GATE, LINE_READS, PICTURE_BOUNDARY: return 2;
       AR_GUARD: return 3;
       READY_PATTERN: return 5;
       AXI_TIMING: return 7;
@@ -873,6 +875,7 @@ module inter_tb;
                      apb_progress >= gate_op[pu_next]) begin
           if (hold_pu[pu_next]) begin
             direct_index = pu_next;
+            direct_bound = hold_bound[pu_next];
             direct_waiting = 1'b0;
           end
           if (pause_pu[pu_next]) begin
@@ -920,15 +923,15 @@ module inter_tb;
       edges = cycle - direct_edge - 1;
       if (axi_arvalid && axi_arid != 2'd2) begin
         $display("direct PU %0d: axi_arvalid set %0d clk edges after the PU was taken (bound %0d)",
-                 direct_index, edges, DIRECT_BOUND);
-        if (edges > DIRECT_BOUND) begin
-          report($sformatf("direct PU %0d: first AR after %0d edges, bound %0d", direct_index, edges, DIRECT_BOUND));
+                 direct_index, edges, direct_bound);
+        if (edges > direct_bound) begin
+          report($sformatf("direct PU %0d: first AR after %0d edges, bound %0d", direct_index, edges, direct_bound));
         end
         direct_waiting = 1'b0;
         direct_index = -1;
         direct_checked = direct_checked + 1;
-      end else if (edges > DIRECT_BOUND) begin
-        report($sformatf("direct PU %0d: no luma or chroma AR within %0d clk edges", direct_index, DIRECT_BOUND));
+      end else if (edges > direct_bound) begin
+        report($sformatf("direct PU %0d: no luma or chroma AR within %0d clk edges", direct_index, direct_bound));
         direct_waiting = 1'b0;
         direct_index = -1;
         direct_checked = direct_checked + 1;
@@ -1852,6 +1855,7 @@ module inter_tb;
     if (test == "direct" && index == 0 && records_of(IDLE_PU) == 0) begin
       for (int i = 0; i < pu_total; i++) begin
         hold_pu[i] = pu_words[i][24:22] == 3'd6 && pu_words[i][29];
+        hold_bound[i] = DIRECT_BOUND;
       end
     end
 
@@ -1886,7 +1890,12 @@ module inter_tb;
     for (int r = 0; r < record_total; r++) begin
       if (record_segment[r] != index) continue;
       case (record_kind[r])
-        IDLE_PU: if (int'(argument(r, 0)) < pu_total) hold_pu[int'(argument(r, 0))] = 1'b1;
+        IDLE_PU: begin
+          if (int'(argument(r, 0)) < pu_total) begin
+            hold_pu[int'(argument(r, 0))] = 1'b1;
+            hold_bound[int'(argument(r, 0))] = int'(argument(r, 1));
+          end
+        end
         APB_RESET: begin
           if (int'(argument(r, 0) & 32'hFFFF) < apb_total) begin
             apb_reset_after[int'(argument(r, 0) & 32'hFFFF)] = 1'b1;
@@ -2170,6 +2179,7 @@ module inter_tb;
     segment_abort = 1'b0;
     awaiting_commit = 1'b1;
     direct_index = -1;
+    direct_bound = DIRECT_BOUND;
     direct_waiting = 1'b0;
     direct_edge = 0;
     direct_checked = 0;
