@@ -636,6 +636,7 @@ module inter_tb;
       finish_run($sformatf("pu.hex gives %0d prediction beats, pred.hex holds %0d", beats, pred_total));
       return;
     end
+
     // a square skip or direct PU of 32x32 or 64x64 gives the words of its four quarters, each with a last flag
     words = 0;
     for (int i = 0; i < pu_total; i++) begin
