@@ -356,10 +356,12 @@ Units
      - APB4 register file in the ``apb_clk`` domain, commit request.
    * - Vector derivation (``inter_mv_derive``)
      - Motion field of the current LCU, above strip, vector prediction and
-       modes, scaling multipliers, the two above-row SRAMs, vector FIFO.
+       modes, factor multipliers (``inter_mv_factor``) and scaling lanes
+       (``inter_mv_scale``), the two above-row SRAMs, vector FIFO.
    * - Collocated prefetch (``inter_col_prefetch``)
      - Collocated SRAM, prefetch of the current LCU and the next seven over
-       AXI ID 2, scale factors stored with each entry.
+       AXI ID 2 in P and B pictures, each entry stored with its reciprocal
+       and valid bit.
    * - Block scheduler (``inter_scheduler``)
      - Split into units and tiles, hypothesis order, tile windows.
    * - Reference cache (``inter_ref_cache``)
@@ -412,8 +414,9 @@ Gray code, one synchronizer per bit.
 Pipeline of a direct PU
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A B-picture direct PU must reach its first cache lookup within 8 cycles of
-the input register. The stages are:
+A temporal direct PU (a B-picture direct PU whose collocated entry is valid,
+or any P-picture skip PU) must reach its first cache lookup within 8 cycles
+of the input register. The stages are:
 
 .. list-table::
    :header-rows: 1
@@ -427,22 +430,43 @@ the input register. The stages are:
        wrapper alone has no input register).
    * - C2
      - SRAM read into the wrapper's output register.
-   * - C3, C4
-     - The two stages of the scaling multiply, with the factors stored in the
-       entry.
-   * - C5
-     - Vector plus PU position gives the first tile's window.
+   * - C3
+     - Factors ``DIST[0][0] * col_recip`` and ``DIST[1][0] * col_recip``
+       (9 x 15 bits) from the entry, entry vector into the lane operands.
+   * - C4, C5
+     - The two stages of the 16 x 24-bit scaling multiply. The block
+       register is loaded at the end of C5.
    * - C6
+     - Vector plus PU position gives the first tile's window.
+   * - C7
      - Expected tag of every entry, compare and hit decision.
 
-Two cycles are spare. The prefetch must have the PU's LCU resident. A late
-prefetch stalls the PU ahead of C1, outside the eight cycles.
+One cycle is spare. The prefetch must have the PU's LCU resident. A late
+prefetch stalls the PU ahead of C1, outside the eight cycles. A P-picture
+skip PU takes the same stages with one hypothesis, and its collocated entry,
+stored as zero when it is not valid, gives the zero vector.
 
-A miss found at C6 is queued at C7, wins the AR arbitration at C8 (ID 0 and
-1 come before ID 2) and is in the ``axi_arvalid`` register at C9. Seen at the
-ports, a direct PU taken on an idle block with a cold cache and its LCU
-resident raises ``axi_arvalid`` within 10 ``clk`` edges of its ``pu_valid``
-and ``pu_ready`` edge.
+Every B-picture direct PU runs the neighbor stages for ``MVP(0, 0)`` and
+``MVP(1, 0)`` of the whole PU from C2 on, beside the temporal stages, and
+keeps the result as the fallback for a collocated entry that is not valid.
+The derivation sees the valid bit in C4. When the entry is not valid, the
+PU waits for the fallback, which is in place in C15 when the LCU's above
+strip is already loaded. The block register is then loaded at the end of
+C15, so on an idle block this PU reaches its first lookup in C17, outside
+the eight cycles.
+
+A square direct PU of 32x32 or 64x64 is taken as four quarters in z-order,
+and the PU FIFO is popped with the last one. The first quarter takes the
+stages above. Each later quarter reads its own collocated entry, is taken
+once the block register of the one before has been emptied and its vector
+words and motion update are done, and loads its block at the end of its
+own C5, with the fallback of the first quarter if its entry is not valid.
+
+A miss found at C7 is queued at C8, wins the AR arbitration at C9 (ID 0 and
+1 come before ID 2) and is in the ``axi_arvalid`` register at C10. Seen at
+the ports, a temporal direct PU taken on an idle block with a cold cache and
+its LCU resident raises ``axi_arvalid`` within 10 ``clk`` edges of its
+``pu_valid`` and ``pu_ready`` edge.
 
 Memories
 ~~~~~~~~
@@ -506,18 +530,72 @@ Reference cache
    * - Bank address
      - index x 4 + row in line
      - index x 4 + row in line
-   * - Window of a tile
+   * - Largest fetch window
      - 23 x 23 samples, at most 3 x 7 lines
      - 11 x 11 pairs, at most 4 x 4 lines
 
-The window of a tile at luma position ``(tx, ty)`` with vector ``(mvx, mvy)``
-starts at ``(tx + (mvx >> 2) - 3, ty + (mvy >> 2) - 3)`` for luma and at
-``(tx/2 + (mvx >> 3) - 1, ty/2 + (mvy >> 3) - 1)`` in pairs for chroma. Its
-size is fixed, whatever the fractional position, so that every tile takes
-the same pass time. The window is clamped to the picture before lines are
-computed, and the row reader replicates edge samples for positions outside.
+A tile of ``tw x th`` luma samples (``tw`` and ``th`` are 8 or 16) at
+``(tx, ty)`` with vector ``(mvx, mvy)`` has a fetch window in each plane,
+which holds the samples that its filters use. In luma, the window's columns
+start at ``tx + (mvx >> 2) - 3`` and span ``tw + 7`` samples when
+``mvx & 3`` is not zero, and otherwise start at ``tx + (mvx >> 2)`` and span
+``tw``. In chroma, its columns start at ``tx/2 + (mvx >> 3) - 1`` and span
+``tw/2 + 3`` pairs when ``mvx & 7`` is not zero, and otherwise start at
+``tx/2 + (mvx >> 3)`` and span ``tw/2``. The rows follow the same rules with
+``ty``, ``mvy`` and ``th``. The window is clamped to the picture before its
+lines are computed, and the lookup, the miss list and the AXI reads cover
+exactly the lines of the clamped window.
 
-A tile window never holds two lines with one index, so the lookup compares
+Inside the picture, the number of lines that one axis of a window touches
+depends on where its first sample falls in a line:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Luma extent
+     - Line columns (16 samples)
+     - Line rows (4 rows)
+     - Chroma extent
+     - Line columns or rows (4 pairs)
+   * - 8
+     - 1 or 2
+     - 2 or 3
+     - 4
+     - 1 or 2
+   * - 15
+     - 1 or 2
+     - 4 or 5
+     - 7
+     - 2 or 3
+   * - 16
+     - 1 or 2
+     - 4 or 5
+     - 8
+     - 2 or 3
+   * - 23
+     - 2 or 3
+     - 6 or 7
+     - 11
+     - 3 or 4
+
+A tile reads the product of its two axes. An 8x8 tile with both fractions
+non-zero, for example, has a 15 x 15 luma window in at most 2 x 5 = 10 lines
+and a 7 x 7 chroma window in at most 3 x 3 = 9 lines, and an 8x8 tile whose
+vector is a multiple of 8 in both components has an 8 x 8 luma window in at
+most 2 x 3 = 6 lines and a 4 x 4 chroma window in at most 2 x 2 = 4 lines.
+
+The row reader delivers a fixed span to the filters, so that every tile
+takes the same pass time: 23 rows of 23 samples from
+``(tx + (mvx >> 2) - 3, ty + (mvy >> 2) - 3)``, and 11 rows of 11 pairs from
+``(tx/2 + (mvx >> 3) - 1, ty/2 + (mvy >> 3) - 1)``. It reads the banks only
+for the rows of the fetch window and the 4-sample groups (2-pair words) that
+hold its samples, and it replicates the edge samples for positions outside
+the picture. No output uses a position of the span outside the fetch window,
+and those in rows and groups that are not read are undefined. The reader
+skips them because their entries are not held back from the next tile's
+fills while the pass runs (see :doc:`cache_protocol`).
+
+A fetch window never holds two lines with one index, so the lookup compares
 every entry against the tag that the window expects at that index, masks the
 entries outside the window, and reduces to one hit bit in one cycle. The
 hypothesis bit keeps the two hypotheses of a block apart. A dual-hypothesis
@@ -527,21 +605,23 @@ not the list, and the reference-buffer tag tells the pictures apart.
 Throughput
 ~~~~~~~~~~
 
-On cache hits, a tile's luma horizontal pass takes 23 rows of 16 outputs,
-92 cycles at 4 lanes, and the vertical pass reads the 92 words of the other
-horizontal-pass SRAM in the same time. A bi-predicted 16x16 block is two
-tiles, 184 cycles, against the limit of 200. Chroma (11 rows of 8 pairs,
+The passes run over the whole span of the row reader, whatever the fetch
+window. On cache hits, a tile's luma horizontal pass takes 23 rows of 16
+outputs, 92 cycles at 4 lanes, and the vertical pass reads the 92 words of
+the other horizontal-pass SRAM in the same time. A bi-predicted 16x16 block
+is two tiles, 184 cycles, against the limit of 200. Chroma (11 rows of 8 pairs,
 44 cycles per pass at 4 lanes) runs beside it on its own lanes. ``LANES`` = 4
 is the least that meets the throughput and the most that the 64-bit banks
 and horizontal-pass SRAMs can feed. The RTL takes ``LANES`` from 2 to 4. At
 2 lanes the pass times double. ``LANES`` = 3 runs at the rate of 2 lanes,
 because each 64-bit word holds four samples.
 
-A 32x32 bi-predicted unit has a 39-row window per hypothesis, more than the
-32 rows that the cache holds per hypothesis, so its lower tiles refetch some
-lines in each hypothesis. Chroma refetches too, because the unit's window of
-19 x 19 pairs is larger than the 16 x 16 pairs held per hypothesis. At best a
-32x32 bi-predicted unit refetches 24 luma and 36 chroma lines, 336 beats. This
+A 32x32 bi-predicted unit whose vectors have non-zero fractions in both
+directions has a 39-row window per hypothesis, more than the 32 rows that the
+cache holds per hypothesis, so its lower tiles refetch some lines in each
+hypothesis. Chroma refetches too, because the unit's window of 19 x 19 pairs
+is larger than the 16 x 16 pairs held per hypothesis. At best a 32x32
+bi-predicted unit refetches 24 luma and 36 chroma lines, 336 beats. This
 costs throughput on large blocks only.
 
 A symmetric block's second vector mirrors the first, so its two windows move
@@ -561,7 +641,7 @@ function was not cut and nothing was added to reach a size. The difference
 comes from three places that the estimate did not carry:
 
 * Storage in flops: 17,868 registers in all, among them 1,568 tag bits, about
-  1,460 bits of configuration and shadow registers, the neighbor store of the
+  1,360 bits of configuration and shadow registers, the neighbor store of the
   vector derivation (40 entries of 70 bits), the row aligners of the cache,
   the 16-beat chroma hold buffer of the packer and the FIFOs.
 * The filter lanes: the vertical passes work on 16-bit intermediate samples,
@@ -569,8 +649,12 @@ comes from three places that the estimate did not carry:
   twice as wide as an 8-bit datapath. The two filters map to about 34,000
   cells.
 * The direct-PU path of DR6 needs both components of both vectors scaled in
-  the same two cycles, so the vector derivation has four 16 x 16 scaling
-  multipliers.
+  the same two cycles, so the vector derivation has four 16 x 24-bit scaling
+  lanes, beside two 9 x 15-bit factor multipliers. A synthesis of each
+  module alone (RVT cells, slow corner) gives 29,421 cells for the vector
+  derivation and 2,170 for the collocated prefetch, about 4,900 more than
+  the two modules of release 1.0 with their 16 x 16-bit lanes, while the
+  figures of the whole block above are those of its first synthesis.
 
 The locked cell limit is a ceiling of 100,000, and the size check allows 1.5
 times that in the synthesized netlist, so the corrected size stays inside
