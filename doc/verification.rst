@@ -1059,6 +1059,12 @@ picture of ``seg2`` of ``modes``, as the only segment of a run and a high
        whose Gray code has two or more bits set (the first from 00000011 to
        00000000).
 
+The ``STATUS`` reads of the sweep cannot fail on that RTL, whose count
+clears in one edge. They were seen to fail on a copy of the present RTL whose
+APB side shows every synchronized sample of the stepped Gray count instead
+of waiting for two that agree: at 8 or 9 of the 144 resets, over three seeds,
+a read showed a count that never was (7 where the count had been 5).
+
 Cache scenarios
 ---------------
 
