@@ -357,10 +357,12 @@ module inter_mv_derive
   // LCU start: write the previous LCU's bottom row, load the new strip
 
   seq_t        seq_q;
+  seq_t        seq_next;
   logic [2:0]  seq_column_q;
+  logic [2:0]  seq_column_next;
   logic [2:0]  seq_last_column_q;
   logic [2:0]  seq_read_q;
-  logic [2:0]  seq_return_q;
+  logic [5:0]  return_slot_q;
   logic        seq_hold_q;
   logic        seq_strip_q;
   logic [5:0]  prev_x_q;
@@ -370,10 +372,10 @@ module inter_mv_derive
   logic        strip_needed;
   logic        hold_last;
 
-  logic        even_req;
+  logic        even_req_q;
   logic        even_we;
   logic [7:0]  even_addr;
-  logic        odd_req;
+  logic        odd_req_q;
   logic        odd_we;
   logic [7:0]  odd_addr;
   logic [7:0]  write_addr;
@@ -393,36 +395,35 @@ module inter_mv_derive
 
   // Hold back the last column while the next LCU of the row still has to
   // read it as its above-left neighbor
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      seq_q <= SEQ_IDLE;
-    end else if (accept && new_lcu) begin
+  always_comb begin
+    seq_next = seq_q;
+    if (accept && new_lcu) begin
       if (started_q)
-        seq_q <= SEQ_WRITE;
+        seq_next = SEQ_WRITE;
       else if (strip_needed)
-        seq_q <= SEQ_READ;
+        seq_next = SEQ_READ;
       else
-        seq_q <= SEQ_IDLE;
+        seq_next = SEQ_IDLE;
     end else begin
       case (seq_q)
         SEQ_WRITE: begin
           if (seq_column_q == seq_last_column_q && seq_strip_q)
-            seq_q <= SEQ_READ;
+            seq_next = SEQ_READ;
           else if (seq_column_q == seq_last_column_q)
-            seq_q <= SEQ_IDLE;
+            seq_next = SEQ_IDLE;
         end
         SEQ_READ: begin
           if (seq_read_q == 3'd4 && seq_hold_q)
-            seq_q <= SEQ_LAST;
+            seq_next = SEQ_LAST;
           else if (seq_read_q == 3'd4)
-            seq_q <= SEQ_WAIT;
+            seq_next = SEQ_WAIT;
         end
         SEQ_LAST: begin
-          seq_q <= SEQ_WAIT;
+          seq_next = SEQ_WAIT;
         end
         SEQ_WAIT: begin
-          if (seq_return_q == 3'd5)
-            seq_q <= SEQ_IDLE;
+          if (return_slot_q[5])
+            seq_next = SEQ_IDLE;
         end
         default: begin
         end
@@ -430,22 +431,48 @@ module inter_mv_derive
     end
   end
 
+  always_comb begin
+    seq_column_next = seq_column_q;
+    if (accept && new_lcu)
+      seq_column_next = 3'd0;
+    else if (seq_q == SEQ_READ && seq_read_q == 3'd4)
+      seq_column_next = 3'd7;
+    else if (seq_q == SEQ_WRITE)
+      seq_column_next = seq_column_q + 3'd1;
+  end
+
   always_ff @(posedge clk) begin
+    if (rst)
+      seq_q <= SEQ_IDLE;
+    else
+      seq_q <= seq_next;
+  end
+
+  always_ff @(posedge clk) begin
+    seq_column_q <= seq_column_next;
     if (accept && new_lcu) begin
-      seq_column_q      <= 3'd0;
       seq_last_column_q <= hold_last ? 3'd6 : 3'd7;
       seq_read_q        <= 3'd0;
       seq_hold_q        <= hold_last;
       seq_strip_q       <= strip_needed;
       prev_x_q          <= lcu_x_q;
       strip_x_q         <= head_x;
+    end else if (seq_q == SEQ_READ) begin
+      seq_read_q <= seq_read_q + 3'd1;
+    end
+  end
+
+  // Request the banks from registers set a cycle ahead, because the
+  // wrappers' input registers sit by the macros, far from this control
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      even_req_q <= 1'b0;
+      odd_req_q  <= 1'b0;
     end else begin
-      if (seq_q == SEQ_WRITE)
-        seq_column_q <= seq_column_q + 3'd1;
-      if (seq_q == SEQ_READ && seq_read_q == 3'd4)
-        seq_column_q <= 3'd7;
-      if (seq_q == SEQ_READ)
-        seq_read_q <= seq_read_q + 3'd1;
+      even_req_q <= (((seq_next == SEQ_WRITE) | (seq_next == SEQ_LAST)) & ~seq_column_next[0])
+                    | (seq_next == SEQ_READ);
+      odd_req_q  <= (((seq_next == SEQ_WRITE) | (seq_next == SEQ_LAST)) & seq_column_next[0])
+                    | (seq_next == SEQ_READ);
     end
   end
 
@@ -456,10 +483,8 @@ module inter_mv_derive
   assign strip_addr = {strip_x_q, 2'd0} + {5'd0, seq_read_q};
   assign row_wdata  = {58'd0, port_entry};
 
-  assign even_req  = (seq_writing & ~seq_column_q[0]) | (seq_q == SEQ_READ);
   assign even_we   = seq_writing;
   assign even_addr = seq_writing ? write_addr : strip_addr;
-  assign odd_req   = (seq_writing & seq_column_q[0]) | (seq_q == SEQ_READ);
   assign odd_we    = seq_writing;
   assign odd_addr  = seq_writing ? write_addr : strip_addr - 8'd1;
 
@@ -469,7 +494,7 @@ module inter_mv_derive
   ) u_above_even (
     .clk    (clk),
     .rst    (rst),
-    .req    (even_req),
+    .req    (even_req_q),
     .we     (even_we),
     .addr   (even_addr),
     .wdata  (row_wdata),
@@ -483,7 +508,7 @@ module inter_mv_derive
   ) u_above_odd (
     .clk    (clk),
     .rst    (rst),
-    .req    (odd_req),
+    .req    (odd_req_q),
     .we     (odd_we),
     .addr   (odd_addr),
     .wdata  (row_wdata),
@@ -491,17 +516,18 @@ module inter_mv_derive
     .rvalid (odd_rvalid)
   );
 
-  // Fill the strip as the reads return, both banks together
+  // Fill the strip as the reads return, both banks together. The slot is
+  // one-hot, so that each strip entry's enable is a single gate.
   always_ff @(posedge clk) begin
     if (accept && new_lcu)
-      seq_return_q <= 3'd0;
+      return_slot_q <= 6'd1;
     else if (even_rvalid)
-      seq_return_q <= seq_return_q + 3'd1;
+      return_slot_q <= return_slot_q << 1;
   end
 
   for (genvar j = 0; j < 5; j++) begin : g_strip
     always_ff @(posedge clk) begin
-      if (even_rvalid && seq_return_q == 3'(j)) begin
+      if (even_rvalid && return_slot_q[j]) begin
         strip_q[2 * j + 1] <= even_rdata[69:0];
         strip_q[2 * j]     <= odd_rdata[69:0];
       end
@@ -1235,9 +1261,14 @@ module inter_mv_derive
   logic [3:0]  below_plus;
   logic [7:0]  column_hit;
   logic [7:0]  row_hit;
+  logic [13:0] diagonal_write_q;
+  logic [7:0]  column_write_q;
+  logic [7:0]  row_write_q;
+  logic        height_clear_q;
 
   // The spatial predictors of a direct PU read the store before its first
-  // quarter writes it
+  // quarter writes it. Once started, the update runs its three steps
+  // through, since nothing makes the store busy again before the PU retires.
   assign updating = active_q & results_q & ~seq_busy & ~update_done_q
                     & (~direct_b_q | ~first_q | fallback_ready_q);
 
@@ -1265,21 +1296,21 @@ module inter_mv_derive
   assign column_hit   = (8'hFF << pos_x) & ~(8'hFF << right_x);
   assign row_hit      = (8'hFF << pos_y) & ~(8'hFF << below_y);
   assign corner_right = (pos_y != 3'd0) & ~right_x[3] & (height_q[right_x[2:0]] >= {1'b0, pos_y});
-  assign corner_below = ~below_y[3] & ((pos_x == 3'd0) | (height_q[pos_x - 3'd1] >= below_plus));
+  // The heights of a new LCU are cleared in the cycle after intake, in
+  // which an intra PU can already take step 0, so they read as zero then
+  assign corner_below = ~below_y[3] & ((pos_x == 3'd0) | (~height_clear_q & (height_q[pos_x - 3'd1] >= below_plus)));
   assign diagonal_right   = right_x + 4'd7 - {1'b0, pos_y};
   assign diagonal_below   = {1'b0, pos_x} + 4'd7 - below_y;
 
   // Share the read port between the LCU start, the update and the issue,
   // which never overlap. The entry is chosen a cycle ahead from the next
   // state of its user, and intake comes last, so that the select register
-  // sees accept through a single multiplexer.
-  logic [5:0]  accept_index;
+  // sees accept through a single multiplexer. The update reads the row
+  // entry in step 1 and the column entry in step 2.
   logic        writing_next;
   logic [2:0]  column_next;
   logic [1:0]  step_next;
   logic [5:0]  held_index;
-
-  assign accept_index = (started_q & new_lcu) ? BASE_COLUMN : BASE_COLUMN + {2'd0, head_right} - 6'd1;
 
   assign writing_next = ((seq_q == SEQ_WRITE) & (seq_column_q != seq_last_column_q))
                         | ((seq_q == SEQ_READ) & (seq_read_q == 3'd4) & seq_hold_q);
@@ -1291,7 +1322,7 @@ module inter_mv_derive
       held_index = BASE_COLUMN + {3'd0, column_next};
     else if (issuing_q)
       held_index = issue_index;
-    else if (step_next == 2'd0)
+    else if (step_next == 2'd2)
       held_index = BASE_COLUMN + {2'd0, right_x} - 6'd1;
     else
       held_index = {2'd0, below_y} - 6'd1;
@@ -1299,32 +1330,48 @@ module inter_mv_derive
 
   always_ff @(posedge clk) begin
     if (accept)
-      port_select_q <= 40'd1 << accept_index;
+      port_select_q <= 40'd1 << BASE_COLUMN;
     else
       port_select_q <= 40'd1 << held_index;
   end
 
+  // Set the write enables of the store one step ahead, because its clock
+  // gates sit by the store, far from this control
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      diagonal_write_q <= '0;
+      column_write_q   <= '0;
+      row_write_q      <= '0;
+      height_clear_q   <= 1'b0;
+    end else begin
+      for (int i = 0; i < 14; i++)
+        diagonal_write_q[i] <= (updating & (update_step_q == 2'd0) & corner_below & (diagonal_below == 4'(i)))
+                             | (updating & (update_step_q == 2'd1) & corner_right & (diagonal_right == 4'(i)));
+      column_write_q <= {8{updating & (update_step_q == 2'd1)}} & column_hit;
+      row_write_q    <= {8{updating & (update_step_q == 2'd1)}} & row_hit;
+      height_clear_q <= accept & new_lcu;
+    end
+  end
+
   for (genvar i = 0; i < 14; i++) begin : g_diagonal
     always_ff @(posedge clk) begin
-      if (updating && update_step_q == 2'd0 && corner_right && diagonal_right == 4'(i))
-        diagonal_q[i] <= port_entry;
-      if (updating && update_step_q == 2'd1 && corner_below && diagonal_below == 4'(i))
+      if (diagonal_write_q[i])
         diagonal_q[i] <= port_entry;
     end
   end
 
   for (genvar i = 0; i < 8; i++) begin : g_field
     always_ff @(posedge clk) begin
-      if (updating && update_step_q == 2'd2 && column_hit[i])
+      if (column_write_q[i])
         column_last_q[i] <= motion;
-      if (updating && update_step_q == 2'd2 && row_hit[i])
+      if (row_write_q[i])
         row_last_q[i] <= motion;
     end
 
     always_ff @(posedge clk) begin
-      if (accept && new_lcu)
+      if (height_clear_q)
         height_q[i] <= 4'd0;
-      else if (updating && update_step_q == 2'd2 && column_hit[i])
+      else if (column_write_q[i])
         height_q[i] <= below_y;
     end
   end
