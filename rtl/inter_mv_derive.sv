@@ -806,49 +806,69 @@ module inter_mv_derive
   // Every scaling is (operand * factor + correction) >> 14 on the signed
   // operand. The correction gives the magnitude rounding of the neighbor
   // rule, the temporal rule and, with the one's complement as operand, the
-  // negated results, without an adder after the shift.
-  function automatic logic [25:0] forward_correction(input logic [1:0] kind, input logic negative,
-                                                     input logic [23:0] scale, input logic [14:0] recip);
+  // negated results, without an adder after the shift. It enters the lane
+  // as three rows (the factor, the reciprocal or its complement, and a
+  // constant), so that no adder precedes the lane's carry-save tree.
+  localparam logic [40:0] ROUND_HALF = 41'd8192;
+  localparam logic [40:0] ROUND_DOWN = 41'd8191;
+  localparam logic [40:0] MINUS_ONE  = '1;
+  localparam logic [40:0] OVER_ONE   = 41'd16385;
+
+  function automatic logic [2:0][40:0] forward_rows(input logic [1:0] kind, input logic negative,
+                                                    input logic [23:0] scale, input logic [14:0] recip);
+    logic [2:0][40:0] rows;
+    rows = '0;
     case (kind)
-      KIND_NEIGHBOR: return 26'd8192 - 26'(negative);
-      KIND_ROUND:    return 26'd8192;
-      KIND_MIRROR:   return 26'(scale) + 26'd8191;
-      default:       return negative ? 26'd16384 - 26'(recip) : 26'(recip) - 26'd1;
+      KIND_NEIGHBOR: rows[2] = negative ? ROUND_DOWN : ROUND_HALF;
+      KIND_ROUND:    rows[2] = ROUND_HALF;
+      KIND_MIRROR: begin
+        rows[0] = {17'd0, scale};
+        rows[2] = ROUND_DOWN;
+      end
+      default: begin
+        rows[1] = negative ? {26'h3FF_FFFF, ~recip} : {26'd0, recip};
+        rows[2] = negative ? OVER_ONE : MINUS_ONE;
+      end
     endcase
+    return rows;
   endfunction
 
-  function automatic logic [25:0] backward_correction(input logic negative, input logic [23:0] scale,
-                                                      input logic [14:0] recip);
-    return negative ? 26'(scale) + 26'(recip) - 26'd1 : 26'(scale) - 26'(recip) + 26'd16384;
+  function automatic logic [2:0][40:0] backward_rows(input logic negative, input logic [23:0] scale,
+                                                     input logic [14:0] recip);
+    logic [2:0][40:0] rows;
+    rows[0] = {17'd0, scale};
+    rows[1] = negative ? {26'd0, recip} : {26'h3FF_FFFF, ~recip};
+    rows[2] = negative ? MINUS_ONE : OVER_ONE;
+    return rows;
   endfunction
 
   // Scaling lanes: 0 and 1 serve every scaling, 2 and 3 the backward
   // vector of a B-picture direct PU
-  logic [15:0] lane_operand    [4];
-  logic [23:0] lane_factor     [4];
-  logic [25:0] lane_correction [4];
-  logic [15:0] scaled          [4];
+  logic [15:0]      lane_operand [4];
+  logic [23:0]      lane_factor  [4];
+  logic [2:0][40:0] lane_addend  [4];
+  logic [15:0]      scaled       [4];
 
-  assign lane_operand[0]    = f_mx_q;
-  assign lane_operand[1]    = f_my_q;
-  assign lane_operand[2]    = ~f_mx_q;
-  assign lane_operand[3]    = ~f_my_q;
-  assign lane_factor[0]     = f_factor_q;
-  assign lane_factor[1]     = f_factor_q;
-  assign lane_factor[2]     = f_factor_backward_q;
-  assign lane_factor[3]     = f_factor_backward_q;
-  assign lane_correction[0] = forward_correction(f_kind_q, f_mx_q[15], f_factor_q, f_recip_q);
-  assign lane_correction[1] = forward_correction(f_kind_q, f_my_q[15], f_factor_q, f_recip_q);
-  assign lane_correction[2] = backward_correction(f_mx_q[15], f_factor_backward_q, f_recip_q);
-  assign lane_correction[3] = backward_correction(f_my_q[15], f_factor_backward_q, f_recip_q);
+  assign lane_operand[0] = f_mx_q;
+  assign lane_operand[1] = f_my_q;
+  assign lane_operand[2] = ~f_mx_q;
+  assign lane_operand[3] = ~f_my_q;
+  assign lane_factor[0]  = f_factor_q;
+  assign lane_factor[1]  = f_factor_q;
+  assign lane_factor[2]  = f_factor_backward_q;
+  assign lane_factor[3]  = f_factor_backward_q;
+  assign lane_addend[0]  = forward_rows(f_kind_q, f_mx_q[15], f_factor_q, f_recip_q);
+  assign lane_addend[1]  = forward_rows(f_kind_q, f_my_q[15], f_factor_q, f_recip_q);
+  assign lane_addend[2]  = backward_rows(f_mx_q[15], f_factor_backward_q, f_recip_q);
+  assign lane_addend[3]  = backward_rows(f_my_q[15], f_factor_backward_q, f_recip_q);
 
   for (genvar k = 0; k < 4; k++) begin : g_lane
     inter_mv_scale u_scale (
-      .clk        (clk),
-      .operand    (lane_operand[k]),
-      .factor     (lane_factor[k]),
-      .correction (lane_correction[k]),
-      .scaled     (scaled[k])
+      .clk     (clk),
+      .operand (lane_operand[k]),
+      .factor  (lane_factor[k]),
+      .addend  (lane_addend[k]),
+      .scaled  (scaled[k])
     );
   end
 

@@ -1,42 +1,60 @@
 // Two-stage vector scaling lane
 module inter_mv_scale (
-  input  logic        clk,
-  input  logic [15:0] operand,
-  input  logic [23:0] factor,
-  input  logic [25:0] correction,
-  output logic [15:0] scaled
+  input  logic             clk,
+  input  logic [15:0]      operand,
+  input  logic [23:0]      factor,
+  input  logic [2:0][40:0] addend,
+  output logic [15:0]      scaled
 );
 
-  logic signed [15:0] operand_signed;
-  logic signed [8:0]  factor_byte [3];
-  logic signed [24:0] partial_q   [3];
-  logic signed [25:0] correction_q;
-  // The 14 fraction bits of the sum are dropped
+  localparam int ROWS = 28;
+
+  // Row j carries the operand's sign bit inverted, which adds 2**(15 + j);
+  // this constant takes the sum of those off again, modulo 2**41
+  localparam logic [40:0] SIGN_OFFSET = 41'h180_0000_8000;
+
+  logic [ROWS-1:0][40:0] rows;
+  logic [40:0]           tree_sum;
+  logic [40:0]           tree_carry;
+  logic [40:0]           sum_q;
+  logic [40:0]           carry_q;
+  // The 14 fraction bits of the total are dropped
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [40:0] sum;
+  logic [40:0]           total;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [26:0] shifted;
-  logic               over;
-  logic               under;
+  logic signed [26:0]    shifted;
+  logic                  over;
+  logic                  under;
 
-  // Form three 16x8 partial products of the signed operand
-  assign operand_signed = operand;
-
-  for (genvar k = 0; k < 3; k++) begin : g_partial
-    assign factor_byte[k] = {1'b0, factor[8 * k +: 8]};
-
-    always_ff @(posedge clk) begin
-      partial_q[k] <= operand_signed * factor_byte[k];
-    end
+  // Form the partial products of the signed operand
+  for (genvar j = 0; j < 24; j++) begin : g_row
+    assign rows[j] = {25'd0, ~(operand[15] & factor[j]), operand[14:0] & {15{factor[j]}}} << j;
   end
+
+  assign rows[24] = SIGN_OFFSET;
+
+  for (genvar k = 0; k < 3; k++) begin : g_addend
+    assign rows[25 + k] = addend[k];
+  end
+
+  // Reduce the rows to a sum and a carry word
+  inter_csa_tree #(
+    .N (ROWS),
+    .W (41)
+  ) u_tree (
+    .operands (rows),
+    .sum      (tree_sum),
+    .carry    (tree_carry)
+  );
 
   always_ff @(posedge clk) begin
-    correction_q <= correction;
+    sum_q   <= tree_sum;
+    carry_q <= tree_carry;
   end
 
-  // Add the partials and the correction, drop 14 fraction bits and clip
-  assign sum = (41'(partial_q[2]) <<< 16) + (41'(partial_q[1]) <<< 8) + 41'(partial_q[0]) + 41'(correction_q);
-  assign shifted = sum[40:14];
+  // Add the two words, drop 14 fraction bits and clip
+  assign total   = sum_q + carry_q;
+  assign shifted = total[40:14];
   assign over    = shifted > 27'sd32767;
   assign under   = shifted < -27'sd32768;
 
