@@ -1065,15 +1065,13 @@ module inter_mv_derive
   logic        use_fallback;
   logic        fallback_ready_q;
   logic        waiting_q;
+  logic        take_scaled_q;
+  logic        take_fallback;
   logic        direct_load;
   logic [15:0] fallback0_x_q;
   logic [15:0] fallback0_y_q;
   logic [15:0] fallback1_x_q;
   logic [15:0] fallback1_y_q;
-  logic [15:0] direct0_x;
-  logic [15:0] direct0_y;
-  logic [15:0] direct1_x;
-  logic [15:0] direct1_y;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1116,7 +1114,18 @@ module inter_mv_derive
   // A B-picture direct PU whose collocated block has no motion takes the
   // spatial predictors, and waits for them when they are still running
   assign use_fallback = direct_b_q & ~col_valid_q;
-  assign direct_load  = (d5_q | waiting_q) & (~use_fallback | fallback_ready_q);
+
+  // Register the choice of the lanes in C4, so that the scaled vectors
+  // pass a single multiplexer into the result and block registers in C5
+  always_ff @(posedge clk) begin
+    if (rst)
+      take_scaled_q <= 1'b0;
+    else
+      take_scaled_q <= d4_q & ~use_fallback;
+  end
+
+  assign take_fallback = (d5_q | waiting_q) & use_fallback & fallback_ready_q;
+  assign direct_load   = take_scaled_q | take_fallback;
 
   always_ff @(posedge clk) begin
     if (rst || accept)
@@ -1127,16 +1136,14 @@ module inter_mv_derive
       waiting_q <= 1'b0;
   end
 
-  assign direct0_x = use_fallback ? fallback0_x_q : scaled[0];
-  assign direct0_y = use_fallback ? fallback0_y_q : scaled[1];
-  assign direct1_x = use_fallback ? fallback1_x_q : scaled[2];
-  assign direct1_y = use_fallback ? fallback1_y_q : scaled[3];
-
   // Results, from the spatial stages or from the direct path
   always_ff @(posedge clk) begin
-    if (direct_load) begin
-      result0_x_q <= direct0_x;
-      result0_y_q <= direct0_y;
+    if (take_scaled_q) begin
+      result0_x_q <= scaled[0];
+      result0_y_q <= scaled[1];
+    end else if (take_fallback) begin
+      result0_x_q <= fallback0_x_q;
+      result0_y_q <= fallback0_y_q;
     end else if (add_go_q && !add_job_q && !direct_q) begin
       result0_x_q <= sum_x;
       result0_y_q <= sum_y;
@@ -1144,9 +1151,12 @@ module inter_mv_derive
   end
 
   always_ff @(posedge clk) begin
-    if (direct_load) begin
-      result1_x_q <= direct1_x;
-      result1_y_q <= direct1_y;
+    if (take_scaled_q) begin
+      result1_x_q <= scaled[2];
+      result1_y_q <= scaled[3];
+    end else if (take_fallback) begin
+      result1_x_q <= fallback1_x_q;
+      result1_y_q <= fallback1_y_q;
     end else if (s1_valid_q && s1_second_q) begin
       result1_x_q <= scaled[0];
       result1_y_q <= scaled[1];
@@ -1215,11 +1225,11 @@ module inter_mv_derive
       blk.hlog        <= cmd_q.hlog;
       blk.bi          <= two_q;
       blk.hyp0.refbuf <= refmap_table[word0_list][word0_ref];
-      blk.hyp0.mvx    <= direct_load ? direct0_x : result0_x_q;
-      blk.hyp0.mvy    <= direct_load ? direct0_y : result0_y_q;
+      blk.hyp0.mvx    <= take_scaled_q ? scaled[0] : (take_fallback ? fallback0_x_q : result0_x_q);
+      blk.hyp0.mvy    <= take_scaled_q ? scaled[1] : (take_fallback ? fallback0_y_q : result0_y_q);
       blk.hyp1.refbuf <= refmap_table[word1_list][word1_ref];
-      blk.hyp1.mvx    <= direct_load ? direct1_x : result1_x_q;
-      blk.hyp1.mvy    <= direct_load ? direct1_y : result1_y_q;
+      blk.hyp1.mvx    <= take_scaled_q ? scaled[2] : (take_fallback ? fallback1_x_q : result1_x_q);
+      blk.hyp1.mvy    <= take_scaled_q ? scaled[3] : (take_fallback ? fallback1_y_q : result1_y_q);
     end
   end
 
