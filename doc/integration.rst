@@ -491,10 +491,10 @@ low, for at least three cycles. The block enters reset on the second rising
 edge after the pin falls.
 
 At power-on both resets must be low, and ``rst_n`` must stay low until
-``apb_rst_n`` has been low for at least three rising edges of ``apb_clk``.
-The commit request register powers up in any state, and a core that leaves
-reset before the APB side has cleared it takes the power-up request as a
-commit: ``pu_ready`` rises with no ``CTRL`` write, and the collocated
+``apb_rst_n`` has been low for at least five rising edges of ``apb_clk``.
+The commit request and open registers power up in any state, and a core
+that leaves reset before the APB side has cleared them takes the power-up
+request as a commit: ``pu_ready`` rises with no ``CTRL`` write, and the collocated
 prefetch reads from the power-up ``COL_BASE``. After power-on, either pin may
 be asserted alone at any time.
 

@@ -50,9 +50,11 @@ same cycle, because the fabric's side of the link is reset by the same pin
 and AXI wants the valid outputs low while ARESETn is low.
 
 At power-on both resets must be low, and ``rst_n`` must stay low until
-``apb_rst_n`` has been low for at least three rising edges of ``apb_clk``.
-The commit request register powers up in any state and is cleared only by
-the synchronized APB reset, two ``apb_clk`` edges after the pin falls. A
+``apb_rst_n`` has been low for at least five rising edges of ``apb_clk``.
+The commit request and open registers power up in any state and are cleared
+only by the synchronized APB reset, on the third ``apb_clk`` edge after the
+pin falls, or the fourth when the synchronizer resolves late, and the
+core's synchronizers need one more edge to see them low. A
 core that left reset before that would take a power-up request as a commit
 of the power-up configuration registers and raise ``pu_ready`` without any
 commit having been written.

@@ -35,16 +35,20 @@ chroma sample interpolation, and bi-prediction. The rules below were
 compared with the standard's public conforming decoders davs2 and uavs2d,
 which agree on each of them: neighbor availability and the replacement of C
 by D, the predictor with its rectangular-PU and single-candidate rules, every
-scaling with its rounding and saturation, P-picture skip, B-picture temporal
+scaling with its rounding, P-picture skip, B-picture temporal
 direct and its fallback on an intra collocated block, the second vectors of
 the symmetric and dual-hypothesis modes, and luma and chroma interpolation at
-10 bits. The bi-prediction average was compared with davs2.
+10 bits. The bi-prediction average was compared with davs2. A scaled vector
+beyond 16 bits saturates, as in uavs2d, where davs2 wraps it. A conforming
+stream never reaches that range.
 
 The block covers the modes of the PU format. The standard's tools that this
 format does not carry are outside it: field coding, progressive vector
 resolution (PMVR), background and S pictures, the spatial skip and direct
-modes of B and F pictures, weighted skip and DMH. A stream from a sequence
-that enables one of them gives other vectors than the standard's.
+modes of B and F pictures, weighted skip and DMH, pictures of more than one
+slice (the block takes every neighbor inside the picture as available),
+asymmetric partitions and PUs smaller than 8x8. A stream that uses one of
+them gives other vectors than the standard's.
 
 Notation: ``>>`` is an arithmetic shift, ``/`` on two non-negative integers
 is integer division, ``sign(m)`` is -1 for *m* < 0 and +1 otherwise,
@@ -452,7 +456,7 @@ new count into ``STATUS`` only when two successive synchronized samples
 agree. Each of those values lasts one ``clk`` cycle, and all of them
 together less than one ``apb_clk`` cycle, so none can be sampled twice, and
 ``STATUS`` shows the old count until it shows 0. A count that stands for
-two ``apb_clk`` cycles or more is always shown. A shorter one, which only a
+more than two ``apb_clk`` cycles is always shown. A shorter one, which only a
 picture of a few PUs can give, may be skipped, and ``STATUS`` then goes
 straight to the next count.
 
@@ -506,6 +510,8 @@ stages above. Each later quarter reads its own collocated entry, is taken
 once the block register of the one before has been emptied and its vector
 words and motion update are done, and loads its block at the end of its
 own C5, with the fallback of the first quarter if its entry is not valid.
+The first quarter's motion update waits for the fallback, so a later quarter
+always finds it in place, and the scaling lanes are free by then.
 
 A miss found at C7 is queued at C8, wins the AR arbitration at C9 (ID 0 and
 1 come before ID 2) and is in the ``axi_arvalid`` register at C10. Seen at
@@ -663,12 +669,10 @@ and horizontal-pass SRAMs can feed. The RTL takes ``LANES`` from 2 to 4. At
 because each 64-bit word holds four samples.
 
 A 32x32 bi-predicted unit whose vectors have non-zero fractions in both
-directions has a 39-row window per hypothesis, more than the 32 rows that the
-cache holds per hypothesis, so its lower tiles refetch some lines in each
-hypothesis. Chroma refetches too, because the unit's window of 19 x 19 pairs
-is larger than the 16 x 16 pairs held per hypothesis. At best a 32x32
-bi-predicted unit refetches 24 luma and 36 chroma lines, 336 beats. This
-costs throughput on large blocks only.
+directions has a window of 39 x 39 samples and 19 x 19 pairs per hypothesis.
+The chroma window is larger than the 16 x 16 pairs held per hypothesis, so
+its lower tiles refetch some chroma lines. This costs throughput on large
+blocks only (the bench's ``large`` run gives the figure).
 
 A symmetric block's second vector mirrors the first, so its two windows move
 apart from block to block and cannot stay resident. A dual-hypothesis block
