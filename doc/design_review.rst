@@ -342,3 +342,91 @@ the README's table of open items.
        with its own BUFx12f (``cts: clk has 2796 leaf drivers ... 13 at
        SRAMs``).
      - run R4 clock tree log
+   * - DR37
+     - Change to the AVS2 rules (the commit open register): both the open
+       register and the core's acknowledge power up at 1, and ``apb_rst_n``
+       falls in the setup window of an ``apb_clk`` edge, so the open
+       register clears on the fourth edge. A core released after three
+       edges still sees the commit open while it holds none, takes the
+       power-up registers and raises ``pu_ready``.
+     - serious
+     - At power-on ``rst_n`` stays low until ``apb_rst_n`` has been low for
+       five ``apb_clk`` edges (interface and integration notes).
+     - every run's power-on sequence (five or more edges)
+   * - DR38
+     - Change to the AVS2 rules: a 32x32 B-picture direct PU whose first
+       quarter has a valid collocated entry and whose second has none. The
+       plan did not say whether the second quarter waits for the fallback
+       predictors or how it shares the scaling lanes with them.
+     - serious
+     - The first quarter's motion update waits for the fallback, so every
+       later quarter is taken after it is in place and the lanes are free.
+       Stated in the specification.
+     - probe of ten quartered PUs (every mix of valid and intra entries,
+       cold and warm cache) on the RTL, all vector words and beats equal
+       to the model's; not yet a bench segment
+   * - DR39
+     - Change to the AVS2 rules: a B-picture direct PU on an intra
+       collocated block takes the spatial predictors and reaches its first
+       lookup in C17, outside the 8 cycles that the requirements set for a
+       temporal-direct PU. The standard derives it inside its temporal
+       direct process.
+     - serious
+     - Open. The predictors need the neighbor stages and six scalings per
+       list on four shared lanes. Meeting 8 cycles needs per-picture
+       factors at the commit and more lanes. Listed in the README.
+     - ``direct`` (times the fallback PU against its own bound)
+   * - DR40
+     - Change to the AVS2 rules: a B picture of two slices. The standard
+       takes the neighbors above the slice's first LCU row as unavailable,
+       the plan as available, so a PU there gets another predictor.
+     - serious
+     - The PU format carries no slice boundary. Pictures of one slice,
+       asymmetric partitions and PUs smaller than 8x8 are stated as outside
+       the block, with the standard's other tools that the format lacks.
+     - specification, Function
+   * - DR41
+     - Change to the AVS2 rules: in four-state simulation the Gray count has
+       no reset, so its step logic could keep it unknown after power-on.
+     - minor
+     - Not the case: in reset each bit clears once every bit below it is
+       clear, which settles from unknown bits too. The four-state run shows
+       the count known after reset.
+     - ``make four-state``
+   * - DR42
+     - Change to the AVS2 rules: the 16 x 24-bit lanes and the factor
+       multipliers add about 4,900 cells, and the utilization at the fixed
+       outline is not checked again.
+     - serious
+     - The placed utilization is measured again on the new RTL (54.4% in
+       the first probe, over the 52% of the first freeze), see the README.
+     - flow probe and run R13, ``make utilization``
+   * - DR43
+     - Change to the AVS2 rules: the 32x32 refetch figure (24 luma and 36
+       chroma lines) does not follow from the cache index. Within a
+       hypothesis no luma line is refetched.
+     - minor
+     - The figure is withdrawn. The specification says only that chroma
+       refetches, and the bench's ``large`` run gives the unit's time.
+     - ``large``
+   * - DR44
+     - Change to the AVS2 rules: the claim that saturation agrees with the
+       standard's decoders. davs2 wraps a scaled vector beyond 16 bits.
+     - minor
+     - The block saturates, as uavs2d does. The specification says so. No
+       conforming stream reaches that range.
+     - ``modes`` (saturated vectors)
+   * - DR45
+     - Change to the AVS2 rules: the scaling lanes' operand format and the
+       rounding constant of each rule are not stated, and m = -32768 is not
+       named as a test.
+     - minor
+     - The rules are exact in the model, and the bench compares every vector
+       word. The lane's form is an implementation choice of the RTL.
+     - ``modes``, ``direct``
+   * - DR46
+     - Change to the AVS2 rules: "a count that stands for two ``apb_clk``
+       cycles or more is always shown" fails at exactly two cycles.
+     - minor
+     - Corrected to more than two cycles.
+     - ``core_reset``
