@@ -2,8 +2,8 @@ Verification
 ============
 
 The top-level testbench ``inter_tb`` checks ``inter`` at its ports. Only the
-build of ``make bench`` adds two checks inside the design (see "Checks
-inside the design" below). The testbench instantiates the design once, as
+build of ``make bench`` adds checks inside the design (see "Checks inside
+the design" below). The testbench instantiates the design once, as
 ``dut``, with its default parameters. It drives PUs and an APB program taken
 from case files, serves the AXI reads from a memory model, and compares every
 prediction beat and vector word with the outputs that the Python reference
@@ -33,8 +33,12 @@ Structure
        checks of the APB slave outputs.
    * - ``tb/inter_mv_derive_checks.svh``
      - Assertions bound into ``inter_mv_derive`` (module
-       ``inter_mv_derive_checks``), included by ``tb/inter_tb.sv`` when
+       ``inter_mv_derive_checks``) and into ``inter`` (module
+       ``inter_direct_lookup_checks``), included by ``tb/inter_tb.sv`` when
        ``BIND_CHECKS`` is defined.
+   * - ``tb/inter_config_checks.svh``
+     - Assertions bound into ``inter_config`` (module
+       ``inter_config_checks``), included in the same way.
    * - ``tb/tb.mk``
      - Make targets ``bench`` and ``bench-one``.
 
@@ -51,9 +55,10 @@ Running the bench
 per run with its run time and verdict, followed by any figure that the run
 printed. The log of each run is kept as ``build/tb/<run>.log``. To repeat one
 run, use ``make bench-one TEST=<run>``, and add plusargs with
-``TB_ARGS="+seed=7"``. The longest runs, ``stalls`` and ``commit``, take about
-32,000 and 28,000 ``clk`` cycles, and the twelve runs together take about
-3.5 s of simulation.
+``TB_ARGS="+seed=7"``. The longest run, ``core_reset``, takes about 202,000
+``clk`` cycles and 3.3 s, most of it in its sweep of core resets, the others
+at most about 37,000 cycles, and the twelve runs together take about 7 s of
+simulation.
 
 .. list-table:: Plusargs
    :header-rows: 1
@@ -472,16 +477,40 @@ cycle. The assertion ``a_port_select_onehot`` checks this at every ``clk``
 edge from the first core reset on, except while the core is in reset. A
 failure prints ``BENCH FAIL`` with the select value and ends the run.
 
-The assertion is bound to ``inter_mv_derive``. It and the Gray count check are
-compiled only when ``BIND_CHECKS`` is defined, which ``make bench`` does. A
-sign-off bench may not reach inside the design, so the sign-off run builds the
-bench without them. Its runs on the netlists would not need them either,
-because the flat netlists hold no ``inter_mv_derive``.
-
 The assertion was seen to fail on a copy of the RTL whose select also set the
 next entry whenever a strip entry was read. All twelve runs failed at the
 first strip read (1,670.5 ns into ``workload``). Without the assertion, only
 ``edges`` and ``wide`` fail on that copy, through wrong output data.
+
+The other bound checks hold the pipeline and the commit handshake to
+:doc:`specification`:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Holds
+   * - ``a_direct_block_in_c6`` (``inter_mv_derive``)
+     - A direct PU whose collocated read is in C1 loads the block register
+       by C6, unless it is a B-picture PU that waits for its spatial
+       predictors.
+   * - ``inter_direct_lookup_checks`` (``inter``)
+     - A temporal direct PU taken by an idle block, P-picture skip PUs
+       included, looks up by C7.
+   * - ``a_gray_one_bit`` (``inter_config``)
+     - The Gray picture count changes by one bit per edge at most, in reset
+       too. It watches the same register as the hierarchical check above.
+   * - ``a_ack_held`` (``inter_config``)
+     - The acknowledge falls only while the core holds a commit or the APB
+       side has closed it.
+   * - ``a_one_commit_per_picture`` (``inter_config``)
+     - No commit is taken while the last commit's picture has not started.
+
+These checks and the Gray count check are compiled only when
+``BIND_CHECKS`` is defined, which ``make bench`` does. A sign-off bench may
+not reach inside the design, so the sign-off run builds the bench without
+them. Its runs on the netlists would not need them either, because the flat
+netlists hold none of these modules.
 
 Runs
 ----
@@ -1064,6 +1093,11 @@ clears in one edge. They were seen to fail on a copy of the present RTL whose
 APB side shows every synchronized sample of the stepped Gray count instead
 of waiting for two that agree: at 8 or 9 of the 144 resets, over three seeds,
 a read showed a count that never was (7 where the count had been 5).
+
+On the present RTL every run passes. No reset of the sweep loses its commit,
+no ``clk`` edge changes the Gray count by more than one bit, and the timed PUs
+of ``seg2`` of ``direct`` raise ``axi_arvalid`` on the 10th edge, or the 20th
+for the B-picture direct PU without collocated motion.
 
 Cache scenarios
 ---------------
