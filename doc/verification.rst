@@ -1020,7 +1020,9 @@ Commit and core reset sweep
 ``seg3`` of ``core_reset`` is a run of P pictures 64x64, each with a forward
 and a skip 16x16 PU, started by a 0x08 operation. ``rst_n`` falls 0 to 15 ns
 after the ``CTRL`` write completes, in steps of about 105 ps over the 144
-resets, and stays low 3 to 20 ``clk`` cycles, each length eight times. The
+resets, and stays low 3 to 20 ``clk`` cycles, each length eight times. A
+fall that would come within 50 ps of a rising ``clk`` edge is moved 100 ps
+later, because the bench's own samples at that edge would race it. The
 core has usually taken the commit before the fall, and its acknowledge may
 be on its way to the APB side, which still holds the request. After each
 reset the core must take the commit again and raise ``pu_ready`` within

@@ -1499,7 +1499,13 @@ module inter_tb;
     commit_open = 1'b1;
     fork
       begin
+        real phase;
         #(delay);
+
+        // Keep the fall off the rising clk edge, where the bench's own samples would race the reset.
+        phase = $realtime - period_ns / 2.0;
+        phase = phase - period_ns * $floor(phase / period_ns);
+        if (phase < 0.05 || phase > period_ns - 0.05) #0.1;
         rst_n = 1'b0;
         repeat (length) @(posedge clk);
         #(period_ns * 0.65);
