@@ -514,7 +514,7 @@ def test_hidden_motion_needs_intra_between(between, hidden):
     segment = gen_cases.Segment(cfg.col_base)
     pus = {
         (16, 48): (16, m.FORWARD, dict(mv0=(100, 60))),
-        (16, 128): (16, m.SKIP, {}),
+        (16, 128): (16, m.FORWARD, {}),
     }
     if between != m.INTRA:
         pus[(16, 112)] = (16, between, dict(mv0=(0, 0)))
