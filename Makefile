@@ -58,6 +58,11 @@ signoff: $(FLOW_RESULTS)/6_final.gds
 clean:
 	rm -rf build/*
 
+# Block time of dual-hypothesis and symmetric blocks, by variant
+.PHONY: block-time
+block-time: $(TB_BINARY)
+	$(PYTHON) scripts/block_time.py
+
 # Four-state reset simulation of the RTL
 .PHONY: four-state
 four-state:
