@@ -1256,8 +1256,8 @@ through:
      - The exact count at the end of ``seg1`` (34) has Gray bit 5 set.
    * - The D entry of diagonal 10 written in the wrong update step
      - ``modes`` ``seg1``
-     - The lower PUs of the CUs at (32, 0) and (48, 16) get another D, and
-       the median no longer picks D.
+     - The lower PUs of the CUs at (32, 0) and (48, 16) get another D, so
+       their predictors differ.
    * - The PU FIFO count kept over a core reset
      - ``core_reset`` ``seg1``
      - The reset comes with the PU FIFO full. The count stays at the FIFO's
