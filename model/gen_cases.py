@@ -1799,7 +1799,9 @@ def case_direct(rng):
         burst_segment(temporal, 8, (8, -4), (3, None)),
         burst_segment(temporal, 16, (-3, -11), (21, None)),
     ]
-    return [segment, late, temporal] + bursts, records + late_records + temporal_records
+    quartered, quartered_records = quartered_segment(rng, bursts[-1], 6)
+    segments = [segment, late, temporal] + bursts + [quartered]
+    return segments, records + late_records + temporal_records + quartered_records
 
 
 def temporal_segment(rng, previous, index):
@@ -1867,6 +1869,94 @@ def temporal_segment(rng, previous, index):
     for pu_index, missing in tile_misses(segment):
         first_tiles.setdefault(pu_index, missing)
     assert all(sum(first_tiles[pu_index]) > 0 for pu_index in timed)
+    return segment, records
+
+
+def quartered_segment(rng, previous, index):
+    """B direct PUs of 32x32 whose quarters mix valid and intra collocated blocks, each sent into an idle block.
+    In a picture 64x32 it follows a forward and a backward PU, on a cold cache and on one that they warmed.
+    In a picture 64x128 it opens LCU row 1, so that its spatial predictors wait for the LCU start."""
+    col_base = plane_bases(44)[2]
+    segment = Segment(col_base, [], previous)
+    records = []
+    previous_fallback = None
+
+    def picture(height, pattern, at):
+        lcu = len(segment.col_entries) // 16
+        entries = [0] * (16 * ((height + 63) // 64))
+        first = (at[1] >> 6) * 16 + ((at[1] & 63) >> 4) * 4 + (at[0] >> 4)
+        for k, valid in zip((0, 1, 4, 5), pattern):
+            entries[first + k] = m.col_entry(rng.randint(-40, 40), rng.randint(-40, 40),
+                                             16384 // rng.choice(COL_DISTANCES), valid=valid)
+        segment.col_entries += entries
+        cfg = picture_config(64, height, 1, plane_bases(44, col_base + 128 * lcu), dist=[[2, 4, 6, 8], [4, 6, 2, 8]],
+                             refmap=[[0, 1, 2, 3], [1, 0, 3, 2]])
+        if segment.builders:
+            segment.apb.append(apb_wait(segment.pu_count))
+            segment.configure(cfg)
+        else:
+            segment.configure(cfg, full=True)
+        segment.apb.append(apb_commit())
+        return cfg
+
+    def fallback_of(parts, pattern):
+        return [tuple((h.mvx, h.mvy) for h in hyps) for (_, hyps), valid in zip(parts, pattern) if not valid][0]
+
+    def first_tiles(pu_index):
+        return [missing for k, missing in tile_misses(segment) if k == pu_index][:2]
+
+    for pattern in ((1, 0, 1, 0), (1, 0, 0, 0), (0, 1, 0, 1), (1, 1, 0, 1), (0, 0, 0, 0)):
+        for warm in (False, True):
+            cfg = picture(32, pattern, (32, 0))
+
+            # Warm the cache with the forward PU on luma lines 1 to 3 and the backward PU on chroma up to the
+            # right edge, both in buffer 0, list 0 index 0 of the direct PU
+            if warm:
+                forward = (129, rng.randint(-1, 1) * 4 + 1)
+                backward = (rng.randint(22, 30) * 4 + rng.randint(1, 3), rng.randint(-30, 30))
+            else:
+                forward = (rng.randint(-60, -20), rng.randint(-30, 30))
+                backward = (rng.randint(-120, -70), rng.randint(-30, 30))
+            builder = segment.picture(cfg, (2, 2))
+            builder.add(0, 0, 16, 32, m.FORWARD, 0, mv0=forward)
+            builder.add(16, 0, 16, 32, m.BACKWARD, 1, mv0=backward)
+            builder.add(32, 0, 32, 32, m.SKIP)
+            direct = segment.pu_count - 1
+            fallback = fallback_of(builder.parts[-1], pattern)
+
+            # A fallback left over from the last direct PU must give other vectors
+            assert fallback != previous_fallback
+            previous_fallback = fallback
+
+            # Time the first AR only on a cold cache, where the first window misses
+            hyp0, hyp1 = first_tiles(direct)
+            assert hyp1[0] > 0 and (hyp0[0] == 0) == warm, (pattern, warm, hyp0, hyp1)
+            if warm:
+                records.append(Record(PAUSED_PU, index, [direct],
+                                      f"segment {index}: PU {direct} waits until the block is idle, warm cache"))
+            else:
+                bound = DIRECT_EDGES if pattern[0] else FALLBACK_EDGES
+                records.append(Record(IDLE_PU, index, [direct, bound], f"segment {index}: PU {direct} sent into an "
+                                                                       f"idle block, first AR within {bound} edges"))
+
+    # Open LCU row 1 with the direct PU, whose neighbor reads then wait for the LCU start while its first
+    # quarter is already done. Bi PUs above give it B and C on both lists.
+    for pattern in ((1, 0, 1, 0), (1, 0, 0, 0), (1, 1, 0, 1)):
+        cfg = picture(128, pattern, (0, 64))
+
+        def vector():
+            return (rng.randint(-200, 200), rng.randint(-200, 200))
+
+        builder, indices = sparse_picture(segment, cfg, (2, 2), {
+            (0, 32): (32, m.BI, dict(ref0=1, ref1=1, mv0=vector(), mv1=vector())),
+            (32, 32): (32, m.BI, dict(ref0=0, ref1=0, mv0=vector(), mv1=vector())),
+            (0, 64): (32, m.SKIP, {}),
+        })
+        direct = indices[(0, 64)]
+        fallback = fallback_of(builder.parts[direct - (segment.pu_count - len(builder.pus))], pattern)
+        assert all(fallback[0]) and all(fallback[1])
+        records.append(Record(PAUSED_PU, index, [direct],
+                              f"segment {index}: PU {direct} waits until the block is idle, then opens LCU row 1"))
     return segment, records
 
 
