@@ -2260,14 +2260,16 @@ module inter_tb;
     configure_run();
     apply_timing(-1);
 
-    // power-on reset of both domains; the core stays in reset until the APB
-    // reset has seen three apb_clk edges, as the interface requires
+    // Reset both domains at power-on. The core stays in reset until the APB
+    // reset has seen five apb_clk edges, as the interface requires.
     #0.1;
     checks_on = 1'b1;
     rst_n = 1'b0;
     apb_rst_n = 1'b0;
-    repeat (16) @(posedge clk);
-    repeat (3) @(posedge apb_clk);
+    fork
+      repeat (16) @(posedge clk);
+      repeat (5) @(posedge apb_clk);
+    join
     @(posedge clk);
     #(period_ns * 0.65);
     rst_n = 1'b1;
