@@ -1350,7 +1350,8 @@ What is not checked
   workload figure is held to its limit by the sign-off goal
   ``bench_bi_block_cycles``.
 * The power-on sequence holds ``rst_n`` low until ``apb_rst_n`` has seen
-  three ``apb_clk`` edges, as the interface requires. A shorter core reset
+  five ``apb_clk`` edges, as the interface requires, and for at least 16
+  ``clk`` edges. A shorter core reset
   at power-on is not tried, because the block does not support it: from a
   start with the commit request set it fails (see the design review, DR31).
 * The RTL runs start from zero. From random starts
@@ -1515,10 +1516,10 @@ at 850 MHz and ``apb_clk`` at 100 MHz with its first rising edge at
    * - Phase
      - What the testbench does
    * - Reset
-     - Holds ``rst_n`` and ``apb_rst_n`` low for 4 ``apb_clk`` cycles.
+     - Holds ``rst_n`` and ``apb_rst_n`` low for 5 ``apb_clk`` cycles.
    * - Release
-     - Releases ``rst_n`` 0.7 ns after an ``apb_clk`` edge (33.9 ns), and
-       ``apb_rst_n`` 6 ns after the next ``apb_clk`` edge (49.2 ns).
+     - Releases ``rst_n`` 0.7 ns after an ``apb_clk`` edge (43.9 ns), and
+       ``apb_rst_n`` 6 ns after the next ``apb_clk`` edge (59.2 ns).
    * - Idle
      - Runs 2,000 ``clk`` cycles after the release. Three ``apb_clk`` cycles
        after the release it reads ``STATUS``, writes ``PIC_SIZE`` and reads
@@ -1539,15 +1540,15 @@ ten unknown samples, and ``FOUR_STATE PASS`` or ``FOUR_STATE FAIL``.
    * - ``pu_ready``, ``axi_arvalid``, ``axi_rready``, ``pred_valid``,
        ``mv_valid``
      - ``clk``
-     - 2,039
+     - 2,047
    * - ``apb_pready``, ``apb_pslverr``
      - ``apb_clk``
-     - 238
+     - 239
 
 On the current RTL the run passes. It was seen to fail on a copy of
 ``inter_fifo.sv`` without the reset of ``count``, given with
 ``--override <copy>``. With it, ``pred_valid``, ``mv_valid`` and
-``axi_rready`` were unknown from 37.6 ns on, three ``clk`` cycles after
+``axi_rready`` were unknown from 47.0 ns on, three ``clk`` cycles after
 ``rst_n`` was released, and the run ended with 8,033 unknown samples.
 
 What the four-state simulation does not check

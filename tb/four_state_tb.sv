@@ -5,7 +5,7 @@ module four_state_tb;
 
   localparam real CLK_HALF = 0.588;
   localparam real APB_HALF = 5.0;
-  localparam int  RESET_APB_CYCLES = 4;
+  localparam int  RESET_APB_CYCLES = 5;
   localparam int  RUN_CYCLES = 2000;
   localparam int  SETTLE_EDGES = 3;
 
