@@ -56,9 +56,9 @@ per run with its run time and verdict, followed by any figure that the run
 printed. The log of each run is kept as ``build/tb/<run>.log``. To repeat one
 run, use ``make bench-one TEST=<run>``, and add plusargs with
 ``TB_ARGS="+seed=7"``. The longest run, ``core_reset``, takes about 202,000
-``clk`` cycles and 3.3 s, most of it in its sweep of core resets, the others
-at most about 37,000 cycles, and the twelve runs together take about 7 s of
-simulation.
+``clk`` cycles and 3.3 s, most of it in its sweep of core resets, ``direct``
+about 72,000 cycles, the others at most about 37,000 cycles, and the twelve
+runs together take about 7 s of simulation.
 
 .. list-table:: Plusargs
    :header-rows: 1
@@ -579,9 +579,10 @@ Runs
    * - ``direct``
      - Temporal-direct PUs into an idle block with a cold cache. ``seg1``
        holds the last beat of a cold tile. ``seg2`` holds skip and direct
-       PUs at chosen inputs, and ``seg3`` to ``seg5`` one cold PU each.
-     - See "Direct run", "Cache scenarios", "Skip and direct cases" and
-       "Reads of one PU".
+       PUs at chosen inputs, ``seg3`` to ``seg5`` one cold PU each, and
+       ``seg6`` 32x32 direct PUs with valid and intra quarters.
+     - See "Direct run", "Cache scenarios", "Skip and direct cases", "Reads
+       of one PU" and "Quartered direct PUs".
    * - ``stalls``
      - A mix of modes under heavy back-pressure on every port. ``seg1`` and
        ``seg2`` return one cold tile's reads in two fixed orders. ``seg3``
@@ -648,8 +649,8 @@ rows.
 Direct run
 ~~~~~~~~~~
 
-The idle PU records of ``case.hex`` list the PUs of ``seg0`` and ``seg2`` to
-time, B-picture direct and P-picture skip PUs. The bench holds such
+The idle PU records of ``case.hex`` list the PUs of ``seg0``, ``seg2`` and
+``seg6`` to time, B-picture direct and P-picture skip PUs. The bench holds such
 a PU until the block is idle: every earlier prediction beat and vector word
 has been taken, no read is outstanding, no AR has been taken for 400 cycles
 (so the collocated prefetch has finished), the APB program is waiting or has
@@ -996,6 +997,62 @@ of that PU alone.
      - 16x16, (-3, -11), a luma window that spans 3 line columns and 7 line
        rows
      - 21 and 12
+
+Quartered direct PUs
+~~~~~~~~~~~~~~~~~~~~
+
+``seg6`` of ``direct`` holds thirteen B pictures, each after its own commit,
+with a 32x32 direct PU that the block derives in four quarters. A quarter
+whose collocated entry is not valid takes the spatial predictors of the
+whole PU, which the first quarter starts and which are ready only in C15.
+The segment checks that such a quarter waits for them, also when the
+quarter before it was temporal and done early.
+
+Ten pictures are 64x32, with a forward 16x32 PU at (0, 0), a backward 16x32
+PU at (16, 0) and the direct PU at (32, 0). Its quarters read LCU entries
+2, 3, 6 and 7, and each of the patterns below is given once on a cold cache
+and once on a cache where the two PUs before it have read the luma lines of
+its list 0 reference. The backward PU's vector changes from picture to
+picture, so a quarter that takes the predictors of the previous direct PU
+gets other vectors. The direct PU is sent into an idle block. On a cold
+cache it is timed as in "Direct run", against the 10th edge when its first
+quarter is temporal and the 20th otherwise.
+
+The last three pictures are 64x128, with the direct PU at (0, 64), where it
+opens LCU row 1 below two bi-predicted 32x32 PUs. Its neighbor reads wait
+for the LCU start, while its temporal first quarter is already done.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pictures
+     - Collocated entry of each quarter valid, in z-order
+   * - 64x32, cold and warm
+     - (1, 0, 1, 0), (1, 0, 0, 0), (0, 1, 0, 1), (1, 1, 0, 1), (0, 0, 0, 0)
+   * - 64x128, at the start of LCU row 1
+     - (1, 0, 1, 0), (1, 0, 0, 0), (1, 1, 0, 1)
+
+The segment passes on the present RTL. It was run with ``+error_limit=100000``
+on two copies of ``inter_mv_derive.sv``, on which the earlier segments of
+``direct`` fail too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Copy
+     - Result in ``seg6``
+   * - ``take_fallback`` without ``fallback_ready_q``
+     - 4 of 151 vector words wrong, 198 errors in all. In the four pictures
+       whose first quarter has no collocated motion, that quarter takes the
+       previous PU's list 1 predictor.
+   * - The first quarter's ``updating`` without the wait for the fallback
+     - 6 vector words wrong, 296 errors in all, every one in the 64x128
+       pictures. The next quarter is taken while the neighbor stages still
+       run, and a later quarter without collocated motion gets a wrong list 1
+       predictor. The 64x32 pictures pass on this copy, because there the
+       neighbor stages leave the scaling lanes one cycle before the next
+       quarter's collocated entry reaches them.
 
 Second commit before a picture
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
