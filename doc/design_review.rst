@@ -362,9 +362,9 @@ the README's table of open items.
      - The first quarter's motion update waits for the fallback, so every
        later quarter is taken after it is in place and the lanes are free.
        Stated in the specification.
-     - probe of ten quartered PUs (every mix of valid and intra entries,
-       cold and warm cache) on the RTL, all vector words and beats equal
-       to the model's; not yet a bench segment
+     - ``direct`` ``seg6`` (quartered direct PUs in five patterns of valid
+       and intra entries, on a cold and a warm cache, and three pictures
+       that open LCU row 1)
    * - DR39
      - Change to the AVS2 rules: a B-picture direct PU on an intra
        collocated block takes the spatial predictors and reaches its first

@@ -119,7 +119,7 @@ bind inter inter_direct_lookup_checks u_direct_lookup_checks (
   .pu_valid     (pu_valid),
   .pu_ready     (pu_ready),
   .pu_mode      (pu_data[24:22]),
-  .block_idle   (block_idle),
+  .block_idle   (derive_idle & prefetch_idle & fetch_idle & filter_idle),
   .col_rd_req   (col_rd_req),
   .col_rd_valid (col_rd_valid),
   .col_valid    (col_rd_data[47]),
