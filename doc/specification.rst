@@ -14,12 +14,15 @@ The ports, formats, registers and ordering rules are in :doc:`interface`. The
 cache protocol is in :doc:`cache_protocol`, and the floorplan, power grid
 and clock tree in :doc:`physical`.
 
-The RTL is frozen at commit e6a7a21, its last change, after the second plan
-review's cases were tested, and the outline was fixed from the placed area of
-that RTL (274.752 x 171.72 um, 1.6:1, 51.9% after placement; see
-:doc:`physical`).
-A later RTL change needs a reason from a report, a review finding or a
-failing test, and is recorded in ``runs/``.
+The RTL of release 1.0 was frozen at commit e6a7a21, and the outline was
+fixed from the placed area of that RTL (274.752 x 171.72 um, 1.6:1, 51.9%
+after placement; see :doc:`physical`). The RTL was changed after it, at
+commit 58682d8, to follow the AVS2 standard in the processes below, to mend
+the commit handshake and the picture count crossing across a core reset,
+and to size each tile's reference reads to the tile and its filter margin.
+The outline stays, and the changed RTL fills it to 52.8% after placement
+(run R13). A later RTL change needs a reason from a report, a review
+finding or a failing test, and is recorded in ``runs/``.
 
 Function
 --------
@@ -700,11 +703,13 @@ comes from three places that the estimate did not carry:
   cells.
 * The direct-PU path of DR6 needs both components of both vectors scaled in
   the same two cycles, so the vector derivation has four 16 x 24-bit scaling
-  lanes, beside two 9 x 15-bit factor multipliers. A synthesis of each
-  module alone (RVT cells, slow corner) gives 29,421 cells for the vector
-  derivation and 2,170 for the collocated prefetch, about 4,900 more than
-  the two modules of release 1.0 with their 16 x 16-bit lanes, while the
-  figures of the whole block above are those of its first synthesis.
+  lanes, beside two 9 x 15-bit factor multipliers.
+
+The changed RTL of commit 58682d8 gives 91,216 synthesized cells and 15,240
+um2 of placed standard cells (run R13), against 87,836 cells for release
+1.0. The scaling lanes grew from 16 x 16 to 16 x 24 bits and the derivation
+takes quartered direct PUs, while the first-hypothesis SRAMs now take
+rounded 10-bit samples, which shrinks the averaging path.
 
 The locked cell limit is a ceiling of 100,000, and the size check allows 1.5
 times that in the synthesized netlist, so the corrected size stays inside

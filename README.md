@@ -19,100 +19,89 @@ two horizontal-pass SRAMs in two columns with the filter channel between
 them, the chroma banks beside them and the first-hypothesis SRAMs in the
 east.*
 
-The block is **not signed off**. The RTL is frozen and the outline fixed.
-Run R6 builds it from an empty build folder through the six-level clock
-tree, hold repair, routing with the clock nets above the leaves routed
-first, a two-pass ECO with a full reroute in each pass, the GDS, the
-hand-off views and the whole sign-off run (`make signoff`, flow scripts of
-commit 4b80eb1, see `runs/r6_clock_first.rst`). Setup and hold are met
-in both modes at every corner, and the clock trees meet their insertion,
-skew and 50 ps transition limits. The testbench passes on
-the RTL and on both netlists, and equivalence, crossings, LVS, DRC on the
-windows that the deck ran, power and static IR drop pass. The run printed
-`SIGNOFF OPEN inter (not signed off): 27 passed; open: electrical, record`,
-and of the project's own checks only trunk-layers fails. A `signoff run
---release` on the same database printed `SIGNOFF FAIL inter (not signed off): 27 passed; failed: electrical,
-record`.
-What R6 left open: slew over 80 ps on one pin at SS (82.1 ps), 820 um of
-clock wire above the leaves outside M6 and M7, and the run record. The
-slew pin is cleared by the third ECO pass described below; the other two
-are rows of `signoff/pending` and of the table below. Run R7 took R6's routed
-database through an ECO that also tries buffer sizes in between where the
-next size has no room. It cleared R6's pin but left two others over the
-limit, so it was withdrawn and the flow is R6's (`runs/r7_eco_sizes.rst`).
-Run R8 resized that driver in place on R6's final database and rerouted only
-its nets, but the router's repair elsewhere left two clock nets open, so it
-was withdrawn too (`runs/r8_eco_trim.rst`). Run R9 rebuilt release 1.0 from
-an empty build folder on a new machine and gave every figure of R6 again, in
-3 h 42 min (`runs/r9_rebuild.rst`).
+The block is **not signed off**. Release 1.0 (RTL of commit e6a7a21) was
+laid out in run R6 and is described below. After it the RTL was changed, and
+the change has not yet been laid out to the end:
 
-The flow after release 1.0 has a third ECO pass (stage `5_5_trim`, see
-`doc/physical.rst`) that resizes the drivers of the pins still over the
-slew limit on the second pass's routed wires, with every other cell locked
-and every other net's wire fixed while only their nets are routed again,
-and then compares every other wire shape by shape with its state before.
-Run R11 took R6's final database, rebuilt in run R10, through it: the pass
-resized the driver of `wire60083/A` in place (82.1 to 59.9 ps at SS), left
-every other wire as it was, and `signoff run --only electrical,slack` then
-found no pin over the slew limit and the same setup and hold slack as R6's
-(`runs/r11_trim_final.rst`). The pass is now in the default chain and the
-electrical row is gone from `signoff/pending`. `make signoff` now writes
-the sign-off run's figures to `runs/signoff.csv` (`signoff run --record`),
-and the `inter:record` row is gone from `signoff/pending` too. The closing
-run R12 (`make signoff` at commit a78d305 from an empty build folder) has
-run from synthesis through the first ECO pass and was stopped between two
-stages, to be resumed on the same build folder (`runs/r12_closing.rst`).
-No full `make signoff` has yet ended with the third pass, so the table
-below still gives R6's figures.
-Probes that route only the clock trunks on R6's global route, to find why
-the router leaves them off M6 and M7, are recorded in
-`runs/t1_trunk_probe.rst`.
+* The processes of the specification's Function section now follow the AVS2
+  standard as its public conforming decoders davs2 and uavs2d implement it:
+  2-D interpolation rounds its horizontal intermediate, bi-prediction
+  averages the two rounded 10-bit samples, the vector predictor takes the
+  standard's three-neighbor rule, every scaling multiplies by `16384 / d`
+  and rounds as the standard does, B-picture temporal direct has the
+  standard's formula and falls back to the spatial predictors on an intra
+  collocated block, a P-picture skip PU is temporal, and a skip or direct PU
+  of 32x32 or 64x64 is derived by quarters. The distances are the
+  standard's (9 bits, up to 511) with a 15-bit reciprocal per reference
+  (`DIST[n]`, `RECIP[n]`), and a collocated entry carries the reciprocal of
+  its distance.
+* A core reset no longer loses a commit whose acknowledge is on its way
+  back, a second commit waits until the first commit's picture has started,
+  and the Gray-coded picture count changes one bit at a time across a core
+  reset, with `STATUS` showing either the old count or 0.
+* Each tile reads only the lines of the tile plus the filter margin of the
+  fractional position in use.
+
+The testbench has a test for each of these faults, each seen to fail on the
+release 1.0 RTL (`doc/verification.rst`), and the plan's change had a design
+review (`doc/design_review.rst`, DR37 to DR46). The changed RTL (commit
+58682d8, unchanged since) passes the twelve testbench runs, coverage and
+the mutant draws. Its layout is run R13 (`make` at 58682d8 from an empty
+build folder, `runs/r13_avs2.rst`), which had reached global routing when
+this README was written. Layout and sign-off figures in the table below are
+therefore still R6's, on the release 1.0 RTL, and are not figures of the
+current RTL. The RTL change left the flow scripts as they were.
 
 ## Targets and results
 
-Figures come from run R6 on the frozen RTL (commit e6a7a21, see
-`runs/runs.rst`): one `make signoff` from an empty build folder with the
+The column "Current RTL" gives what has been measured on the RTL of commit
+58682d8: the testbench and source checks, and the layout stages of run R13
+that have ended. The column "Release 1.0 (R6)" comes from run R6 on the RTL
+of commit e6a7a21: one `make signoff` from an empty build folder with the
 flow scripts of commit 4b80eb1, which runs `signoff run` on the final
 database and GDS beside the hand-off views and the project's own checks.
 The SRAM timing and power rest on the macros' typical-only Liberty with a
 10% derate, so every figure that involves an SRAM is an estimate.
 
-| Target | Limit | Measured (R6) | Source |
-|---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), aged derates, 35 ps uncertainty | 1.176 ns, slack >= 0 | setup +3.9 ps at SS (+219.3 at TT, +307.8 at FF), met in both modes | `signoff run`, slack |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | +5.3 ps at FF (+14.4 at TT, +27.3 at SS), met in both modes | `signoff run`, slack |
-| APB clock, scan shift | 100 MHz each | met | `signoff run`, slack |
-| Throughput, bi-predicted 16x16 on cache hits | <= 200 cycles | 186 cycles | bench `workload`, goal `bench_bi_block_cycles` |
-| Dual-hypothesis and symmetric blocks, warm cache | <= 200 cycles | 186 cycles | bench `dual_sym` |
-| 32x32 bi-predicted unit, warm cache | stated, no limit | 915 cycles | bench `large` |
-| Direct PU to first lookup | <= 8 cycles | lookup at C6 (assertion), AR within 10 edges at the ports | bench `direct` |
-| Planned size | about 50,000 placed cells, limit 100,000 | 87,836 synthesized cells at `LANES` = 4 (planned size corrected in the specification); 103,210 placed, 118,577 final | `signoff run`, size; `make utilization` |
-| Filter lanes | 4 planned, 2 to 8 accepted | 4 | RTL parameter `LANES` |
-| Clock insertion delay | <= 350 ps at SS and FF | 263.8 to 306.1 ps at SS, 179.6 to 210.1 ps at FF (`apb_clk` 172.9 and 113.3 ps) | `make clock-tree` on the final database |
-| Clock skew | <= 80 ps | 42.3 ps at SS, 30.6 ps at FF (`apb_clk` 19.4 and 13.5 ps) | `make clock-tree` |
-| Max transition, clock | 50 ps at both corners | 43.1 ps at SS, 41.7 ps at FF (`apb_clk` 32.3 and 30.2 ps) | `make clock-tree`; `signoff run` clocks passes |
-| Max transition, data | 80 ps at both corners | **1 pin over at SS** (`wire60083/A`, 82.1 ps) in both modes, none at TT or FF; none over after the third ECO pass on R10's rebuild of this database (R11, worst 72.9 ps at SS) | `signoff run`, electrical |
-| Clock trunk layers | M6 and M7 above the final buffer level | **820.3 um** outside M6 and M7 on 351 nets (worst `clk_branch_181_out`, 28.6 um) | `make trunk-layers` |
-| SLVT share | <= 25% of cells | 8.0% | `make vt-share` |
-| Outline and utilization | 1.6:1 at 52%, fixed at RTL freeze | 274.752 x 171.72 um (1.6:1, 47,181 um2), 51.9% placed, 57.0% final | `make utilization`, `signoff run` |
-| Pin edges | PU, APB, test west; clk southwest; AXI north; outputs east | as required | `make check-floorplan` |
-| Scan | full scan, 16 chains, flushed | 16 chains, stitched leaf by leaf after the tree, every chain flushed at gate level on the final database | `make scan-flush` |
-| Four-state reset simulation | no control output unknown after reset | passes (Icarus) | `make four-state`, in CI |
-| Static IR drop | <= 3% per rail, fed at the bumps | 1.79% on VDD (12.5 mV), 1.99% on VSS (13.9 mV), at 81.6 mW of the testbench workload (estimate: SRAM power from Liberty) | `signoff run`, ir and power |
-| Layers | M1 to M7 signals, M8 and M9 power | no signal wire on M1, M8 or M9 | `signoff run`, routing figures |
-| DRC and LVS | no error class beyond a stock block's | none beyond a stock block's on the 101 of 504 windows that the deck ran; no router marker; LVS passes | `signoff run`, routing, drc, lvs |
-| Testbench | all runs pass | 12 of 12 on the RTL, on the synthesized and on the final netlist (24 of 24 gate-level items) | `signoff run`, bench and gatesim |
-| Equivalence, RTL match, crossings | proved | final netlist equal to the synthesized one and to the RTL with `scan_en` at 0; every crossing listed | `signoff run`, equiv, rtl, structure, crossings |
-| Coverage | 90% lines and branches | passes (3 of 3 items) | `signoff run`, coverage; in CI |
-| Mutants | 26 of 30, 14 of 20 in control | passes; one survivor (`win_group[1]` of the luma filter, no output can change) | `signoff run`, mutants; in CI |
+| Target | Limit | Current RTL | Release 1.0 (R6) | Source |
+|---|---|---|---|---|
+| Core clock at SS (0.63 V, 100 C), aged derates, 35 ps uncertainty | 1.176 ns, slack >= 0 | not routed yet; +4.8 ps after placement and @CTS_SETUP@ after the tree repair (estimates, R13) | setup +3.9 ps at SS (+219.3 at TT, +307.8 at FF), met in both modes | `signoff run`, slack |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | not routed yet; @CTS_HOLD@ after the tree repair (estimate, R13) | +5.3 ps at FF (+14.4 at TT, +27.3 at SS), met in both modes | `signoff run`, slack |
+| APB clock, scan shift | 100 MHz each | not routed yet | met | `signoff run`, slack |
+| Throughput, bi-predicted 16x16 on cache hits | <= 200 cycles | 185 cycles | 186 cycles | bench `workload`, goal `bench_bi_block_cycles` |
+| Dual-hypothesis blocks at equal distances, warm cache | <= 200 cycles | 185.0 cycles | not measured apart from symmetric blocks | `make block-time` |
+| Symmetric 16x16 blocks (their two windows move apart, so they are not cache hits and the limit does not apply) | stated, no limit | 186.1 cycles with the first window held, 216.8 with both windows moving at the vector (13, 7), 185.1 with zero vectors | not measured apart from dual-hypothesis blocks | `make block-time` |
+| 32x32 bi-predicted unit, warm cache | stated, no limit | 917 cycles | 915 cycles | bench `large` |
+| Direct PU to first lookup | <= 8 cycles | **C7 for a temporal direct PU and a P-picture skip PU (`axi_arvalid` 10 edges after the PU at the ports), C17 for a B-picture direct PU on an intra collocated block** (spatial fallback, 20 edges) | lookup at C6 (assertion), AR within 10 edges at the ports | bench `direct`, bound checks |
+| Planned size | about 50,000 placed cells, limit 100,000 | 91,216 synthesized cells at `LANES` = 4 (R13) | 87,836 synthesized cells (planned size corrected in the specification); 103,210 placed, 118,577 final | `signoff run`, size; `make utilization` |
+| Filter lanes | 4 planned, 2 to 8 accepted | 4 | 4 | RTL parameter `LANES` |
+| Clock insertion delay | <= 350 ps at SS and FF | not routed yet | 263.8 to 306.1 ps at SS, 179.6 to 210.1 ps at FF (`apb_clk` 172.9 and 113.3 ps) | `make clock-tree` on the final database |
+| Clock skew | <= 80 ps | not routed yet | 42.3 ps at SS, 30.6 ps at FF (`apb_clk` 19.4 and 13.5 ps) | `make clock-tree` |
+| Max transition, clock | 50 ps at both corners | not routed yet | 43.1 ps at SS, 41.7 ps at FF (`apb_clk` 32.3 and 30.2 ps) | `make clock-tree`; `signoff run` clocks passes |
+| Max transition, data | 80 ps at both corners | not routed yet | **1 pin over at SS** (`wire60083/A`, 82.1 ps) in both modes, none at TT or FF; none over after the third ECO pass on R10's rebuild of this database (R11, worst 72.9 ps at SS) | `signoff run`, electrical |
+| Clock trunk layers | M6 and M7 above the final buffer level | not routed yet | **820.3 um** outside M6 and M7 on 351 nets (worst `clk_branch_181_out`, 28.6 um) | `make trunk-layers` |
+| SLVT share | <= 25% of cells | not routed yet | 8.0% | `make vt-share` |
+| Outline and utilization | 1.6:1 at 52%, fixed at RTL freeze | 274.752 x 171.72 um (the outline of the first freeze), 52.8% placed (R13) | 274.752 x 171.72 um (1.6:1, 47,181 um2), 51.9% placed, 57.0% final | `make utilization`, `signoff run` |
+| Pin edges | PU, APB, test west; clk southwest; AXI north; outputs east | as required (`make check-floorplan` and `signoff run --early` pass on R13's placed database) | as required | `make check-floorplan` |
+| Scan | full scan, 16 chains, flushed | not routed yet | 16 chains, stitched leaf by leaf after the tree, every chain flushed at gate level on the final database | `make scan-flush` |
+| Four-state reset simulation | no control output unknown after reset | passes (Icarus) | passes (Icarus) | `make four-state`, in CI |
+| Static IR drop | <= 3% per rail, fed at the bumps | not routed yet | 1.79% on VDD (12.5 mV), 1.99% on VSS (13.9 mV), at 81.6 mW of the testbench workload (estimate: SRAM power from Liberty) | `signoff run`, ir and power |
+| Layers | M1 to M7 signals, M8 and M9 power | not routed yet | no signal wire on M1, M8 or M9 | `signoff run`, routing figures |
+| DRC and LVS | no error class beyond a stock block's | not routed yet | none beyond a stock block's on the 101 of 504 windows that the deck ran; no router marker; LVS passes | `signoff run`, routing, drc, lvs |
+| Testbench | all runs pass | 12 of 12 on the RTL; netlists not yet simulated | 12 of 12 on the RTL, on the synthesized and on the final netlist (24 of 24 gate-level items) | `signoff run`, bench and gatesim |
+| Equivalence, RTL match, crossings | proved | not run yet | final netlist equal to the synthesized one and to the RTL with `scan_en` at 0; every crossing listed | `signoff run`, equiv, rtl, structure, crossings |
+| Coverage | 90% lines and branches | passes (3 of 3 items) | passes (3 of 3 items) | `signoff run`, coverage; in CI |
+| Mutants | 26 of 30, 14 of 20 in control | passes: 29 of 30 caught with one proved equal, 20 of 20 in control; one survivor (`win_group[1]` of the luma filter, no output can change) | passes; the same survivor | `signoff run`, mutants; in CI |
 
-Open items, each also a row of `signoff/pending`:
+Open items, each also a row of `signoff/pending` where a check stands for it:
 
-| Item | Best figure (R6) | What limits it |
+| Item | Best figure | What limits it |
 |---|---|---|
+| Layout of the current RTL | R13 at global routing | Run R13 has to go on through detailed routing, the three ECO passes, the final stage, the hand-off views and the sign-off run, which on this machine take longer than the rest of a working session. |
+| Direct PU on an intra collocated block | first lookup in C17 | The standard's fallback takes the spatial predictors `MVP(0, 0)` and `MVP(1, 0)` of the whole PU, six scalings per list on the four shared lanes after the neighbor stages. Meeting 8 cycles would need per-picture factors at the commit and more lanes. Temporal direct and skip PUs meet it (C7). |
+| Clock trunk layers (`trunk-layers`) | 820.3 um outside M6 and M7 on 351 nets (R6) | Missed by three routed attempts (R3 rule and layer range, R4 new tree, R6 clock nets routed first). The detailed router joins close pins of one clock net on M2 to M4, which is shorter than two via stacks to M6, and held to M6 and M7 it finds no path from 303 pins. Trunk-only probes on R6's global route with M2 to M5 closed outside 0.3 um windows round the trunk pins left 33.0 um on 30 nets (W1), and 0.00 um with those 30 routed again on their own windows (W2) but one short between two clock nets; windows cut between every close pair (F1) left markers that stopped falling (`runs/t1_trunk_probe.rst`). The windows clock pass is in `flow/clock_route.tcl` for the probes but not yet in the flow or in a full run. |
 | Data slew (no longer a row of `signoff/pending`) | 1 pin at SS over 80 ps in R6 (`wire60083/A`, 82.1 ps); none in R11 | Missed by six routed attempts (R2 458 pins at SS, R3 105, R4 40, R5 4, R6 1, R7 2) and by R8, whose reroute broke other wiring. Cleared by the third ECO pass in the ECO-only run R11, which passes sign-off's electrical and slack checks; still to be shown in a full run. |
-| Clock trunk layers (`trunk-layers`) | 820.3 um outside M6 and M7 on 351 nets | Missed by three routed attempts (R3 rule and layer range, R4 new tree, R6 clock nets routed first). The detailed router joins close pins of one clock net on M2 to M4, which is shorter than two via stacks to M6, and held to M6 and M7 it finds no path from 303 pins. Trunk-only probes on R6's global route with M2 to M5 closed outside 0.3 um windows round the trunk pins left 33.0 um on 30 nets (W1), and 0.00 um with those 30 routed again on their own windows (W2) but one short between two clock nets; windows cut between every close pair (F1) left markers that stopped falling (`runs/t1_trunk_probe.rst`). The windows clock pass is in `flow/clock_route.tcl` for the probes but not yet in the flow or in a full run. |
-| Run record (no longer a row of `signoff/pending`) | no `runs/signoff.csv` | `make signoff` writes it (`signoff run --record`); the closing run R12 has not yet reached its sign-off step. |
+| Run record (no longer a row of `signoff/pending`) | no `runs/signoff.csv` | `make signoff` writes it (`signoff run --record`); no full run has reached its sign-off step since. |
 
 ## Release 1.0
 
