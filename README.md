@@ -139,6 +139,7 @@ from the final database into `build/views` (see below).
 |---|---|
 | `make ci` | The test command (CI runs it through `.ci/run`): model unit tests, case check, grade check, four-state simulation, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the flow gate, `signoff run --early` on the placed database and the floorplan check |
 | `make bench` | The twelve testbench runs on the RTL (Verilator) |
+| `make block-time` | Block time of dual-hypothesis and symmetric 16x16 blocks, each variant a picture of its own on the bench |
 | `make model` | The Murphi models of the cache protocol (outside CI, about 5 minutes) |
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `make place` | Synthesis, floorplan, power grid, scan flops, taps, global and detailed placement |
