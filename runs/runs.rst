@@ -198,6 +198,17 @@ Utilization counts cells, taps and macros over the core.
      - 0 after detailed routing and after the first ECO pass (R10's marker sequences)
      - 57.0% of 46,221 um2 after global route
      - :doc:`r12_closing`
+   * - R13
+     - 58682d8
+     - Layout of the AVS2 RTL (``make`` at 58682d8, empty build folder), in progress
+     - 91,216
+     - -0.5 after the tree repair
+     - -0.0005
+     - +4.7 after the tree repair
+     - not yet routed
+     - not yet routed
+     - 52.8% placed, 57.1% after the tree repair, of 46,221 um2
+     - :doc:`r13_avs2`
 
 Probes
 ------

@@ -1,0 +1,71 @@
+Run R13: the first layout of the AVS2 RTL
+=========================================
+
+R13 is the layout of the RTL changed after release 1.0: the processes of the
+Function section aligned with the AVS2 standard, the commit handshake and
+the picture count crossing mended, and each tile's reads sized to the tile
+and its filter margin. It runs ``make`` at commit 58682d8 from a clean
+checkout with an empty build folder (a link to a folder under
+``/var/cache``), with the flow scripts unchanged since release 1.0 and the
+thread counts pinned as in R6 (8 for synthesis, placement and the tree, 12
+for routing). It started at 00:59:49 UTC. The source checks (testbench
+runs, mutant draws) ran beside it, so its stage times are not those of a run
+alone.
+
+A probe before it
+-----------------
+
+A flow probe of the RTL as first merged (the derivation before its timing
+change, without the filter's and the handshake's changes) ran synthesis,
+placement and the tree repair. It gave 95,070 synthesized cells, 54.4%
+after placement, and after the tree repair:
+
+::
+
+    worst slack max -109.3
+    _163606_/ENA (VIOLATED) -109.3        clock gate of u_mv_derive.row_last_q[0][*]
+    _163606__copy1/ENA (VIOLATED) -51.1
+    u_mv_derive.blk[61]_reg/D (VIOLATED) -17.8
+    u_mv_derive.result1_x_q[10]_reg/D (VIOLATED) -10.2
+
+The worst path ran from ``u_mv_derive.active_q_reg`` through about 200 ps of
+the update condition, which now also waits for the fallback predictors,
+into the enable of the clock gates of the neighbor store's row registers.
+The tree copies each gate beside its flops, by the above-row SRAMs in the
+south-west corner, and the enable then crosses about 100 um through a chain
+of some 50 buffers (960 ps). The derivation was changed so that every enable
+of a neighbor-store register group comes from a register (computed one
+update step ahead), the scaling lanes and the factor multipliers keep their
+products in carry-save form up to one final adder, and the choice between
+the lanes and the fallback is registered a stage earlier. The bench logs
+were cycle-identical before and after. The probe was stopped in global
+routing.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Result
+   * - Synthesis
+     - 433
+     - 91,216 cells, 21,662 um2 with the macros (R6: 87,836 cells)
+   * - Floorplan, grid, scan flops, taps
+     - 28 + 35 + 27 + 23
+     -
+   * - Global and detailed placement
+     - 880 + 116
+     - worst setup +4.8 ps (estimate), 15,240 um2 of cells, 52.8%
+   * - Clock tree and its repair
+     - 184 + 497
+     - worst setup -0.5 ps, hold +4.7 ps (estimates), 57.1%; 3,996 slew
+       buffers, 414 hold buffers
+
+The only setup miss after the tree repair is
+``u_scheduler.tile_luma_x_first[4]_reg`` to
+``u_ref_cache.u_luma_miss.missing_q[8]_reg``, the sized window's column
+range into the miss list, at -0.5 ps. ``make check-floorplan`` and
+``signoff run --early`` pass on the placed database (sdc 23 of 23 items).
