@@ -1170,7 +1170,7 @@ def scaling_pictures(rng, segment):
 
 
 def function_segment(rng, previous):
-    """The arithmetic of the Function section at the issue's inputs: 2-D rounding, the bi-prediction average,
+    """The arithmetic of the Function section at worked inputs: 2-D rounding, the bi-prediction average,
     the predictor and scaling; every picture after its own commit."""
     segment = Segment(plane_bases(28)[2], previous=previous)
     rounding_pictures(rng, segment)
@@ -1805,7 +1805,7 @@ def case_direct(rng):
 
 
 def temporal_segment(rng, previous, index):
-    """Skip and direct PUs at the issue's inputs, each timed into an idle block: B temporal direct, P skip
+    """Skip and direct PUs at worked inputs, each timed into an idle block: B temporal direct, P skip
     on a valid and on an intra collocated block, and B direct on an intra collocated block. Then a B picture
     of direct PUs at realistic distances."""
     col_base = plane_bases(35)[2]
