@@ -1169,14 +1169,81 @@ def scaling_pictures(rng, segment):
         builder.add(x, y, size, size, m.SYMMETRIC, number % 2, mv0=(rng.randint(-200, 200), rng.randint(-120, 120)))
 
 
+def large_factor_pictures(segment):
+    """P and B pictures 64x32 whose reciprocals, as written, make every scale factor t * r at least 2**23;
+    each lane scales a negative operand by such a factor at least once, mostly into 16 bits.
+
+    P picture: a neighbor (-17, -5) scaled to (-16601, -4883), P skip of (-1, -30) and of (-9, -21), and a dual
+    second vector from (-1, -32), whose vector is then scaled as a neighbor too (lanes 0 and 1). B picture: a
+    symmetric second vector from (13, 2), and direct PUs whose collocated vectors have one negative component and
+    one that is not negative, so that lanes 0 and 3, then 1 and 2, take a negative operand.
+    """
+    assert not segment.col_entries
+    entries = [m.col_entry(0, 0, 0, valid=0)] * 16
+    entries[1] = m.col_entry(-11, 7, 32000)
+    entries[2] = m.col_entry(-300, 300, 32767)
+    entries[3] = m.col_entry(5, -23, 30000)
+    entries[4] = m.col_entry(-1, -30, 32767)
+    entries[5] = m.col_entry(-1, 0, 32767)
+    entries[7] = m.col_entry(-9, -21, 20000)
+    segment.col_entries = entries
+    col_base = segment.col_base
+
+    p_cfg = picture_config(64, 32, 0, plane_bases(37, col_base), dist=[[500, 511, 2, 2], [2, 2, 2, 2]],
+                           recip=[[32767, 32000, 8192, 8192], [8192] * 4])
+    segment.apb.append(apb_wait(segment.pu_count))
+    segment.configure(p_cfg)
+    segment.apb.append(apb_commit())
+    _, p_indices = sparse_picture(segment, p_cfg, (2, 0), {
+        (0, 0): (16, m.FORWARD, dict(ref0=1, mv0=(-17, -5))),
+        (16, 0): (16, m.FORWARD, dict(ref0=0)),
+        (0, 16): (16, m.SKIP, {}),
+        (16, 16): (16, m.DUAL, dict(ref0=1, ref1=0, mv0=(-1, -32))),
+        (32, 16): (16, m.FORWARD, dict(ref0=0)),
+        (48, 16): (16, m.SKIP, {}),
+    })
+
+    b_cfg = picture_config(64, 32, 1, plane_bases(38, col_base), dist=[[500, 2, 2, 2], [480, 2, 2, 2]],
+                           recip=[[32767, 8192, 8192, 8192], [34, 8192, 8192, 8192]])
+    segment.apb.append(apb_wait(segment.pu_count))
+    segment.configure(b_cfg)
+    segment.apb.append(apb_commit())
+    _, b_indices = sparse_picture(segment, b_cfg, (1, 1), {
+        (0, 0): (16, m.SYMMETRIC, dict(ref0=0, mv0=(13, 2))),
+        (16, 0): (16, m.SKIP, {}),
+        (16, 16): (16, m.SKIP, {}),
+        (32, 0): (16, m.SKIP, {}),
+        (48, 0): (16, m.SKIP, {}),
+    })
+
+    # check every factor in use and the vectors that the docstring gives
+    factors = [500 * 32000, 511 * 32767, 511 * 32000, 500 * 32767, 500 * 20000, 480 * 32767]
+    factors += [t * r for t in (500, 480) for r in (32000, 30000, 32767)]
+    assert min(factors) >= 1 << 23, factors
+    vectors = {}
+    for cfg, builder in zip(segment.configs[-2:], segment.builders[-2:]):
+        for pu, hyps in zip(builder.pus, builder.hyps):
+            vectors[(cfg.b_picture, pu.x8 * 8, pu.y8 * 8)] = [(h.mvx, h.mvy) for h in hyps]
+    assert vectors[(0, 16, 0)] == [(-16602, -4883)], vectors
+    assert vectors[(0, 0, 16)] == [(-1000, -29999)], vectors
+    assert vectors[(0, 16, 16)] == [(-1, -32), (-977, -31250)], vectors
+    assert vectors[(0, 32, 16)] == [(-977, -31250)], vectors
+    assert vectors[(1, 0, 0)] == [(13, 2), (-12480, -1920)], vectors
+    assert vectors[(1, 16, 0)] == [(-10744, 6837), (10314, -6564)], vectors
+    assert vectors[(1, 48, 0)] == [(4579, -21058), (-4396, 20216)], vectors
+    assert vectors[(1, 16, 16)] == [(-1001, 1), (961, -1)], vectors
+    return p_indices, b_indices
+
+
 def function_segment(rng, previous):
-    """The arithmetic of the Function section at the issue's inputs: 2-D rounding, the bi-prediction average,
+    """The arithmetic of the Function section at chosen inputs: 2-D rounding, the bi-prediction average,
     the predictor and scaling; every picture after its own commit."""
     segment = Segment(plane_bases(28)[2], previous=previous)
     rounding_pictures(rng, segment)
     average_picture(rng, segment)
     predictor_pictures(rng, segment)
     scaling_pictures(rng, segment)
+    large_factor_pictures(segment)
     return segment
 
 
