@@ -57,7 +57,7 @@ printed. The log of each run is kept as ``build/tb/<run>.log``. To repeat one
 run, use ``make bench-one TEST=<run>``, and add plusargs with
 ``TB_ARGS="+seed=7"``. The longest run, ``core_reset``, takes about 202,000
 ``clk`` cycles and 3.3 s, most of it in its sweep of core resets, ``direct``
-about 72,000 cycles, the others at most about 37,000 cycles, and the twelve
+about 72,000 cycles, the others at most about 39,000 cycles, and the twelve
 runs together take about 7 s of simulation.
 
 .. list-table:: Plusargs
@@ -943,6 +943,21 @@ a different rule gives other outputs.
        neighbors on other indices and dual-hypothesis second vectors that
        saturate, and a B picture of symmetric PUs at distance 48.
      - Vector words and samples.
+   * - Scale factors of 2\ :sup:`23` and more
+     - P and B pictures 64x32 whose ``RECIP`` values are written as large as
+       32767 (not 16384 / ``DIST``) with distances of 480 to 511, so that
+       every factor *t* x *r* in use has bit 23 set. In the P picture a
+       neighbor vector (-17, -5) is scaled to (-16602, -4883), skip PUs take
+       (-1000, -29999) and (-5493, -12817), and a dual-hypothesis PU gives
+       (-977, -31250) from (-1, -32). In the B picture a symmetric PU gives
+       (-12480, -1920) from (13, 2), and direct PUs have collocated vectors
+       with one negative component and one of 0 or more, for example
+       (-11, 7), which gives (-10744, 6837) and (10314, -6564).
+     - Vector words and samples. The generator asserts the vectors listed.
+       Each of the four scaling lanes of ``inter_mv_derive`` multiplies a
+       negative operand by such a factor, mostly with a result inside 16
+       bits. The standard's reciprocals, at most 16384, never give such a
+       factor with a 9-bit distance.
 
 Skip and direct cases
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1281,7 +1296,7 @@ folder gives each mutant with its verdict and the run that caught it, and
      - Control logic
    * - default
      - 29 of 30 caught, 1 proved equivalent and replaced
-     - 20 of 20 caught
+     - 20 of 20 caught, 1 proved equivalent and replaced
    * - ``--seed 2``
      - 28 of 30 caught, 1 proved equivalent and replaced
      - 15 of 20 caught
@@ -1315,6 +1330,17 @@ through:
      - ``modes`` ``seg1``
      - The lower PUs of the CUs at (32, 0) and (48, 16) get another D, so
        their predictors differ.
+   * - Bit 23 of the factor of scaling lane 0 stuck at 0 in the sign row of
+       the operand (``--seed 2``)
+     - ``modes`` ``seg2``
+     - Only a factor of 2\ :sup:`23` or more with a negative operand reaches
+       that row. Without its sign correction the sum gains 2\ :sup:`38`, so
+       the neighbor vector of the large-factor P picture's PU at (16, 0)
+       saturates to 32767 in place of -16602, and the later vectors of that
+       picture differ in the same way. A copy of the RTL with the same fault
+       in lanes 1, 2 and 3 instead fails with 12 vector words wrong, all in
+       the two large-factor pictures, among them the backward vectors of the
+       direct PUs.
    * - The PU FIFO count kept over a core reset
      - ``core_reset`` ``seg1``
      - The reset comes with the PU FIFO full. The count stays at the FIFO's
