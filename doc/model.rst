@@ -200,16 +200,16 @@ columns give each segment's figures. S1 to S8 are the cache scenarios of
    * - ``edges``
      - P picture 200x72 and B picture 136x72 (partial LCUs, lines past the
        edge), windows partly and fully beyond each edge, components
-       -32768 and 32767 reached through saturating sums, scale factors at
-       the 65535 limit (``RECIP[1]`` = 8191) and tiny ones (``RECIP[15]`` =
-       1), base addresses above 4 GiB.
+       -32768 and 32767 reached through saturating sums, distances from 1
+       to 511 with factors up to 511 x 16384, a reciprocal of 1 that makes
+       the scaling tiny, base addresses above 4 GiB.
      - 163
      - 1896
      - 193
      - 16,500
    * - ``commit``
      - ``seg0``: two P pictures with the same windows. Buffer 0 moves to a
-       new base and ``DIST`` changes for the second one. The commit is
+       new base and the ``DIST`` registers change for the second one. The commit is
        written while the first picture runs, and a write during the pending
        commit must get ``apb_pslverr`` and be dropped. ``seg1``: two B
        pictures 256x128 with the same PUs, direct PUs in LCUs 0 and 1, and
