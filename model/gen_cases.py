@@ -539,7 +539,7 @@ def case_large(rng):
     segment.configure(cfg, full=True)
     segment.apb.append(apb_commit())
     builder = segment.picture(cfg, refs=(1, 1))
-    # window at (16, 8): the 39x39 window refetches the fewest lines there
+    # every unit's window at (16, 8)
     for x, y, size in coding_units(192, 64, lambda x, y, s: s > 32):
         targets = [vector_to(x, y, 16, 8, rng.randint(0, 3), rng.randint(0, 3)) for _ in range(2)]
         builder.add(x, y, size, size, m.BI, 0, 0, *targets)
