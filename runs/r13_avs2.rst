@@ -63,9 +63,18 @@ Stages
      - 184 + 497
      - worst setup -0.5 ps, hold +4.7 ps (estimates), 57.1%; 3,996 slew
        buffers, 414 hold buffers
+   * - Global route and its repair
+     - 3,639
+     - no overflow (M2 38.3%, M3 31.2%, M4 18.9% of resources); worst
+       setup -59.4 ps before the repair and +0.5 ps after it, hold +9.1 ps
+       (estimates), 57.8%
 
 The only setup miss after the tree repair is
 ``u_scheduler.tile_luma_x_first[4]_reg`` to
 ``u_ref_cache.u_luma_miss.missing_q[8]_reg``, the sized window's column
 range into the miss list, at -0.5 ps. ``make check-floorplan`` and
 ``signoff run --early`` pass on the placed database (sdc 23 of 23 items).
+At the same stage R6's flow on the release 1.0 RTL gave -17.5 ps of setup
+and +8.3 ps of hold after its global route repair (R10 and R12), at 57.0%.
+The global route ran beside the CI run of the landing commit. Detailed
+routing started at 02:37:46 UTC.

@@ -202,12 +202,12 @@ Utilization counts cells, taps and macros over the core.
      - 58682d8
      - Layout of the AVS2 RTL (``make`` at 58682d8, empty build folder), in progress
      - 91,216
-     - -0.5 after the tree repair
-     - -0.0005
-     - +4.7 after the tree repair
+     - +0.5 after the global route repair (-0.5 after the tree repair)
+     - 0.0
+     - +9.1 after the global route repair
+     - 0
      - not yet routed
-     - not yet routed
-     - 52.8% placed, 57.1% after the tree repair, of 46,221 um2
+     - 52.8% placed, 57.8% after the global route repair, of 46,221 um2
      - :doc:`r13_avs2`
 
 Probes
