@@ -705,7 +705,7 @@ comes from three places that the estimate did not carry:
   the same two cycles, so the vector derivation has four 16 x 24-bit scaling
   lanes, beside two 9 x 15-bit factor multipliers.
 
-The changed RTL of commit 58682d8 gives 91,216 synthesized cells and 15,240
+The changed RTL of commit 58682d8 gives 91,203 synthesized cells and 15,240
 um2 of placed standard cells (run R13), against 87,836 cells for release
 1.0. The scaling lanes grew from 16 x 16 to 16 x 24 bits and the derivation
 takes quartered direct PUs, while the first-hypothesis SRAMs now take

@@ -52,7 +52,8 @@ Stages
      - Result
    * - Synthesis
      - 433
-     - 91,216 cells, 21,662 um2 with the macros (R6: 87,836 cells)
+     - 91,203 cells without the 13 macros (``signoff run --only size``
+       passes), 21,662 um2 with them (R6: 87,836 cells)
    * - Floorplan, grid, scan flops, taps
      - 28 + 35 + 27 + 23
      -

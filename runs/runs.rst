@@ -201,7 +201,7 @@ Utilization counts cells, taps and macros over the core.
    * - R13
      - 58682d8
      - Layout of the AVS2 RTL (``make`` at 58682d8, empty build folder), in progress
-     - 91,216
+     - 91,203
      - +0.5 after the global route repair (-0.5 after the tree repair)
      - 0.0
      - +9.1 after the global route repair

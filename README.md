@@ -73,7 +73,7 @@ The SRAM timing and power rest on the macros' typical-only Liberty with a
 | Symmetric 16x16 blocks (their two windows move apart, so they are not cache hits and the limit does not apply) | stated, no limit | 186.1 cycles with the first window held, 216.8 with both windows moving at the vector (13, 7), 185.1 with zero vectors | not measured apart from dual-hypothesis blocks | `make block-time` |
 | 32x32 bi-predicted unit, warm cache | stated, no limit | 917 cycles | 915 cycles | bench `large` |
 | Direct PU to first lookup | <= 8 cycles | **C7 for a temporal direct PU and a P-picture skip PU (`axi_arvalid` 10 edges after the PU at the ports), C17 for a B-picture direct PU on an intra collocated block** (spatial fallback, 20 edges) | lookup at C6 (assertion), AR within 10 edges at the ports | bench `direct`, bound checks |
-| Planned size | about 50,000 placed cells, limit 100,000 | 91,216 synthesized cells at `LANES` = 4 (R13) | 87,836 synthesized cells (planned size corrected in the specification); 103,210 placed, 118,577 final | `signoff run`, size; `make utilization` |
+| Planned size | about 50,000 placed cells, limit 100,000 | 91,203 synthesized cells at `LANES` = 4 (R13, `signoff run --only size` passes) | 87,836 synthesized cells (planned size corrected in the specification); 103,210 placed, 118,577 final | `signoff run`, size; `make utilization` |
 | Filter lanes | 4 planned, 2 to 8 accepted | 4 | 4 | RTL parameter `LANES` |
 | Clock insertion delay | <= 350 ps at SS and FF | not routed yet | 263.8 to 306.1 ps at SS, 179.6 to 210.1 ps at FF (`apb_clk` 172.9 and 113.3 ps) | `make clock-tree` on the final database |
 | Clock skew | <= 80 ps | not routed yet | 42.3 ps at SS, 30.6 ps at FF (`apb_clk` 19.4 and 13.5 ps) | `make clock-tree` |
