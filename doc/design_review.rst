@@ -398,8 +398,11 @@ the README's table of open items.
        multipliers add about 4,900 cells, and the utilization at the fixed
        outline is not checked again.
      - serious
-     - The placed utilization is measured again on the new RTL (54.4% in
-       the first probe, over the 52% of the first freeze), see the README.
+     - The placed utilization is measured again on the new RTL: 54.4% in
+       the first probe, and 52.8% in run R13 once the derivation's lanes
+       were put in carry-save form and the averaging path took 10-bit
+       samples, inside the 52% and one point that ``make utilization``
+       allows.
      - flow probe and run R13, ``make utilization``
    * - DR43
      - Change to the AVS2 rules: the 32x32 refetch figure (24 luma and 36
