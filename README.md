@@ -81,7 +81,7 @@ The SRAM timing and power rest on the macros' typical-only Liberty with a
 | Max transition, data | 80 ps at both corners | not routed yet | **1 pin over at SS** (`wire60083/A`, 82.1 ps) in both modes, none at TT or FF; none over after the third ECO pass on R10's rebuild of this database (R11, worst 72.9 ps at SS) | `signoff run`, electrical |
 | Clock trunk layers | M6 and M7 above the final buffer level | not routed yet | **820.3 um** outside M6 and M7 on 351 nets (worst `clk_branch_181_out`, 28.6 um) | `make trunk-layers` |
 | SLVT share | <= 25% of cells | not routed yet | 8.0% | `make vt-share` |
-| Outline and utilization | 1.6:1 at 52%, fixed at RTL freeze | 274.752 x 171.72 um (the outline of the first freeze), 52.8% placed (R13) | 274.752 x 171.72 um (1.6:1, 47,181 um2), 51.9% placed, 57.0% final | `make utilization`, `signoff run` |
+| Outline and utilization | 1.6:1 at 52%, fixed at RTL freeze | 274.752 x 171.72 um (the outline of the first freeze), 52.81% placed (R13; `scripts/utilization.py` passes on the placed database) | 274.752 x 171.72 um (1.6:1, 47,181 um2), 51.9% placed, 57.0% final | `make utilization`, `signoff run` |
 | Pin edges | PU, APB, test west; clk southwest; AXI north; outputs east | as required (`make check-floorplan` and `signoff run --early` pass on R13's placed database) | as required | `make check-floorplan` |
 | Scan | full scan, 16 chains, flushed | not routed yet | 16 chains, stitched leaf by leaf after the tree, every chain flushed at gate level on the final database | `make scan-flush` |
 | Four-state reset simulation | no control output unknown after reset | passes (Icarus) | passes (Icarus) | `make four-state`, in CI |
