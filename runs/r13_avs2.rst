@@ -69,6 +69,11 @@ Stages
      - no overflow (M2 38.3%, M3 31.2%, M4 18.9% of resources); worst
        setup -59.4 ps before the repair and +0.5 ps after it, hold +9.1 ps
        (estimates), 57.8%
+   * - Detailed route
+     - 5,069
+     - no marker: clock nets above the leaves first (741 nets, markers
+       1,175, 238, 107, 0), then the signal pass (32,689, 2,994, 1,651, 38,
+       5, 5, 0); 672,511 um of wire, none on M1, M8 or M9
 
 The only setup miss after the tree repair is
 ``u_scheduler.tile_luma_x_first[4]_reg`` to
@@ -78,4 +83,8 @@ range into the miss list, at -0.5 ps. ``make check-floorplan`` and
 At the same stage R6's flow on the release 1.0 RTL gave -17.5 ps of setup
 and +8.3 ps of hold after its global route repair (R10 and R12), at 57.0%.
 The global route ran beside the CI run of the landing commit. Detailed
-routing started at 02:37:46 UTC.
+routing ran from 02:37:46 to 04:02:16 UTC, with nothing else computing
+beside it. R12's detailed route of the release 1.0 RTL gave the marker
+sequences 1,214, 326, 155, 11, 0 and 31,953, 2,834, 1,557, 30, 6, 6, 0 in
+5,484 s. The first ECO pass (``5_3_eco_edits``, then ``5_3_eco``) started
+at 04:05 UTC.
