@@ -74,6 +74,12 @@ Stages
      - no marker: clock nets above the leaves first (741 nets, markers
        1,175, 238, 107, 0), then the signal pass (32,689, 2,994, 1,651, 38,
        5, 5, 0); 672,511 um of wire, none on M1, M8 or M9
+   * - First ECO pass, plan
+     - 184
+     - on the extracted routed database: worst setup +12.7 ps, hold -7.9
+       ps; slew rounds 193, 105 and 101 pins over 70 ps; 55 drivers
+       upsized (3 and 1 more in later rounds), 14 outputs buffered, 24
+       repeaters, no Vt swap, 82 hold pins padded
 
 The only setup miss after the tree repair is
 ``u_scheduler.tile_luma_x_first[4]_reg`` to
@@ -86,5 +92,8 @@ The global route ran beside the CI run of the landing commit. Detailed
 routing ran from 02:37:46 to 04:02:16 UTC, with nothing else computing
 beside it. R12's detailed route of the release 1.0 RTL gave the marker
 sequences 1,214, 326, 155, 11, 0 and 31,953, 2,834, 1,557, 30, 6, 6, 0 in
-5,484 s. The first ECO pass (``5_3_eco_edits``, then ``5_3_eco``) started
-at 04:05 UTC.
+5,484 s, and its first pass planned 22 upsized drivers, 10 buffered
+outputs, 33 repeaters, 3 Vt swaps and 24 hold pads, from 290, 139 and 122
+pins over 70 ps, at -17.5 ps of setup before the pass. This RTL's routed
+database has setup to spare and more hold misses, which the pass pads. Its
+apply (``5_3_eco``) started at 04:08 UTC.

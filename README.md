@@ -66,8 +66,8 @@ The SRAM timing and power rest on the macros' typical-only Liberty with a
 
 | Target | Limit | Current RTL | Release 1.0 (R6) | Source |
 |---|---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), aged derates, 35 ps uncertainty | 1.176 ns, slack >= 0 | not routed yet; +4.8 ps after placement, -0.5 ps after the tree repair and +0.5 ps after the global route repair (estimates, R13) | setup +3.9 ps at SS (+219.3 at TT, +307.8 at FF), met in both modes | `signoff run`, slack |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | not routed yet; +4.7 ps after the tree repair and +9.1 ps after the global route repair (estimates, R13) | +5.3 ps at FF (+14.4 at TT, +27.3 at SS), met in both modes | `signoff run`, slack |
+| Core clock at SS (0.63 V, 100 C), aged derates, 35 ps uncertainty | 1.176 ns, slack >= 0 | not signed off yet; +12.7 ps on the extracted routed database before the first ECO pass (R13; +0.5 ps estimated after the global route repair) | setup +3.9 ps at SS (+219.3 at TT, +307.8 at FF), met in both modes | `signoff run`, slack |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | not signed off yet; -7.9 ps on the extracted routed database, 82 pins that the first ECO pass pads (R13) | +5.3 ps at FF (+14.4 at TT, +27.3 at SS), met in both modes | `signoff run`, slack |
 | APB clock, scan shift | 100 MHz each | not routed yet | met | `signoff run`, slack |
 | Throughput, bi-predicted 16x16 on cache hits | <= 200 cycles | 185 cycles | 186 cycles | bench `workload`, goal `bench_bi_block_cycles` |
 | Dual-hypothesis blocks at equal distances, warm cache | <= 200 cycles | 185.0 cycles | not measured apart from symmetric blocks | `make block-time` |
