@@ -57,7 +57,8 @@ current RTL. The RTL change left the flow scripts as they were.
 
 The column "Current RTL" gives what has been measured on the RTL of commit
 58682d8: the testbench and source checks, and the layout stages of run R13
-that have ended. The column "Release 1.0 (R6)" comes from run R6 on the RTL
+that have ended. "Not measured yet" marks what the rest of R13 and its
+sign-off run will give. The column "Release 1.0 (R6)" comes from run R6 on the RTL
 of commit e6a7a21: one `make signoff` from an empty build folder with the
 flow scripts of commit 4b80eb1, which runs `signoff run` on the final
 database and GDS beside the hand-off views and the project's own checks.
@@ -68,7 +69,7 @@ The SRAM timing and power rest on the macros' typical-only Liberty with a
 |---|---|---|---|---|
 | Core clock at SS (0.63 V, 100 C), aged derates, 35 ps uncertainty | 1.176 ns, slack >= 0 | not signed off yet; +12.7 ps on the extracted routed database before the first ECO pass (R13; +0.5 ps estimated after the global route repair) | setup +3.9 ps at SS (+219.3 at TT, +307.8 at FF), met in both modes | `signoff run`, slack |
 | Hold at FF, 10 ps uncertainty | slack >= 0 | not signed off yet; -7.9 ps on the extracted routed database, 82 pins that the first ECO pass pads (R13) | +5.3 ps at FF (+14.4 at TT, +27.3 at SS), met in both modes | `signoff run`, slack |
-| APB clock, scan shift | 100 MHz each | not routed yet | met | `signoff run`, slack |
+| APB clock, scan shift | 100 MHz each | not measured yet | met | `signoff run`, slack |
 | Throughput, bi-predicted 16x16 on cache hits | <= 200 cycles | 185 cycles | 186 cycles | bench `workload`, goal `bench_bi_block_cycles` |
 | Dual-hypothesis blocks at equal distances, warm cache | <= 200 cycles | 185.0 cycles | not measured apart from symmetric blocks | `make block-time` |
 | Symmetric 16x16 blocks (their two windows move apart, so they are not cache hits and the limit does not apply) | stated, no limit | 186.1 cycles with the first window held, 216.8 with both windows moving at the vector (13, 7), 185.1 with zero vectors | not measured apart from dual-hypothesis blocks | `make block-time` |
@@ -76,19 +77,19 @@ The SRAM timing and power rest on the macros' typical-only Liberty with a
 | Direct PU to first lookup | <= 8 cycles | **C7 for a temporal direct PU and a P-picture skip PU (`axi_arvalid` 10 edges after the PU at the ports), C17 for a B-picture direct PU on an intra collocated block** (spatial fallback, 20 edges) | lookup at C6 (assertion), AR within 10 edges at the ports | bench `direct`, bound checks |
 | Planned size | about 50,000 placed cells, limit 100,000 | 91,203 synthesized cells at `LANES` = 4 (R13, `signoff run --only size` passes) | 87,836 synthesized cells (planned size corrected in the specification); 103,210 placed, 118,577 final | `signoff run`, size; `make utilization` |
 | Filter lanes | 4 planned, 2 to 8 accepted | 4 | 4 | RTL parameter `LANES` |
-| Clock insertion delay | <= 350 ps at SS and FF | not routed yet | 263.8 to 306.1 ps at SS, 179.6 to 210.1 ps at FF (`apb_clk` 172.9 and 113.3 ps) | `make clock-tree` on the final database |
-| Clock skew | <= 80 ps | not routed yet | 42.3 ps at SS, 30.6 ps at FF (`apb_clk` 19.4 and 13.5 ps) | `make clock-tree` |
-| Max transition, clock | 50 ps at both corners | not routed yet | 43.1 ps at SS, 41.7 ps at FF (`apb_clk` 32.3 and 30.2 ps) | `make clock-tree`; `signoff run` clocks passes |
-| Max transition, data | 80 ps at both corners | not routed yet | **1 pin over at SS** (`wire60083/A`, 82.1 ps) in both modes, none at TT or FF; none over after the third ECO pass on R10's rebuild of this database (R11, worst 72.9 ps at SS) | `signoff run`, electrical |
-| Clock trunk layers | M6 and M7 above the final buffer level | not routed yet | **820.3 um** outside M6 and M7 on 351 nets (worst `clk_branch_181_out`, 28.6 um) | `make trunk-layers` |
-| SLVT share | <= 25% of cells | not routed yet | 8.0% | `make vt-share` |
+| Clock insertion delay | <= 350 ps at SS and FF | not measured yet | 263.8 to 306.1 ps at SS, 179.6 to 210.1 ps at FF (`apb_clk` 172.9 and 113.3 ps) | `make clock-tree` on the final database |
+| Clock skew | <= 80 ps | not measured yet | 42.3 ps at SS, 30.6 ps at FF (`apb_clk` 19.4 and 13.5 ps) | `make clock-tree` |
+| Max transition, clock | 50 ps at both corners | not measured yet | 43.1 ps at SS, 41.7 ps at FF (`apb_clk` 32.3 and 30.2 ps) | `make clock-tree`; `signoff run` clocks passes |
+| Max transition, data | 80 ps at both corners | not measured yet | **1 pin over at SS** (`wire60083/A`, 82.1 ps) in both modes, none at TT or FF; none over after the third ECO pass on R10's rebuild of this database (R11, worst 72.9 ps at SS) | `signoff run`, electrical |
+| Clock trunk layers | M6 and M7 above the final buffer level | not measured yet | **820.3 um** outside M6 and M7 on 351 nets (worst `clk_branch_181_out`, 28.6 um) | `make trunk-layers` |
+| SLVT share | <= 25% of cells | not measured yet | 8.0% | `make vt-share` |
 | Outline and utilization | 1.6:1 at 52%, fixed at RTL freeze | 274.752 x 171.72 um (the outline of the first freeze), 52.81% placed (R13; `scripts/utilization.py` passes on the placed database) | 274.752 x 171.72 um (1.6:1, 47,181 um2), 51.9% placed, 57.0% final | `make utilization`, `signoff run` |
 | Pin edges | PU, APB, test west; clk southwest; AXI north; outputs east | as required (`make check-floorplan` and `signoff run --early` pass on R13's placed database) | as required | `make check-floorplan` |
-| Scan | full scan, 16 chains, flushed | not routed yet | 16 chains, stitched leaf by leaf after the tree, every chain flushed at gate level on the final database | `make scan-flush` |
+| Scan | full scan, 16 chains, flushed | not measured yet | 16 chains, stitched leaf by leaf after the tree, every chain flushed at gate level on the final database | `make scan-flush` |
 | Four-state reset simulation | no control output unknown after reset | passes (Icarus) | passes (Icarus) | `make four-state`, in CI |
-| Static IR drop | <= 3% per rail, fed at the bumps | not routed yet | 1.79% on VDD (12.5 mV), 1.99% on VSS (13.9 mV), at 81.6 mW of the testbench workload (estimate: SRAM power from Liberty) | `signoff run`, ir and power |
-| Layers | M1 to M7 signals, M8 and M9 power | not routed yet | no signal wire on M1, M8 or M9 | `signoff run`, routing figures |
-| DRC and LVS | no error class beyond a stock block's | not routed yet | none beyond a stock block's on the 101 of 504 windows that the deck ran; no router marker; LVS passes | `signoff run`, routing, drc, lvs |
+| Static IR drop | <= 3% per rail, fed at the bumps | not measured yet | 1.79% on VDD (12.5 mV), 1.99% on VSS (13.9 mV), at 81.6 mW of the testbench workload (estimate: SRAM power from Liberty) | `signoff run`, ir and power |
+| Layers | M1 to M7 signals, M8 and M9 power | not measured yet | no signal wire on M1, M8 or M9 | `signoff run`, routing figures |
+| DRC and LVS | no error class beyond a stock block's | not measured yet | none beyond a stock block's on the 101 of 504 windows that the deck ran; no router marker; LVS passes | `signoff run`, routing, drc, lvs |
 | Testbench | all runs pass | 12 of 12 on the RTL; netlists not yet simulated | 12 of 12 on the RTL, on the synthesized and on the final netlist (24 of 24 gate-level items) | `signoff run`, bench and gatesim |
 | Equivalence, RTL match, crossings | proved | not run yet | final netlist equal to the synthesized one and to the RTL with `scan_en` at 0; every crossing listed | `signoff run`, equiv, rtl, structure, crossings |
 | Coverage | 90% lines and branches | passes (3 of 3 items) | passes (3 of 3 items) | `signoff run`, coverage; in CI |
