@@ -88,8 +88,8 @@ The SRAM timing and power rest on the macros' typical-only Liberty with a
 | Scan | full scan, 16 chains, flushed | not measured yet | 16 chains, stitched leaf by leaf after the tree, every chain flushed at gate level on the final database | `make scan-flush` |
 | Four-state reset simulation | no control output unknown after reset | passes (Icarus) | passes (Icarus) | `make four-state`, in CI |
 | Static IR drop | <= 3% per rail, fed at the bumps | not measured yet | 1.79% on VDD (12.5 mV), 1.99% on VSS (13.9 mV), at 81.6 mW of the testbench workload (estimate: SRAM power from Liberty) | `signoff run`, ir and power |
-| Layers | M1 to M7 signals, M8 and M9 power | not measured yet | no signal wire on M1, M8 or M9 | `signoff run`, routing figures |
-| DRC and LVS | no error class beyond a stock block's | not measured yet | none beyond a stock block's on the 101 of 504 windows that the deck ran; no router marker; LVS passes | `signoff run`, routing, drc, lvs |
+| Layers | M1 to M7 signals, M8 and M9 power | no wire on M1, M8 or M9 after detailed routing (R13) | no signal wire on M1, M8 or M9 | `signoff run`, routing figures |
+| DRC and LVS | no error class beyond a stock block's | no router marker after detailed routing (R13); DRC and LVS not run yet | none beyond a stock block's on the 101 of 504 windows that the deck ran; no router marker; LVS passes | `signoff run`, routing, drc, lvs |
 | Testbench | all runs pass | 12 of 12 on the RTL; netlists not yet simulated | 12 of 12 on the RTL, on the synthesized and on the final netlist (24 of 24 gate-level items) | `signoff run`, bench and gatesim |
 | Equivalence, RTL match, crossings | proved | not run yet | final netlist equal to the synthesized one and to the RTL with `scan_en` at 0; every crossing listed | `signoff run`, equiv, rtl, structure, crossings |
 | Coverage | 90% lines and branches | passes (3 of 3 items) | passes (3 of 3 items) | `signoff run`, coverage; in CI |
