@@ -100,7 +100,7 @@ Open items, each also a row of `signoff/pending` where a check stands for it:
 | Item | Best figure | What limits it |
 |---|---|---|
 | Layout of the current RTL | R13 routed with no marker, in its first ECO pass | Run R13 has to go on through the three ECO passes, the final stage, the hand-off views and the sign-off run, about four more hours on this machine. |
-| Direct PU on an intra collocated block | first lookup in C17 | The standard's fallback takes the spatial predictors `MVP(0, 0)` and `MVP(1, 0)` of the whole PU, six scalings per list on the four shared lanes after the neighbor stages. Meeting 8 cycles would need per-picture factors at the commit and more lanes. Temporal direct and skip PUs meet it (C7). |
+| Direct PU on an intra collocated block | first lookup in C17 (later at the first PU of an LCU, which also waits for the LCU's start) | The standard's fallback takes the spatial predictors `MVP(0, 0)` and `MVP(1, 0)` of the whole PU: six neighbor reads through one read port and six scalings. The three ways worked out to reach C8 need about 670 to 4,300 um2 of placed cells, and the fixed outline leaves about 90 um2 at 53% (DR39). Temporal direct and skip PUs meet the limit (C7). |
 | Clock trunk layers (`trunk-layers`) | 820.3 um outside M6 and M7 on 351 nets (R6) | Missed by three routed attempts (R3 rule and layer range, R4 new tree, R6 clock nets routed first). The detailed router joins close pins of one clock net on M2 to M4, which is shorter than two via stacks to M6, and held to M6 and M7 it finds no path from 303 pins. Trunk-only probes on R6's global route with M2 to M5 closed outside 0.3 um windows round the trunk pins left 33.0 um on 30 nets (W1), and 0.00 um with those 30 routed again on their own windows (W2) but one short between two clock nets; windows cut between every close pair (F1) left markers that stopped falling (`runs/t1_trunk_probe.rst`). The windows clock pass is in `flow/clock_route.tcl` for the probes but not yet in the flow or in a full run. |
 | Data slew (no longer a row of `signoff/pending`) | 1 pin at SS over 80 ps in R6 (`wire60083/A`, 82.1 ps); none in R11 | Missed by six routed attempts (R2 458 pins at SS, R3 105, R4 40, R5 4, R6 1, R7 2) and by R8, whose reroute broke other wiring. Cleared by the third ECO pass in the ECO-only run R11, which passes sign-off's electrical and slack checks; still to be shown in a full run. |
 | Run record (no longer a row of `signoff/pending`) | no `runs/signoff.csv` | `make signoff` writes it (`signoff run --record`); no full run has reached its sign-off step since. |
