@@ -1405,6 +1405,10 @@ What is not checked
   return.
 * The order between a PU's vector words and its prediction beats is free,
   so it is not checked. Each port is checked in its own order.
+* A B-picture direct PU on an intra collocated block is timed only where
+  the LCU's above strip is already loaded (20 edges to ``axi_arvalid``). As
+  the first PU of an LCU it also waits for the LCU's start, which no run
+  times (DR39).
 * ``axi_rresp`` is always 0, and ``scan_out``, ``scan_en`` and ``test_mode``
   are not exercised.
 * ``apb_pprot`` is 0 and ``apb_pstrb`` is all ones on writes. Partial strobes
