@@ -80,6 +80,17 @@ Stages
        ps; slew rounds 193, 105 and 101 pins over 70 ps; 55 drivers
        upsized (3 and 1 more in later rounds), 14 outputs buffered, 24
        repeaters, no Vt swap, 82 hold pins padded
+   * - First ECO pass, apply
+     - 5,527
+     - 181 new or resized cells placed, wires of 116,061 nets removed and
+       routed again: clock pass markers 1,113, 244, 108, 0, signal pass
+       32,726, 3,078, 1,662, 59, 16, 10, 3, 0
+   * - Second ECO pass, plan
+     - 240
+     - on the first pass's extracted database: worst setup +9.3 ps, hold
+       -6.6 ps; slew rounds 90, 54 and 53 pins over 70 ps; 27 drivers
+       upsized, 2 outputs buffered, 15 repeaters (18 cells swapped to a
+       faster Vt for them), 50 hold pins padded
 
 The only setup miss after the tree repair is
 ``u_scheduler.tile_luma_x_first[4]_reg`` to
@@ -96,4 +107,22 @@ sequences 1,214, 326, 155, 11, 0 and 31,953, 2,834, 1,557, 30, 6, 6, 0 in
 outputs, 33 repeaters, 3 Vt swaps and 24 hold pads, from 290, 139 and 122
 pins over 70 ps, at -17.5 ps of setup before the pass. This RTL's routed
 database has setup to spare and more hold misses, which the pass pads. Its
-apply (``5_3_eco``) started at 04:08 UTC.
+apply (``5_3_eco``) ran from 04:08 to 05:40 UTC, alone, and the second
+pass's plan after it.
+
+One edit of the second plan needs reading before it is applied: among the
+pins over 70 ps it finds a load of ``clk_h2_6``, a net of the clock tree's
+H-tree driven by a BUFx12f, and plans a repeater for one of its three
+loads. A buffer there delays one branch of the tree, so its effect on skew,
+insertion delay and hold must be known first. R6's passes planned no edit
+on a clock net.
+
+Where the run stopped
+---------------------
+
+The session ended its work after the second pass's plan, at 05:45 UTC: its
+apply takes about 5,500 s and could not end in time. The build folder
+(``/var/cache/edelweiss-inter/build-r13``) holds every database up to
+``5_3_eco`` and the edit file ``5_4_eco_edits.tcl``. ``make signoff`` at
+58682d8 on that folder resumes at ``5_4_eco`` through the content stamps. If
+the folder is lost, R13 starts again from empty.

@@ -200,13 +200,13 @@ Utilization counts cells, taps and macros over the core.
      - :doc:`r12_closing`
    * - R13
      - 58682d8
-     - Layout of the AVS2 RTL (``make`` at 58682d8, empty build folder), detailed route ended, first ECO pass running
+     - Layout of the AVS2 RTL (``make`` at 58682d8, empty build folder), stopped after the first ECO pass and the second pass's plan
      - 91,203
-     - +0.5 after the global route repair (-0.5 after the tree repair)
+     - +9.3 after the first ECO pass (extracted)
      - 0.0
-     - +9.1 after the global route repair
+     - -6.6 after the first ECO pass (extracted), 50 pins for the second
      - 0
-     - 0 router markers after detailed routing
+     - 0 router markers after detailed routing and after the first ECO pass
      - 52.8% placed, 57.8% after the global route repair, of 46,221 um2
      - :doc:`r13_avs2`
 

@@ -48,8 +48,8 @@ review (`doc/design_review.rst`, DR37 to DR46). The changed RTL (commit
 58682d8, unchanged since) passes the twelve testbench runs, coverage and
 the mutant draws. Its layout is run R13 (`make` at 58682d8 from an empty
 build folder, `runs/r13_avs2.rst`), which has passed global routing with no
-overflow and detailed routing with no router marker, and is in its first
-ECO pass. Layout and sign-off figures in the table below are
+overflow, detailed routing and the first ECO pass with no router marker,
+and stopped after the second pass's plan. Layout and sign-off figures in the table below are
 therefore still R6's, on the release 1.0 RTL, and are not figures of the
 current RTL. The RTL change left the flow scripts as they were.
 
@@ -67,8 +67,8 @@ The SRAM timing and power rest on the macros' typical-only Liberty with a
 
 | Target | Limit | Current RTL | Release 1.0 (R6) | Source |
 |---|---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), aged derates, 35 ps uncertainty | 1.176 ns, slack >= 0 | not signed off yet; +12.7 ps on the extracted routed database before the first ECO pass (R13; +0.5 ps estimated after the global route repair) | setup +3.9 ps at SS (+219.3 at TT, +307.8 at FF), met in both modes | `signoff run`, slack |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | not signed off yet; -7.9 ps on the extracted routed database, 82 pins that the first ECO pass pads (R13) | +5.3 ps at FF (+14.4 at TT, +27.3 at SS), met in both modes | `signoff run`, slack |
+| Core clock at SS (0.63 V, 100 C), aged derates, 35 ps uncertainty | 1.176 ns, slack >= 0 | not signed off yet; +9.3 ps on the extracted database after the first ECO pass (R13; +12.7 ps before it) | setup +3.9 ps at SS (+219.3 at TT, +307.8 at FF), met in both modes | `signoff run`, slack |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | not signed off yet; -6.6 ps on 50 pins after the first ECO pass, which the second pass pads (R13; -7.9 ps on 82 pins before it) | +5.3 ps at FF (+14.4 at TT, +27.3 at SS), met in both modes | `signoff run`, slack |
 | APB clock, scan shift | 100 MHz each | not measured yet | met | `signoff run`, slack |
 | Throughput, bi-predicted 16x16 on cache hits | <= 200 cycles | 185 cycles | 186 cycles | bench `workload`, goal `bench_bi_block_cycles` |
 | Dual-hypothesis blocks at equal distances, warm cache | <= 200 cycles | 185.0 cycles | not measured apart from symmetric blocks | `make block-time` |
@@ -89,7 +89,7 @@ The SRAM timing and power rest on the macros' typical-only Liberty with a
 | Four-state reset simulation | no control output unknown after reset | passes (Icarus) | passes (Icarus) | `make four-state`, in CI |
 | Static IR drop | <= 3% per rail, fed at the bumps | not measured yet | 1.79% on VDD (12.5 mV), 1.99% on VSS (13.9 mV), at 81.6 mW of the testbench workload (estimate: SRAM power from Liberty) | `signoff run`, ir and power |
 | Layers | M1 to M7 signals, M8 and M9 power | no wire on M1, M8 or M9 after detailed routing (R13) | no signal wire on M1, M8 or M9 | `signoff run`, routing figures |
-| DRC and LVS | no error class beyond a stock block's | no router marker after detailed routing (R13); DRC and LVS not run yet | none beyond a stock block's on the 101 of 504 windows that the deck ran; no router marker; LVS passes | `signoff run`, routing, drc, lvs |
+| DRC and LVS | no error class beyond a stock block's | no router marker after detailed routing and the first ECO pass (R13); DRC and LVS not run yet | none beyond a stock block's on the 101 of 504 windows that the deck ran; no router marker; LVS passes | `signoff run`, routing, drc, lvs |
 | Testbench | all runs pass | 12 of 12 on the RTL; netlists not yet simulated | 12 of 12 on the RTL, on the synthesized and on the final netlist (24 of 24 gate-level items) | `signoff run`, bench and gatesim |
 | Equivalence, RTL match, crossings | proved | not run yet | final netlist equal to the synthesized one and to the RTL with `scan_en` at 0; every crossing listed | `signoff run`, equiv, rtl, structure, crossings |
 | Coverage | 90% lines and branches | passes (3 of 3 items) | passes (3 of 3 items) | `signoff run`, coverage; in CI |
@@ -99,7 +99,7 @@ Open items, each also a row of `signoff/pending` where a check stands for it:
 
 | Item | Best figure | What limits it |
 |---|---|---|
-| Layout of the current RTL | R13 routed with no marker, in its first ECO pass | Run R13 has to go on through the three ECO passes, the final stage, the hand-off views and the sign-off run, about four more hours on this machine. |
+| Layout of the current RTL | R13 through the first ECO pass, no router marker, setup +9.3 ps and hold -6.6 ps on 50 pins for the second pass (extracted) | Run R13 has to go on through the second and third ECO passes, the final stage, the hand-off views and the sign-off run, about three more hours on this machine. The second pass plans a repeater on an H-tree net (`clk_h2_6`), whose effect on the tree has to be read first. |
 | Direct PU on an intra collocated block | first lookup in C17 (later at the first PU of an LCU, which also waits for the LCU's start) | The standard's fallback takes the spatial predictors `MVP(0, 0)` and `MVP(1, 0)` of the whole PU: six neighbor reads through one read port and six scalings. The three ways worked out to reach C8 need about 670 to 4,300 um2 of placed cells, and the fixed outline leaves about 90 um2 at 53% (DR39). Temporal direct and skip PUs meet the limit (C7). |
 | Clock trunk layers (`trunk-layers`) | 820.3 um outside M6 and M7 on 351 nets (R6) | Missed by three routed attempts (R3 rule and layer range, R4 new tree, R6 clock nets routed first). The detailed router joins close pins of one clock net on M2 to M4, which is shorter than two via stacks to M6, and held to M6 and M7 it finds no path from 303 pins. Trunk-only probes on R6's global route with M2 to M5 closed outside 0.3 um windows round the trunk pins left 33.0 um on 30 nets (W1), and 0.00 um with those 30 routed again on their own windows (W2) but one short between two clock nets; windows cut between every close pair (F1) left markers that stopped falling (`runs/t1_trunk_probe.rst`). The windows clock pass is in `flow/clock_route.tcl` for the probes but not yet in the flow or in a full run. |
 | Data slew (no longer a row of `signoff/pending`) | 1 pin at SS over 80 ps in R6 (`wire60083/A`, 82.1 ps); none in R11 | Missed by six routed attempts (R2 458 pins at SS, R3 105, R4 40, R5 4, R6 1, R7 2) and by R8, whose reroute broke other wiring. Cleared by the third ECO pass in the ECO-only run R11, which passes sign-off's electrical and slack checks; still to be shown in a full run. |
