@@ -120,9 +120,10 @@ on a clock net.
 Where the run stopped
 ---------------------
 
-The session ended its work after the second pass's plan, at 05:45 UTC: its
-apply takes about 5,500 s and could not end in time. The build folder
+The run was stopped after the second pass's plan, at 05:45 UTC, since that
+pass's apply (about 5,500 s) could not end in the time left. The build folder
 (``/var/cache/edelweiss-inter/build-r13``) holds every database up to
-``5_3_eco`` and the edit file ``5_4_eco_edits.tcl``. ``make signoff`` at
-58682d8 on that folder resumes at ``5_4_eco`` through the content stamps. If
+``5_3_eco`` and the edit file ``5_4_eco_edits.tcl``. ``make signoff`` on that
+folder, at 58682d8 or a later commit that leaves the flow's inputs as they
+are, resumes at ``5_4_eco`` through the content stamps. If
 the folder is lost, R13 starts again from empty.
