@@ -458,7 +458,10 @@ resource, and the outcome.
        the commit again once the reset ends, and bit 0 stays high until it
        has. If bit 0 fell before ``rst_n`` fell, the commit is undone like
        every earlier one. If it falls less than 50 ns after ``rst_n``,
-       either can happen. An APB reset before the core has taken the commit
+       either can happen. When a read that starts 50 ns or more after
+       ``rst_n`` falls returns 0 and bit 0 may have been 1 when ``rst_n``
+       fell, reset the core again while bit 0 is 0, which undoes any commit,
+       and write ``CTRL``. An APB reset before the core has taken the commit
        again cancels it.
    * - APB reset alone (``apb_rst_n``), mid-traffic
      - The APB bus state, the commit request and ``STATUS`` clear. Config
