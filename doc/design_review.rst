@@ -372,18 +372,22 @@ the README's table of open items.
        temporal-direct PU. The standard derives it inside its temporal
        direct process.
      - serious
-     - Open. The fallback reads A, B and C/D of each list one after the
-       other through the store's single read port and scales them on two
-       of the four lanes (C3 to C12), so its block register loads in C15;
-       at the first PU of an LCU it also waits for the LCU's start (about
-       C25 to C34, read from the RTL, not simulated). Three ways to reach
+     - Open, a listed miss (specification, README, ``signoff/pending``
+       row ``direct-lookup``). The fallback reads A, B and C/D of each
+       list one after the other through the store's single read port and
+       scales them on two of the four lanes (C3 to C12), so its block
+       register loads in C15 and its first lookup is in C17; at the first
+       PU of an LCU it also waits for the LCU's start, and looks up in C25
+       in the first LCU row and in C33 or C34 below it. Three ways to reach
        C8 were worked out: a per-picture factor table with three read
        rounds on the four lanes (about 670 um2 placed, high timing risk),
        scaled copies of the neighbors kept with the motion field (about
        1,700 to 2,100 um2), and three read ports with twelve lanes (about
        4,300 um2). None fits the fixed outline at 53% utilization, which
-       leaves about 90 um2. Listed in the README.
-     - ``direct`` (times the fallback PU against its own bound)
+       leaves about 90 um2.
+     - ``direct`` ``seg2``, ``seg6`` and ``seg7`` (each fallback PU timed
+       at the ports against its own figure; ``inter_direct_lookup_checks``
+       prints each one's lookup cycle as the miss)
    * - DR40
      - Change to the AVS2 rules: a B picture of two slices. The standard
        takes the neighbors above the slice's first LCU row as unavailable,

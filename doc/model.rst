@@ -337,10 +337,14 @@ columns give each segment's figures. S1 to S8 are the cache scenarios of
        cold cache (8x8 with the vectors (1, 1) and (8, -4), 16x16 with
        (-3, -11)). ``seg6`` holds thirteen B pictures, each with a 32x32
        direct PU whose quarters mix valid and intra collocated entries.
-     - 32 + 20 + 22 + 256 + 256 + 253 + 54
-     - 1392 + 96 + 1056 + 12 + 12 + 48 + 5568
-     - 76 + 20 + 38 + 256 + 256 + 253 + 151
-     - 8,246 + 1,586 + 8,230 + 1,813 + 1,769 + 1,920 + 24,565
+       ``seg7`` holds four B pictures of intra PUs, each with one timed
+       16x16 direct PU on an intra collocated block: in 128x64 at (80, 0)
+       after an intra PU and at (64, 0) as LCU 1's first PU, in 128x128 at
+       (64, 64) and (0, 64) as the first PU of LCU 3 and LCU 2.
+     - 32 + 20 + 22 + 256 + 256 + 253 + 54 + 36
+     - 1392 + 96 + 1056 + 12 + 12 + 48 + 5568 + 192
+     - 76 + 20 + 38 + 256 + 256 + 253 + 151 + 40
+     - 8,246 + 1,586 + 8,230 + 1,813 + 1,769 + 1,920 + 24,565 + 3,146
    * - ``stalls``
      - ``seg0`` is a mixed B picture 128x64 with misses, for back-pressure
        on every port. ``seg1`` and ``seg2`` are B pictures 256x128 with one

@@ -466,9 +466,11 @@ straight to the next count.
 Pipeline of a direct PU
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A temporal direct PU (a B-picture direct PU whose collocated entry is valid,
-or any P-picture skip PU) must reach its first cache lookup within 8 cycles
-of the input register. The stages are:
+A temporal-direct PU (every B-picture direct PU, whatever its collocated
+block holds, and every P-picture skip PU) must reach its first cache lookup
+within 8 cycles of the input register, that is by C8. The block meets this
+with a lookup in C7, except for a B-picture direct PU whose collocated entry
+is not valid, which misses it (below). The stages are:
 
 .. list-table::
    :header-rows: 1
@@ -504,8 +506,14 @@ keeps the result as the fallback for a collocated entry that is not valid.
 The derivation sees the valid bit in C4. When the entry is not valid, the
 PU waits for the fallback, which is in place in C15 when the LCU's above
 strip is already loaded. The block register is then loaded at the end of
-C15, so on an idle block this PU reaches its first lookup in C17, outside
-the eight cycles.
+C15, so on an idle block this PU reaches its first lookup in C17. As the
+first PU of an LCU it also waits for the LCU's start, and reaches its first
+lookup in C25 in the first LCU row and in C33 or C34 below it (C34 at the
+start of an LCU row). Each misses the requirements' 8 cycles, by 9 to 26
+cycles: this case is an open miss of the block. The fallback reads the neighbors of
+both lists one after the other through the neighbor store's single read
+port and scales them on two of the four lanes, and no faster form fits the
+block's outline.
 
 A square direct PU of 32x32 or 64x64 is taken as four quarters in z-order,
 and the PU FIFO is popped with the last one. The first quarter takes the
@@ -518,9 +526,11 @@ always finds it in place, and the scaling lanes are free by then.
 
 A miss found at C7 is queued at C8, wins the AR arbitration at C9 (ID 0 and
 1 come before ID 2) and is in the ``axi_arvalid`` register at C10. Seen at
-the ports, a temporal direct PU taken on an idle block with a cold cache and
+the ports, a temporal-direct PU taken on an idle block with a cold cache and
 its LCU resident raises ``axi_arvalid`` within 10 ``clk`` edges of its
-``pu_valid`` and ``pu_ready`` edge.
+``pu_valid`` and ``pu_ready`` edge; a lookup in C8 would give 11. A B-picture
+direct PU whose collocated entry is not valid raises it 20 edges after, and
+28, 36 or 37 as the first PU of an LCU.
 
 Memories
 ~~~~~~~~

@@ -495,8 +495,13 @@ The other bound checks hold the pipeline and the commit handshake to
        by C6, unless it is a B-picture PU that waits for its spatial
        predictors.
    * - ``inter_direct_lookup_checks`` (``inter``)
-     - A temporal direct PU taken by an idle block, P-picture skip PUs
-       included, looks up by C7.
+     - A temporal-direct PU taken by an idle block (every B-picture direct
+       PU and every P-picture skip PU) looks up by C7. A B-picture direct
+       PU whose collocated entry is not valid misses the requirements'
+       bound: the check prints its lookup cycle on a line that starts
+       ``MISS direct-lookup:`` and fails the run only if it has not looked
+       up by C63. With that limit set to C20, the check failed the
+       ``direct`` run on ``seg7``'s PU at the LCU's start.
    * - ``a_gray_one_bit`` (``inter_config``)
      - The Gray picture count changes by one bit per edge at most, in reset
        too. It watches the same register as the hierarchical check above.
@@ -579,8 +584,10 @@ Runs
    * - ``direct``
      - Temporal-direct PUs into an idle block with a cold cache. ``seg1``
        holds the last beat of a cold tile. ``seg2`` holds skip and direct
-       PUs at chosen inputs, ``seg3`` to ``seg5`` one cold PU each, and
-       ``seg6`` 32x32 direct PUs with valid and intra quarters.
+       PUs at chosen inputs, ``seg3`` to ``seg5`` one cold PU each,
+       ``seg6`` 32x32 direct PUs with valid and intra quarters, and
+       ``seg7`` direct PUs on intra collocated blocks after an intra PU
+       and at the start of three LCUs.
      - See "Direct run", "Cache scenarios", "Skip and direct cases", "Reads
        of one PU" and "Quartered direct PUs".
    * - ``stalls``
@@ -649,19 +656,23 @@ rows.
 Direct run
 ~~~~~~~~~~
 
-The idle PU records of ``case.hex`` list the PUs of ``seg0``, ``seg2`` and
-``seg6`` to time, B-picture direct and P-picture skip PUs. The bench holds such
+The idle PU records of ``case.hex`` list the PUs of ``seg0``, ``seg2``,
+``seg6`` and ``seg7`` to time, B-picture direct and P-picture skip PUs. The bench holds such
 a PU until the block is idle: every earlier prediction beat and vector word
 has been taken, no read is outstanding, no AR has been taken for 400 cycles
 (so the collocated prefetch has finished), the APB program is waiting or has
 ended, and ``axi_arvalid`` is low. It then sends the PU and counts the
 ``clk`` edges after the edge that took it. The first AR of ID 0 or 1 must
 have been set in ``axi_arvalid`` by the edge that the record gives. For a
-temporal direct PU (a B-picture direct PU whose collocated entry is valid,
-and every P-picture skip PU) this is the 10th edge, the port-level bound of
+B-picture direct PU whose collocated entry is valid, and every P-picture
+skip PU, this is the 10th edge, the port-level figure of
 :doc:`specification`, section "Pipeline of a direct PU". A B-picture direct
 PU whose collocated entry is not valid waits for its spatial predictors and
-looks up in C17 there, so its bound is the 20th edge. Without records, every
+looks up in C17, so its record gives the 20th edge. The PUs of ``seg7``
+that start an LCU have records of the 28th edge (LCU 1, lookup in C25),
+the 36th (LCU 3, C33) and the 37th (LCU 2, which starts LCU row 1, C34).
+All of these miss the requirements' 8 cycles, which would give the 11th
+edge, and are listed as the miss ``direct-lookup``. Without records, every
 direct PU that starts a picture of ``seg0`` is timed against the 10th edge.
 Each timed PU prints its count. The run fails when no PU was timed.
 
@@ -1405,10 +1416,9 @@ What is not checked
   return.
 * The order between a PU's vector words and its prediction beats is free,
   so it is not checked. Each port is checked in its own order.
-* A B-picture direct PU on an intra collocated block is timed only where
-  the LCU's above strip is already loaded (20 edges to ``axi_arvalid``). As
-  the first PU of an LCU it also waits for the LCU's start, which no run
-  times (DR39).
+* A B-picture direct PU on an intra collocated block that starts an LCU is
+  timed at three LCUs of ``seg7`` (LCU 1, 2 and 3 of pictures two LCUs
+  wide), in pictures of intra PUs, and not at other LCUs.
 * ``axi_rresp`` is always 0, and ``scan_out``, ``scan_en`` and ``test_mode``
   are not exercised.
 * ``apb_pprot`` is 0 and ``apb_pstrb`` is all ones on writes. Partial strobes

@@ -68,9 +68,13 @@ COVER_LAST_FIRST_CHROMA = 4
 FASTEST = [(0, 0)] * 3
 
 # clk edges from an idle PU to its first luma or chroma AR: a temporal direct or P skip PU looks up in C7, a
-# B direct PU without collocated motion, which waits for its spatial predictors, in C17
+# B direct PU without collocated motion, which waits for its spatial predictors, in C17, and as the first PU
+# of an LCU, which also waits for the LCU's start, in C25 in the first LCU row and in C33 or C34 below it
 DIRECT_EDGES = 10
 FALLBACK_EDGES = 20
+FALLBACK_LCU_EDGES = 28
+FALLBACK_LCU_BELOW_EDGES = 36
+FALLBACK_ROW_START_EDGES = 37
 
 
 # APB program words
@@ -1867,8 +1871,43 @@ def case_direct(rng):
         burst_segment(temporal, 16, (-3, -11), (21, None)),
     ]
     quartered, quartered_records = quartered_segment(rng, bursts[-1], 6)
-    segments = [segment, late, temporal] + bursts + [quartered]
-    return segments, records + late_records + temporal_records + quartered_records
+    lcu_start, lcu_start_records = fallback_segment(quartered, 7)
+    segments = [segment, late, temporal] + bursts + [quartered, lcu_start]
+    return segments, records + late_records + temporal_records + quartered_records + lcu_start_records
+
+
+def fallback_segment(previous, index):
+    """B pictures of intra PUs, each with one 16x16 direct PU whose collocated entry is not valid, sent into
+    an idle block: in a picture 128x64 at (80, 0) after an intra 16x16 PU and at (64, 0) as LCU 1's first PU,
+    and in a picture 128x128 at (64, 64) and (0, 64) as the first PU of LCU 3 and of LCU 2, which starts LCU
+    row 1. Every collocated entry is 0, so the spatial fallback gives zero vectors and the first window
+    misses the cache that the commit has emptied."""
+    col_base = plane_bases(52)[2]
+    segment = Segment(col_base, [], previous)
+    records = []
+    for height, at, bound in ((64, (80, 0), FALLBACK_EDGES), (64, (64, 0), FALLBACK_LCU_EDGES),
+                              (128, (64, 64), FALLBACK_LCU_BELOW_EDGES), (128, (0, 64), FALLBACK_ROW_START_EDGES)):
+        lcu = len(segment.col_entries) // 16
+        segment.col_entries += [0] * (16 * height // 32)
+        cfg = picture_config(128, height, 1, plane_bases(52 + lcu, col_base + 128 * lcu), dist=[[2, 4, 6, 8], [2, 4, 6, 8]],
+                             refmap=[[0, 1, 2, 3], [1, 0, 3, 2]])
+        if segment.builders:
+            segment.apb.append(apb_wait(segment.pu_count))
+            segment.configure(cfg)
+        else:
+            segment.configure(cfg, full=True)
+        segment.apb.append(apb_commit())
+        builder, indices = sparse_picture(segment, cfg, (2, 2), {at: (16, m.SKIP, {})})
+        first = segment.pu_count - len(builder.pus)
+        direct = indices[at]
+        assert [(h.mvx, h.mvy) for h in builder.hyps[direct - first]] == [(0, 0), (0, 0)]
+        records.append(Record(IDLE_PU, index, [direct, bound], f"segment {index}: PU {direct} sent into an idle "
+                                                               f"block, first AR within {bound} edges"))
+    first_tiles = {}
+    for pu_index, missing in tile_misses(segment):
+        first_tiles.setdefault(pu_index, missing)
+    assert all(sum(first_tiles[record.args[0]]) > 0 for record in records)
+    return segment, records
 
 
 def temporal_segment(rng, previous, index):

@@ -40,7 +40,8 @@ module inter_mv_derive_checks (
 
 endmodule
 
-// Lookup time of a temporal direct PU
+// Lookup time of a temporal-direct PU: every B-picture direct PU, whatever its
+// collocated entry holds, and every P-picture skip PU
 module inter_direct_lookup_checks (
   input logic         clk,
   input logic         rst,
@@ -55,17 +56,24 @@ module inter_direct_lookup_checks (
   input logic         lookup_fire
 );
 
+  // the requirements' 8 cycles from the input register (C0) end with C8; the
+  // design looks up in C7
   localparam int BOUND = 7;
+  localparam int REQUIRED = 8;
+  // a PU that has not looked up by C63 has stopped
+  localparam int LIMIT = 63;
 
   logic       armed = 1'b0;
   logic       taken_q;
   logic       timing;
-  logic [4:0] age;
+  logic       fallback;
+  logic [5:0] age;
 
   always @(posedge clk) begin
     if (rst && !armed) begin
       armed <= 1'b1;
-      $display("CHECK %m: temporal direct PU taken by an idle block looks up by C%0d", BOUND);
+      $display("CHECK %m: temporal-direct PU taken by an idle block looks up by C%0d", BOUND);
+      $display("CHECK %m: B-picture direct PU on an intra collocated block printed as the listed miss direct-lookup");
     end
   end
 
@@ -77,27 +85,40 @@ module inter_direct_lookup_checks (
       taken_q <= pu_valid & pu_ready & (pu_mode == inter_pkg::MODE_DIRECT);
   end
 
-  // Count from C0 of a PU that the idle block takes into decode in C1; stop
-  // at the first lookup, or when a B-picture PU finds no collocated motion
+  // Count from C0 of a PU that the idle block takes into decode in C1, up
+  // to its first lookup. A B-picture PU that finds no collocated motion waits
+  // for its spatial predictors and misses the requirements' bound: its lookup
+  // cycle is printed as the listed miss direct-lookup, and only a PU that
+  // never looks up fails the run.
   always @(posedge clk) begin
     if (rst || !armed) begin
-      timing <= 1'b0;
-      age    <= '0;
+      timing   <= 1'b0;
+      fallback <= 1'b0;
+      age      <= '0;
     end else if (taken_q && block_idle && !timing) begin
-      timing <= 1'b1;
-      age    <= 5'd1;
+      timing   <= 1'b1;
+      fallback <= 1'b0;
+      age      <= 6'd1;
     end else if (timing) begin
-      age <= age + 5'd1;
-      if (age == 5'd1 && !col_rd_req) begin
-        timing <= 1'b0;
-      end else if (age == 5'd3 && col_rd_valid && !col_valid && b_picture) begin
+      age <= age + 6'd1;
+      if (age == 6'd1 && !col_rd_req) begin
         timing <= 1'b0;
       end else if (lookup_fire) begin
         timing <= 1'b0;
-      end else if (age >= 5'(BOUND)) begin
+        if (fallback)
+          $display("MISS direct-lookup: %m B-picture direct PU on an intra collocated block looks up in C%0d, over the requirements' C%0d, at %.3f ns",
+                   age, REQUIRED, $realtime);
+      end else if (age == 6'd3 && col_rd_valid && !col_valid && b_picture) begin
+        fallback <= 1'b1;
+      end else if (!fallback && age >= 6'(BOUND)) begin
         timing <= 1'b0;
         $display("BENCH FAIL: %m temporal direct PU without a lookup by C%0d at %.3f ns", BOUND, $realtime);
         $error("direct PU lookup late");
+      end else if (age >= 6'(LIMIT)) begin
+        timing <= 1'b0;
+        $display("BENCH FAIL: %m direct PU on an intra collocated block without a lookup by C%0d at %.3f ns",
+                 LIMIT, $realtime);
+        $error("fallback direct PU lookup stopped");
       end
     end
   end

@@ -74,7 +74,7 @@ The SRAM timing and power rest on the macros' typical-only Liberty with a
 | Dual-hypothesis blocks at equal distances, warm cache | <= 200 cycles | 185.0 cycles | not measured apart from symmetric blocks | `make block-time` |
 | Symmetric 16x16 blocks (their two windows move apart, so they are not cache hits and the limit does not apply) | stated, no limit | 186.1 cycles with the first window held, 216.8 with both windows moving at the vector (13, 7), 185.1 with zero vectors | not measured apart from dual-hypothesis blocks | `make block-time` |
 | 32x32 bi-predicted unit, warm cache | stated, no limit | 917 cycles | 915 cycles | bench `large` |
-| Direct PU to first lookup | <= 8 cycles | **C7 for a temporal direct PU and a P-picture skip PU (`axi_arvalid` 10 edges after the PU at the ports), C17 for a B-picture direct PU on an intra collocated block** (spatial fallback, 20 edges) | lookup at C6 (assertion), AR within 10 edges at the ports | bench `direct`, bound checks |
+| Direct PU to first lookup | <= 8 cycles (C8), every B-picture direct PU and P-picture skip PU | **missed** for a B-picture direct PU on an intra collocated block (the standard's spatial fallback): first lookup in C17, and in C25 to C34 as the first PU of an LCU (`axi_arvalid` 20, 28, 36 and 37 edges after the PU at the ports); met with C7 by every other direct PU and every P-picture skip PU (10 edges) | lookup at C6 (assertion), AR within 10 edges at the ports | bench `direct`, bound checks |
 | Planned size | about 50,000 placed cells, limit 100,000 | 91,203 synthesized cells at `LANES` = 4 (R13, `signoff run --only size` passes) | 87,836 synthesized cells (planned size corrected in the specification); 103,210 placed, 118,577 final | `signoff run`, size; `make utilization` |
 | Filter lanes | 4 planned, 2 to 8 accepted | 4 | 4 | RTL parameter `LANES` |
 | Clock insertion delay | <= 350 ps at SS and FF | not measured yet | 263.8 to 306.1 ps at SS, 179.6 to 210.1 ps at FF (`apb_clk` 172.9 and 113.3 ps) | `make clock-tree` on the final database |
@@ -100,7 +100,7 @@ Open items, each also a row of `signoff/pending` where a check stands for it:
 | Item | Best figure | What limits it |
 |---|---|---|
 | Layout of the current RTL | R13 through the first ECO pass, no router marker, setup +9.3 ps and hold -6.6 ps on 50 pins for the second pass (extracted) | Run R13 has to go on through the second and third ECO passes, the final stage, the hand-off views and the sign-off run, about three more hours on this machine. The second pass plans a repeater on an H-tree net (`clk_h2_6`), whose effect on the tree has to be read first. |
-| Direct PU on an intra collocated block | first lookup in C17 (later at the first PU of an LCU, which also waits for the LCU's start) | The standard's fallback takes the spatial predictors `MVP(0, 0)` and `MVP(1, 0)` of the whole PU: six neighbor reads through one read port and six scalings. The three ways worked out to reach C8 need about 670 to 4,300 um2 of placed cells, and the fixed outline leaves about 90 um2 at 53% (DR39). Temporal direct and skip PUs meet the limit (C7). |
+| Direct PU on an intra collocated block (`direct-lookup`) | first lookup in C17, and C25 to C34 as the first PU of an LCU, which also waits for the LCU's start (bench `direct`, `seg7`) | The standard's fallback takes the spatial predictors `MVP(0, 0)` and `MVP(1, 0)` of the whole PU: six neighbor reads through one read port and six scalings. The three ways worked out to reach C8 need about 670 to 4,300 um2 of placed cells, and the fixed outline leaves about 90 um2 at 53% (DR39). Temporal direct and skip PUs meet the limit (C7). |
 | Clock trunk layers (`trunk-layers`) | 820.3 um outside M6 and M7 on 351 nets (R6) | Missed by three routed attempts (R3 rule and layer range, R4 new tree, R6 clock nets routed first). The detailed router joins close pins of one clock net on M2 to M4, which is shorter than two via stacks to M6, and held to M6 and M7 it finds no path from 303 pins. Trunk-only probes on R6's global route with M2 to M5 closed outside 0.3 um windows round the trunk pins left 33.0 um on 30 nets (W1), and 0.00 um with those 30 routed again on their own windows (W2) but one short between two clock nets; windows cut between every close pair (F1) left markers that stopped falling (`runs/t1_trunk_probe.rst`). The windows clock pass is in `flow/clock_route.tcl` for the probes but not yet in the flow or in a full run. |
 | Data slew (no longer a row of `signoff/pending`) | 1 pin at SS over 80 ps in R6 (`wire60083/A`, 82.1 ps); none in R11 | Missed by six routed attempts (R2 458 pins at SS, R3 105, R4 40, R5 4, R6 1, R7 2) and by R8, whose reroute broke other wiring. Cleared by the third ECO pass in the ECO-only run R11, which passes sign-off's electrical and slack checks; still to be shown in a full run. |
 | Run record (no longer a row of `signoff/pending`) | no `runs/signoff.csv` | `make signoff` writes it (`signoff run --record`); no full run has reached its sign-off step since. |
