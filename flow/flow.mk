@@ -69,6 +69,7 @@ $(eval $(call content_stamp,global_route,$(FLOW_DIR)/common.tcl $(FLOW_DIR)/hold
 $(eval $(call content_stamp,detail_route,$(FLOW_DIR)/common.tcl $(FLOW_DIR)/wire_type.tcl $(FLOW_DIR)/clock_route.tcl $(FLOW_DIR)/detail_route.tcl,$(ROUTE_THREADS)))
 $(eval $(call content_stamp,eco,$(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/hold_pad.tcl $(FLOW_DIR)/eco.tcl $(CONSTRAINT_FILES)))
 $(eval $(call content_stamp,eco_apply,$(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/hold_pad.tcl $(FLOW_DIR)/wire_type.tcl $(FLOW_DIR)/clock_route.tcl $(FLOW_DIR)/eco_apply.tcl,$(ROUTE_THREADS)))
+$(eval $(call content_stamp,clock_arm,$(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/clock_arm.tcl $(CONSTRAINT_FILES)))
 $(eval $(call content_stamp,trim,$(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/trim.tcl $(CONSTRAINT_FILES)))
 $(eval $(call content_stamp,trim_apply,$(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/wire_type.tcl $(FLOW_DIR)/trim_apply.tcl,$(ROUTE_THREADS)))
 $(eval $(call content_stamp,final,$(FLOW_DIR)/common.tcl $(FLOW_DIR)/physical_cells.tcl $(FLOW_DIR)/final.tcl $(CONSTRAINT_FILES),$(FINAL_FROM)))
@@ -123,11 +124,20 @@ $(FLOW_RESULTS)/5_3_eco_edits.tcl: $(FLOW_RESULTS)/5_2_route.odb $(FLOW_STAMPS)/
 $(FLOW_RESULTS)/5_3_eco.odb: $(FLOW_RESULTS)/5_3_eco_edits.tcl $(FLOW_STAMPS)/eco_apply.sha
 	$(call run_stage,5_3_eco,eco_apply.tcl,ECO_FROM=5_2_route ECO_TO=5_3_eco)
 
-$(FLOW_RESULTS)/5_4_eco_edits.tcl: $(FLOW_RESULTS)/5_3_eco.odb $(FLOW_STAMPS)/eco.sha
-	$(call run_stage,5_4_eco_edits,eco.tcl,ECO_FROM=5_3_eco ECO_TO=5_4_eco)
+# Clock nets over the clock transition limit get their loads behind one arm
+# buffer, with only their wires routed again, before the second pass plans
+# its setup and hold repairs on the new clock arrivals
+$(FLOW_RESULTS)/5_3_arm_edits.tcl: $(FLOW_RESULTS)/5_3_eco.odb $(FLOW_STAMPS)/clock_arm.sha
+	$(call run_stage,5_3_arm_edits,clock_arm.tcl,ECO_FROM=5_3_eco ECO_TO=5_3_arm)
+
+$(FLOW_RESULTS)/5_3_arm.odb: $(FLOW_RESULTS)/5_3_arm_edits.tcl $(FLOW_STAMPS)/trim_apply.sha
+	$(call run_stage,5_3_arm,trim_apply.tcl,ECO_FROM=5_3_eco ECO_TO=5_3_arm)
+
+$(FLOW_RESULTS)/5_4_eco_edits.tcl: $(FLOW_RESULTS)/5_3_arm.odb $(FLOW_STAMPS)/eco.sha
+	$(call run_stage,5_4_eco_edits,eco.tcl,ECO_FROM=5_3_arm ECO_TO=5_4_eco)
 
 $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_4_eco_edits.tcl $(FLOW_STAMPS)/eco_apply.sha
-	$(call run_stage,5_4_eco,eco_apply.tcl,ECO_FROM=5_3_eco ECO_TO=5_4_eco)
+	$(call run_stage,5_4_eco,eco_apply.tcl,ECO_FROM=5_3_arm ECO_TO=5_4_eco)
 
 # A third pass resizes the drivers of the pins still over the slew limit on
 # the second pass's routed wires, and routes only their nets again, with

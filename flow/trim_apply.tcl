@@ -1,4 +1,5 @@
-# Routed-database ECO, third pass, applied
+# Routed-database ECO, third pass, applied; also the clock arm stage's
+# edits (flow/clock_arm.tcl)
 #
 # Only the edited cells move: every other cell is locked while they are
 # legalized (R6's place50998 moved 13.2 um when the placer gave its gap to
@@ -35,12 +36,20 @@ proc trim_repeat {name pin x y orient loads} {
   lappend repeats [list $name $pin $x $y $orient $loads]
 }
 
+# A clock net's loads behind one arm buffer of the given master: the
+# repeater named, swapped and moved, or a new one
+set arms {}
+proc arm_buffer {driver pin reuse x y orient master loads} {
+  global arms
+  lappend arms [list $driver $pin $reuse $x $y $orient $master $loads]
+}
+
 set places [dict create]
 foreach inst [$block getInsts] {
   dict set places [$inst getName] [$inst getLocation]
 }
 source $results_dir/${eco_to}_edits.tcl
-if {[llength $edited] + [llength $repeats] == 0} {
+if {[llength $edited] + [llength $repeats] + [llength $arms] == 0} {
   puts "trim: no edits, $eco_from kept as $eco_to"
   save_stage $eco_to
   exit
@@ -50,6 +59,39 @@ remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
 global_route -start_incremental
 
+set index 0
+foreach entry $arms {
+  lassign $entry driver pin reuse x y orient master loads
+  set net [[[$block findInst $driver] findITerm $pin] getNet]
+  if {$reuse ne ""} {
+    set arm [$block findInst $reuse]
+    $arm swapMaster [$db findMaster $master]
+    set output [[$arm findITerm Y] getNet]
+  } else {
+    set arm [odb::dbInst_create $block [$db findMaster $master] ${eco_to}_arm_$index]
+    set output [odb::dbNet_create $block ${eco_to}_arm_${index}_out]
+    [$arm findITerm A] connect $net
+    [$arm findITerm Y] connect $output
+  }
+  $arm setOrient $orient
+  $arm setLocation $x $y
+  $arm setPlacementStatus PLACED
+  $output setSigType CLOCK
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $output setNonDefaultRule [$net getNonDefaultRule]
+  }
+  foreach load $loads {
+    lassign $load load_inst load_pin
+    set iterm [[$block findInst $load_inst] findITerm $load_pin]
+    if {[$iterm getNet] ne $output} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  puts "trim: [$output getName] ([llength $loads] loads) behind [$arm getName] ($master) on [$net getName]"
+  lappend edited $arm
+  incr index
+}
 set index 0
 foreach entry $repeats {
   lassign $entry name pin x y orient loads
