@@ -372,7 +372,7 @@ is not used there, because it routes the design again after every buffer
 
 Misses left on the routed database go to the ECO, which runs twice: the
 first pass works on ``5_2_route`` and writes ``5_3_eco``, and the second
-works on ``5_3_eco`` and writes ``5_4_eco``, because each pass routes every
+works on ``5_3_arm`` (below) and writes ``5_4_eco``, because each pass routes every
 signal net again and that reroute moves other nets (in run R4, pins that
 passed before the reroute came back up to 25 ps over the limit). A pass
 that finds nothing to change keeps its input as it is.
@@ -420,6 +420,29 @@ router's patch wires from the database in memory. The ECO names its cells
 and nets after the pass (``5_3_eco_repeat_0``), so the final stage gives
 every name that begins with a digit an ``eco_`` prefix before it writes the
 netlist, because the Verilog writer does not escape such names.
+
+The ECO judges clock pins as it judges data pins, so on a clock net with a
+pin over 70 ps it plans the same BUFx6f (LVT) repeater in front of the
+farther half of the loads, which delays only that part of the tree. In run
+R13 the detailed router laid the H-tree arm ``clk_h2_6_out`` over 137 um of
+M6 and M7, north round the above-row SRAM pair, for loads 68 um away; its
+far pins reached 78.3 ps at SS (clock limit 50 ps), and the first pass put
+a repeater in front of one of its three loads. The clock arm stage
+(``flow/clock_arm.tcl``, stage ``5_3_arm``) therefore runs between the two
+passes. It extracts ``5_3_eco``, lists every clock net (a net that the tree
+marks as a clock, or one that a buffer on such a net drives) with a pin
+over 50 ps at SS, TT or FF, and puts all the loads of each one whose loads
+are buffers behind one arm buffer of the tree's own kind (BUFx12f, SLVT).
+An earlier pass's repeater on the net becomes that buffer, so every load
+keeps one depth. The buffer goes to the nearest free spot within 5 um of
+the straight midpoint between the driver and the loads' centroid, else of
+the centre of the net's global-route guide that lies most evenly between
+them, since the wire follows the guides. It prints the clock arrival at
+each load before the change. ``flow/trim_apply.tcl`` applies the edits as
+it does the third pass's (the new or reused buffer's output net is marked
+as a clock with the driver's net's rule, and only the two nets are routed
+again). The second pass then plans its setup and hold repairs on the new
+clock arrivals.
 
 A third pass (``flow/trim.tcl`` and ``flow/trim_apply.tcl``, stage
 ``5_5_trim``) takes the pins that the two passes leave over the limit. It
