@@ -110,20 +110,44 @@ database has setup to spare and more hold misses, which the pass pads. Its
 apply (``5_3_eco``) ran from 04:08 to 05:40 UTC, alone, and the second
 pass's plan after it.
 
-One edit of the second plan needs reading before it is applied: among the
-pins over 70 ps it finds a load of ``clk_h2_6``, a net of the clock tree's
-H-tree driven by a BUFx12f, and plans a repeater for one of its three
-loads. A buffer there delays one branch of the tree, so its effect on skew,
-insertion delay and hold must be known first. R6's passes planned no edit
-on a clock net.
+The clock arm stage
+-------------------
 
-Where the run stopped
----------------------
+Among the pins over 70 ps, the first pass's plan had found a load of the
+H-tree arm ``clk_h2_6_out`` and put a BUFx6f repeater (``5_3_eco_repeat_0``)
+in front of one of its three loads (``clk_h4_9``), since the ECO judges
+clock and data pins alike. The second plan, made at 05:45 UTC, wanted one
+more for the other two loads and left it for lack of setup slack on their
+far side. The run was stopped there, and resumed at 06:38 UTC in a new
+session on the same build folder (the content stamps unchanged), with the
+second pass's apply.
 
-The run was stopped after the second pass's plan, at 05:45 UTC, since that
-pass's apply (about 5,500 s) could not end in the time left. The build folder
-(``/var/cache/edelweiss-inter/build-r13``) holds every database up to
-``5_3_eco`` and the edit file ``5_4_eco_edits.tcl``. ``make signoff`` on that
-folder, at 58682d8 or a later commit that leaves the flow's inputs as they
-are, resumes at ``5_4_eco`` through the content stamps. If
-the folder is lost, R13 starts again from empty.
+Reading the net before that apply went on: ``make clock-tree`` on
+``5_3_eco`` at SS gave a clock transition of 78.3 ps at ``clk_h4_8/A``
+(limit 50 ps, two pins over), skew 57.8 ps and insertion 268.9 to 326.8 ps.
+The driver ``clk_h2_6`` stands at (78.9, 47.3) um, east of the above-row
+SRAM pair, and its three loads at (30.9, 67.0 to 67.5) um, west of it. The
+detailed router laid the net over 137.0 um (54.0 um on M6, 81.8 um on M7):
+north along x = 80 um up to y = 98 um, west above the SRAMs and south again,
+for loads 68 um away. Arrivals of the rising edge at SS: 200.5 ps at
+``clk_h4_7/A`` and ``clk_h4_8/A``, 224.2 ps at ``clk_h4_9/A`` behind the
+repeater. The straight midpoint (55.4, 57.4) um lies in the full channel
+between the two SRAMs.
+
+The second apply was stopped at 07:27 UTC, 49 minutes in, and the clock arm
+stage added between the passes (``flow/clock_arm.tcl``, stage ``5_3_arm``,
+applied by ``flow/trim_apply.tcl``). Its plan (227 s) found one clock net
+over 50 ps among 3,724 (``clk_h2_6_out``, 78.3/73.9/71.8 ps at SS/TT/FF)
+and put all three loads behind ``5_3_eco_repeat_0``, swapped to the tree's
+BUFx12f (SLVT) and moved 55.7 um to (62.2, 96.9) um, near the guide centre
+(63.0, 97.8) um that lies about evenly between driver and loads. The apply
+(2,486 s, of which 1,935 s detailed routing of the two nets at 12 threads
+with the 116,318 other wires fixed; none of those changed) gave
+``clk_h2_6_out`` 31.7/28.5/27.0 ps and ``5_3_eco_repeat_0_out``
+40.1/36.3/34.4 ps, worst setup +5.0 ps and hold -4.7 ps before the second
+pass.
+
+The second pass's plan on ``5_3_arm`` (192 s): worst setup +3.2 ps, hold
+-7.4 ps; slew rounds 88, 52 and 51 pins over 70 ps, none of them on a clock
+net; 27 drivers upsized, 2 outputs buffered, 15 repeaters (18 Vt swaps for
+them), 59 hold pins padded.
