@@ -148,6 +148,6 @@ with the 116,318 other wires fixed; none of those changed) gave
 pass.
 
 The second pass's plan on ``5_3_arm`` (192 s): worst setup +3.2 ps, hold
--7.4 ps; slew rounds 88, 52 and 51 pins over 70 ps, none of them on a clock
+-7.4 ps; slew rounds 88, 52 and 51 pins over 70 ps, and no edit on a clock
 net; 27 drivers upsized, 2 outputs buffered, 15 repeaters (18 Vt swaps for
 them), 59 hold pins padded.
