@@ -455,7 +455,10 @@ then at the nearest free spot within 3 um in its row or the rows next to
 it. It swaps each size in, reads the net's slew at all three corners and
 the worst setup slack at SS and hold slack at FF on the extracted wires,
 and keeps the first size that brings the net to 75 ps or less with neither
-slack below zero. Where no size serves, it adds a BUFx6f repeater only if
+slack below zero. Where no larger size has room, it tries the driver itself
+in a faster Vt flavor (LVT, then SLVT) where it stands, judged the same way:
+in run R13 two hold pads that drive SRAM pins in the full channel between
+the above-row SRAMs had no room for any larger size. Where no size serves, it adds a BUFx6f repeater only if
 one fits within 3 um of the planned spot and that spot is not in a channel
 between two SRAMs (an SRAM on both sides within 15 um), since repeaters
 planned in the full channel between the above-row SRAMs landed 27 to 35 um

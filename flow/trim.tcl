@@ -4,7 +4,8 @@
 # specification's 80 ps at SS (R6: wire60083/A at 82.1 ps). This pass finds
 # the pins still over the limit at SS, TT or FF on the final routed wires and
 # resizes their driver where it stands, trying every stronger size of its
-# family from the weakest up, and then the nearest free site within 3 um. It
+# family from the weakest up, and then the nearest free site within 3 um,
+# and then the cell itself in a faster Vt flavor where it stands. It
 # adds a repeater only where one fits within 3 um of its planned spot and
 # outside a channel between two SRAMs, since repeaters planned in the full
 # channel between the above-row SRAMs landed 27 to 35 um away (R6, R7).
@@ -139,6 +140,24 @@ proc stronger_sizes {master} {
   return [lmap entry [lsort -real -index 0 [lsort -integer -index 1 $sizes]] {lindex $entry 2}]
 }
 
+# The same cell in the faster Vt flavors (same footprint), slower first
+proc faster_flavors {master} {
+  global db
+  set name [$master getName]
+  set found {}
+  foreach {from targets} {_ASAP7_75t_R {_ASAP7_75t_L _ASAP7_75t_SL} _ASAP7_75t_L {_ASAP7_75t_SL}} {
+    if {[string match *$from $name]} {
+      foreach to $targets {
+        set other [$db findMaster [string range $name 0 end-[string length $from]]$to]
+        if {$other ne "NULL" && [$other getWidth] == [$master getWidth]} {
+          lappend found $other
+        }
+      }
+    }
+  }
+  return $found
+}
+
 # The pins over the limit and their drivers
 set pins [slew_pins_over $trim_limit]
 puts "trim: [llength $pins] pins over $trim_limit ps at SS, TT or FF"
@@ -178,11 +197,14 @@ foreach net_name $net_names {
   puts "trim: net $net_name, driver $name ([$master getName]), worst slew at SS/TT/FF [format_slews $before]"
 
   # Each stronger size grown in place, then each one at the nearest free
-  # spot, judged on the extracted wires
+  # spot, then the cell itself in a faster Vt where it stands (the hold pads
+  # that drive SRAM pins in the full channel between the above-row SRAMs
+  # had no room for a larger size in run R13), judged on the extracted wires
   set chosen ""
-  foreach mode {in_place near} {
-    foreach larger [stronger_sizes $master] {
-      set place [room_for $inst [$larger getWidth] $mode]
+  foreach mode {in_place near faster_vt} {
+    set candidates [expr {$mode eq "faster_vt" ? [faster_flavors $master] : [stronger_sizes $master]}]
+    foreach larger $candidates {
+      set place [room_for $inst [$larger getWidth] [expr {$mode eq "faster_vt" ? "in_place" : $mode}]]
       if {$place eq ""} {
         puts "trim:   [$larger getName]: no room ([string map {_ { }} $mode])"
         continue
