@@ -97,7 +97,7 @@ reason = "commit acknowledge, busy and the Gray-coded picture count back to the 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.b_picture_q_reg", "u_apb.cfg_raw[*]_reg", "u_apb.chroma_stride_q[*]_reg", "u_apb.col_base_q[*]_reg", "u_apb.dist_q[*]_reg", "u_apb.height_q[*]_reg", "u_apb.lcu_stride_q[*]_reg", "u_apb.luma_stride_q[*]_reg", "u_apb.refmap_q[*]_reg", "u_apb.width_q[*]_reg"]
+from = ["u_apb.b_picture_q_reg", "u_apb.cfg_raw[*]_reg", "u_apb.chroma_stride_q[*]_reg", "u_apb.col_base_q[*]_reg", "u_apb.height_q[*]_reg", "u_apb.lcu_stride_q[*]_reg", "u_apb.luma_stride_q[*]_reg", "u_apb.refmap_q[*]_reg", "u_apb.width_q[*]_reg"]
 to = ["u_config.cfg[*]_reg"]
 reason = "configuration registers, held while a commit is pending; the core copies them once, on the synchronized commit request"
 
