@@ -151,3 +151,17 @@ The second pass's plan on ``5_3_arm`` (192 s): worst setup +3.2 ps, hold
 -7.4 ps; slew rounds 88, 52 and 51 pins over 70 ps, and no edit on a clock
 net; 27 drivers upsized, 2 outputs buffered, 15 repeaters (18 Vt swaps for
 them), 59 hold pins padded.
+
+Result
+------
+
+Third pass (with the faster-Vt option): 18 edits, no pin over 80 ps after
+it, setup +3.6 ps at SS, hold +1.9 ps at FF (extracted). ``make signoff``
+printed ``SIGNOFF FAIL inter: 26 passed; failed: rtl, crossings``
+(electrical, slack, clocks, drc, lvs, gatesim, equiv and mutants passed).
+The crossings entry named ``u_apb.dist_q``, which synthesis now names after
+``cfg_raw``; with it removed, ``signoff run --only crossings`` passes.
+``rtl`` stays open (``signoff/pending``). Own checks: clock-tree passes
+(skew 49.6 ps at SS, transition 44.0 ps), vt-share 8.7%, utilization
+57.88%, scan-flush, four-state, model-check and check-floorplan pass;
+trunk-layers fails (781.7 um on 317 nets). CI was not run on this commit.
