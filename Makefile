@@ -41,7 +41,7 @@ OWN_CHECKS = four-state scan-flush clock-tree vt-share utilization trunk-layers 
 SIGNOFF_JOBS ?= 6
 SIGNOFF_LOG = build/signoff/inter.log
 
-signoff: $(FLOW_RESULTS)/6_final.gds
+signoff: $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/1_3_named.v
 	@mkdir -p build/signoff
 	@failed=""; \
 	$(SIGNOFF) run $(CONFIG) --record -j $(SIGNOFF_JOBS) --out build/signoff/inter > $(SIGNOFF_LOG) 2>&1 & run=$$!; \

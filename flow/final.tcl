@@ -18,6 +18,50 @@ foreach object [concat [[ord::get_db_block] getInsts] [[ord::get_db_block] getNe
   }
 }
 puts "final: $renamed cells and nets renamed"
+
+# Name the flip-flops of widened memories after the RTL's words. Synthesis
+# widens a memory whose ports all take several words at once and names its
+# flip-flops after the wide words (scripts/register_names.py): wide word w,
+# bit b, is RTL word w*f + b/W, bit b%W. Two passes, since a new name can be
+# an old name that has not been changed yet.
+set table [open $::env(REGISTER_NAMES)]
+set memories {}
+foreach line [split [read $table] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} { continue }
+  lassign [split $line "\t"] memory width size factor
+  if {![string is integer -strict $factor] || ![string is integer -strict $size]} {
+    error "final: unparsed line in $::env(REGISTER_NAMES): $line"
+  }
+  dict set memories $memory [list $width $size $factor]
+}
+close $table
+set moves {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [string map {\\[ [ \\] ]} [$inst getName]]
+  if {![regexp {^(.*)\[([0-9]+)\]\[([0-9]+)\]_reg$} $name -> memory word bit]} { continue }
+  if {![dict exists $memories $memory]} { continue }
+  lassign [dict get $memories $memory] width size factor
+  set rtl_word [expr {$word * $factor + $bit / $width}]
+  if {$bit >= $width * $factor || $rtl_word >= $size} {
+    error "final: $name lies outside the $size words of $width bits of $memory"
+  }
+  set target [string map {[ \\[ ] \\]} "$memory\[$rtl_word\]\[[expr {$bit % $width}]\]_reg"]
+  lappend moves $inst $target
+  dict incr moved $memory
+}
+foreach {inst target} $moves {
+  $inst rename "register_name_[$inst getId]"
+}
+foreach {inst target} $moves {
+  if {[[ord::get_db_block] findInst $target] ne "NULL"} {
+    error "final: $target exists already"
+  }
+  $inst rename $target
+}
+foreach memory [dict keys $memories] {
+  set count [expr {[info exists moved] && [dict exists $moved $memory] ? [dict get $moved $memory] : 0}]
+  puts "final: $memory: $count flip-flops named after the RTL's words"
+}
 save_stage 6_final
 
 # Netlist without physical-only cells, and the constraints as the layout reads them

@@ -15,6 +15,7 @@ FLOW_IMAGE   ?= runs/inter_layout.png
 FLOW_IMAGE_STAGE ?= 4_2_cts_repair
 FLOW_EARLY   ?= build/early
 FINAL_FROM   ?= 5_5_trim
+FLOW_REGISTER_NAMES = $(FLOW_RESULTS)/register_names.tsv
 
 # The platform sets its own list, so DFFHQx4 (no scan twin) goes on the command line
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
@@ -72,7 +73,8 @@ $(eval $(call content_stamp,eco_apply,$(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco_com
 $(eval $(call content_stamp,clock_arm,$(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/clock_arm.tcl $(CONSTRAINT_FILES)))
 $(eval $(call content_stamp,trim,$(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/trim.tcl $(CONSTRAINT_FILES)))
 $(eval $(call content_stamp,trim_apply,$(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/wire_type.tcl $(FLOW_DIR)/trim_apply.tcl,$(ROUTE_THREADS)))
-$(eval $(call content_stamp,final,$(FLOW_DIR)/common.tcl $(FLOW_DIR)/physical_cells.tcl $(FLOW_DIR)/final.tcl $(CONSTRAINT_FILES),$(FINAL_FROM)))
+$(eval $(call content_stamp,final,$(FLOW_DIR)/common.tcl $(FLOW_DIR)/physical_cells.tcl $(FLOW_DIR)/final.tcl $(CONSTRAINT_FILES) $(FLOW_REGISTER_NAMES),$(FINAL_FROM)))
+$(FLOW_STAMPS)/final.sha: $(FLOW_REGISTER_NAMES)
 
 # Synthesis through ORFS, cleared first so that ORFS's own timestamps can't skip it
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sha
@@ -149,8 +151,20 @@ $(FLOW_RESULTS)/5_5_trim_edits.tcl: $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_STAMPS)/t
 $(FLOW_RESULTS)/5_5_trim.odb: $(FLOW_RESULTS)/5_5_trim_edits.tcl $(FLOW_STAMPS)/trim_apply.sha
 	$(call run_stage,5_5_trim,trim_apply.tcl,ECO_FROM=5_4_eco ECO_TO=5_5_trim)
 
+# The RTL's words of the memories that synthesis widened, for the final
+# stage's register names (the table is rewritten only when its content
+# changes), and a copy of the synthesized netlist under the same names, which
+# the sign-off compares with the final netlist
+$(FLOW_REGISTER_NAMES) $(FLOW_RESULTS)/1_3_named.v &: $(FLOW_RESULTS)/1_synth.odb scripts/register_names.py
+	@mkdir -p $(FLOW_LOGS)
+	@python3 scripts/register_names.py --rtlil $(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil \
+	  --mem-json $(FLOW_RESULTS)/mem.json --out $(FLOW_REGISTER_NAMES) \
+	  --netlist $(FLOW_RESULTS)/1_2_yosys.v --netlist-out $(FLOW_RESULTS)/1_3_named.v \
+	  > $(FLOW_LOGS)/register_names.log 2>&1 || { cat $(FLOW_LOGS)/register_names.log; exit 1; }
+	@grep "widened memories" $(FLOW_LOGS)/register_names.log
+
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_RESULTS)/$(FINAL_FROM).odb $(FLOW_STAMPS)/final.sha
-	$(call run_stage,6_final,final.tcl,FINAL_FROM=$(FINAL_FROM))
+	$(call run_stage,6_final,final.tcl,FINAL_FROM=$(FINAL_FROM) REGISTER_NAMES=$(FLOW_REGISTER_NAMES))
 
 # Stream the layout through the flow's KLayout merge, after every database edit
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb

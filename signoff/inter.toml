@@ -6,7 +6,9 @@ design = "design.json"
 results = "build/flow/results/asap7/inter/base"
 
 [files]
-synth = "$results/1_2_yosys.v"
+# The synthesized netlist with the flip-flops of widened memories under the
+# RTL's names, as the final stage names them (scripts/register_names.py)
+synth = "$results/1_3_named.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
