@@ -116,17 +116,24 @@ module inter_axi_master
       if (pick_luma) begin
         araddr_q <= luma_ar_addr;
         arid_q   <= 2'd0;
-        arlen_q  <= 8'd7;
       end else if (pick_chroma) begin
         araddr_q <= chroma_ar_addr;
         arid_q   <= 2'd1;
-        arlen_q  <= 8'd3;
       end else begin
         araddr_q <= col_ar.addr;
         arid_q   <= 2'd2;
-        arlen_q  <= col_ar.len;
       end
     end
+  end
+
+  // Every load sets the two low bits of the length. The reset keeps them
+  // flip-flops: with no reset and no initial value, synthesis would tie
+  // them to 1, and the netlist could not be proved against this RTL.
+  always_ff @(posedge clk) begin
+    if (rst)
+      arlen_q <= 8'd0;
+    else if (grant)
+      arlen_q <= pick_luma ? 8'd7 : (pick_chroma ? 8'd3 : col_ar.len);
   end
 
   always_ff @(posedge clk) begin

@@ -127,13 +127,23 @@ module inter_cache_luma_reader
   // Read only the rows of the fetch window: span rows 0 to th + 6 with a
   // vertical fraction, else rows 3 to th + 2. The other rows keep their
   // cycles, so that the pass time stays the same.
+  // Every load sets bit 1 of the last row. The reset keeps it a flip-flop:
+  // with no reset and no initial value, synthesis would tie it to 1, and the
+  // netlist could not be proved against this RTL.
   always_ff @(posedge clk) begin
-    if (start) begin
-      fetch_row_q <= (start_desc.luma_fy != 2'd0);
+    if (rst)
+      last_row_q <= 5'd0;
+    else if (start) begin
       if (start_desc.luma_fy != 2'd0)
         last_row_q <= start_desc.full_height ? 5'd22 : 5'd14;
       else
         last_row_q <= start_desc.full_height ? 5'd18 : 5'd10;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      fetch_row_q <= (start_desc.luma_fy != 2'd0);
     end else if (issue_second) begin
       if (row_q == last_row_q)
         fetch_row_q <= 1'b0;

@@ -448,10 +448,19 @@ module inter_mv_derive
       seq_q <= seq_next;
   end
 
+  // Every load sets the two high bits of the last column. The reset keeps
+  // them flip-flops: with no reset and no initial value, synthesis would tie
+  // them to 1, and the netlist could not be proved against this RTL.
+  always_ff @(posedge clk) begin
+    if (rst)
+      seq_last_column_q <= 3'd0;
+    else if (accept && new_lcu)
+      seq_last_column_q <= hold_last ? 3'd6 : 3'd7;
+  end
+
   always_ff @(posedge clk) begin
     seq_column_q <= seq_column_next;
     if (accept && new_lcu) begin
-      seq_last_column_q <= hold_last ? 3'd6 : 3'd7;
       seq_read_q        <= 3'd0;
       seq_hold_q        <= hold_last;
       seq_strip_q       <= strip_needed;
