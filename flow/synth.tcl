@@ -4,8 +4,10 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
-# Elaborate and flatten
-set synth_args [concat [env_var_or_empty SYNTH_ARGS] \
+# Elaborate and flatten. State registers keep the RTL's encoding (-nofsm):
+# a recoded state register has no flip-flop of the RTL's name, and the
+# netlist could not be proved against the RTL register by register.
+set synth_args [concat [env_var_or_empty SYNTH_ARGS] -nofsm \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 synth -flatten -run :fine {*}$synth_args
 
