@@ -445,3 +445,19 @@ the README's table of open items.
      - minor
      - Corrected to more than two cycles.
      - ``core_reset``
+   * - DR47
+     - Sign-off of run R13: the RTL match (``rtl``) fails. Yosys's FSM pass
+       recodes the state registers ``u_mv_derive.seq_q`` and ``f_kind_q``
+       into three flip-flops each, and five flip-flops without a reset that
+       every load sets to 1 (``arlen_q[1:0]`` of the AXI master,
+       ``last_row_q[1]`` of the luma reader, ``seq_last_column_q[2:1]`` of
+       the derivation) are tied to 1 by synthesis. None has a partner of the
+       RTL's name, so 44 next states and ``axi_arlen[1:0]`` are not proved.
+       Listing them under the check's ``[[retimed]]`` leaves them to random
+       cycles that never reach them.
+     - serious
+     - Synthesis keeps the RTL's state encoding (``-nofsm``), and the three
+       registers get a reset to 0, which changes nothing after their first
+       load. The outputs do not change: ``axi_arlen`` is read only with
+       ``axi_arvalid``. Needs a new layout.
+     - ``signoff run --only rtl``, bench

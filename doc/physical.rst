@@ -485,6 +485,39 @@ BUFx2 ``wire60086`` to a BUFx3 in place, which took ``wire60083/A`` from
 82.1 to 59.9 ps at SS, and sign-off's slew and slack checks then passed
 (run R11).
 
+Register names
+--------------
+
+The sign-off's ``rtl`` check pairs the final netlist's flip-flops with the
+RTL's registers by name, and its ``equiv`` check pairs them with the
+synthesized netlist's. Synthesis names each flip-flop after its signal
+(``flow/synth.tcl``: ``splitnets``, then ``rename -wire`` before
+``dfflibmap``), except in a small array that Yosys turns into a memory whose
+ports all take several words at once: ``opt_mem_widen`` then widens the
+memory's words, and the flip-flops are named after the wide words. In the
+RTL of commit 58682d8 that holds for six arrays (``u_mv_derive.diagonal_q``,
+``row_last_q`` and ``column_last_q``, ``u_luma_filter.rows``,
+``u_chroma_filter.lines`` and ``u_ref_cache.u_luma_tags.tag_q``); for
+example ``diagonal_q[1][418]_reg``, bit 418 of wide word 1, is bit 68 of RTL
+word 13.
+
+``scripts/register_names.py`` reads the RTL's memories (the synthesis's
+canonical RTLIL, flattened by Yosys) and the memories after the coarse
+passes (``mem.json``), and writes ``register_names.tsv``: each widened
+memory with the RTL's word width, word count and widening factor *f*. Wide
+word *w*, bit *b*, of a memory of *W*-bit words is RTL word *w f + b / W*,
+bit *b mod W* (``opt_mem_widen`` drops the low address bits and keeps the
+sub-words in address order). The final stage renames those flip-flops in the
+database in two passes, since a new name can be an old name not yet changed,
+and stops on a name outside the memory or one that exists already. The same
+script writes ``1_3_named.v``, the synthesized netlist with the same names,
+which the sign-off configuration gives as the synthesized netlist. Only
+instance names change: cells, nets, placement and wiring stay as they are.
+A wrong mapping would show in ``rtl`` as registers whose next states differ
+from the RTL's; ``equiv`` compares two netlists named by the same table and
+would not see it. On R13's final database, before the renaming, ``rtl`` found 889 RTL
+registers without a partner and 475 next states that differed.
+
 Libraries and settings
 ----------------------
 
@@ -507,6 +540,11 @@ Libraries and settings
      - platform list and ``DFFHQx4``
      - DFFHQx4 has no scan twin. It goes on make's command line, because the
        platform sets the list itself
+   * - ``synth -nofsm`` (``flow/synth.tcl``)
+     - state registers keep the RTL's encoding
+     - A recoded state register has no flip-flop of the RTL's name, and the
+       sign-off's RTL match cannot pair it (DR47; run R13 was synthesized
+       with recoding)
    * - ``CORNER``
      - ``WC``
      - Synthesis maps for the slow corner

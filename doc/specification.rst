@@ -21,7 +21,10 @@ commit 58682d8, to follow the AVS2 standard in the processes below, to mend
 the commit handshake and the picture count crossing across a core reset,
 and to size each tile's reference reads to the tile and its filter margin.
 The outline stays, and the changed RTL fills it to 52.8% after placement
-(run R13). A later RTL change needs a reason from a report, a review
+(run R13). Commit 6ec2166 then gave three registers a reset, so that
+synthesis keeps them as flip-flops and the netlist can be proved against
+the RTL (design review DR47); nothing at the ports changes after their
+first load. A later RTL change needs a reason from a report, a review
 finding or a failing test, and is recorded in ``runs/``.
 
 Function

@@ -156,12 +156,62 @@ Result
 ------
 
 Third pass (with the faster-Vt option): 18 edits, no pin over 80 ps after
-it, setup +3.6 ps at SS, hold +1.9 ps at FF (extracted). ``make signoff``
-printed ``SIGNOFF FAIL inter: 26 passed; failed: rtl, crossings``
-(electrical, slack, clocks, drc, lvs, gatesim, equiv and mutants passed).
-The crossings entry named ``u_apb.dist_q``, which synthesis now names after
-``cfg_raw``; with it removed, ``signoff run --only crossings`` passes.
-``rtl`` stays open (``signoff/pending``). Own checks: clock-tree passes
-(skew 49.6 ps at SS, transition 44.0 ps), vt-share 8.7%, utilization
-57.88%, scan-flush, four-state, model-check and check-floorplan pass;
-trunk-layers fails (781.7 um on 317 nets). CI was not run on this commit.
+it, setup +3.6 ps at SS, hold +1.9 ps at FF (extracted). The first
+``make signoff`` (flow faf4e92) printed ``SIGNOFF FAIL inter: 26 passed;
+failed: rtl, crossings``. The crossings entry named ``u_apb.dist_q``, which
+synthesis now names after ``cfg_raw``; with it removed (a045686),
+``signoff run --only crossings`` passes.
+
+``rtl`` found 889 RTL registers without a partner: Yosys's ``opt_mem_widen``
+had widened six small arrays that it turned into memories
+(``u_mv_derive.diagonal_q``, ``row_last_q``, ``column_last_q``,
+``u_luma_filter.rows``, ``u_chroma_filter.lines``,
+``u_ref_cache.u_luma_tags.tag_q``), and named their flip-flops after the
+wide words (``diagonal_q[1][418]`` for word 13, bit 68), so that some were
+paired with the wrong RTL bit and 475 next states differed. The final stage
+now names them after the RTL's words (78a4acc, ``doc/physical.rst``,
+"Register names"); ``make final`` took 309 s and renamed 4,340 flip-flops.
+``signoff run --only equiv,rtl`` on that database: ``equiv`` failed against
+the synthesized netlist of the old names (1,657 registers), and passes
+against ``1_3_named.v``, the synthesized netlist under the same names
+(92 s). ``rtl`` then failed on 200 next states and ``axi_arlen[1:0]``
+(886 s), all behind two other effects of synthesis:
+
+* Yosys's FSM pass recoded ``u_mv_derive.seq_q`` and ``f_kind_q`` (two bits
+  each) into three flip-flops each. A synthesis of the same RTL with
+  ``-nofsm``, renamed and checked on its floorplan database, left only the
+  registers behind the next item (44 next states and ``axi_arlen[1:0]``,
+  699 s).
+* Five flip-flops without a reset that every load sets to 1
+  (``u_axi_master.arlen_q[1:0]``, loaded with 7 or 3;
+  ``u_luma_reader.last_row_q[1]``, loaded with 22, 18, 14 or 10;
+  ``u_mv_derive.seq_last_column_q[2:1]``, loaded with 6 or 7) are tied to 1
+  by synthesis, which has no initial value to keep.
+
+Listing those registers under the check's ``[[retimed]]`` does not serve:
+on R13's netlist 2,103 next states then failed (the entry also left 208
+registers of small memories without a partner), and on the ``-nofsm``
+synthesis the check stopped, since nothing behind the listed registers
+moved in its random cycles. The fix (DR47) is in the sources after R13 and
+needs a new layout (R14).
+
+The second ``make signoff`` (flow 78a4acc, every stamp but the final
+stage's unchanged; 15:22 to 16:33 UTC) printed::
+
+    SIGNOFF FAIL inter (not signed off): 27 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    make signoff: failed: trunk-layers signoff
+
+Sign-off figures: setup +4.0 ps at SS (+204.8 TT, +289.0 FF), hold +5.4 ps
+at FF (+14.3 TT, +24.6 SS), the same in shift mode; no pin over the
+transition limits; 91,203 synthesized cells, 115,460 placed without
+physical-only cells, 17,401 um2 of cells, 57.88%; 673,025 um of wire, none
+on M1, M8 or M9, no router marker; no DRC error class beyond a stock
+block's (101 of 504 windows), LVS passes; 80.9 mW on the workload
+(estimate), IR drop 1.80% on VDD and 2.00% on VSS; 24 of 24 gate-level runs;
+coverage 99.1% of lines and 98.7% of branches; mutants 29 of 30 and 20 of
+20. Own checks: clock-tree passes (insertion 268.9 to 318.5 ps, skew 49.6
+ps, transition 44.0 ps at SS; 184.5 to 218.7, 34.2 and 42.9 ps at FF),
+vt-share 8.7%, utilization 52.81% placed and 57.88% final, scan-flush (16
+of 16 chains), four-state, model-check and check-floorplan pass;
+trunk-layers fails (781.7 um on 317 nets, worst ``clk_branch_165_out``
+21.3 um).

@@ -200,14 +200,14 @@ Utilization counts cells, taps and macros over the core.
      - :doc:`r12_closing`
    * - R13
      - 58682d8
-     - Layout of the AVS2 RTL (``make`` at 58682d8, empty build folder), stopped after the first ECO pass and the second pass's plan
+     - Layout of the AVS2 RTL (``make`` from an empty build folder at 58682d8, resumed at each added stage; flow 78a4acc) to GDS and views; ``make signoff``: SIGNOFF FAIL, 27 passed, rtl failed (DR47)
      - 91,203
-     - +9.3 after the first ECO pass (extracted)
+     - +4.0 (sign-off)
      - 0.0
-     - -6.6 after the first ECO pass (extracted), 50 pins for the second
+     - +5.4 (sign-off)
      - 0
-     - 0 router markers after detailed routing and after the first ECO pass
-     - 52.8% placed, 57.8% after the global route repair, of 46,221 um2
+     - none beyond a stock block's (101 of 504 windows); LVS passes
+     - 52.81% placed, 57.88% final, of 46,221 um2
      - :doc:`r13_avs2`
 
 Probes

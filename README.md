@@ -12,113 +12,98 @@ SRAM macros.
 
 ![The routed block](runs/inter_layout.png)
 
-*The routed block of run R6 (flow at commit 4b80eb1), 274.752 x 171.72 um,
-drawn from its final database (`make layout-picture`), with the SRAMs dark, the cells shaded by unit (most of them by the unit of the cells that they connect to) and the clock trunks on M6 and M7 in red: the above-row SRAMs at
-the south-west, the collocated SRAM at the north, the four luma banks and
-two horizontal-pass SRAMs in two columns with the filter channel between
-them, the chroma banks beside them and the first-hypothesis SRAMs in the
-east.*
+*The routed block of run R13 (RTL of commit 58682d8, flow scripts of commit
+78a4acc), 274.752 x 171.72 um, drawn from its final database
+(`make layout-picture`), with the SRAMs dark, the cells shaded by unit (most
+of them by the unit of the cells that they connect to) and the clock trunks
+on M6 and M7 in red: the above-row SRAMs at the south-west, the collocated
+SRAM at the north, the four luma banks and two horizontal-pass SRAMs in two
+columns with the filter channel between them, the chroma banks beside them
+and the first-hypothesis SRAMs in the east.*
 
-The block is **not signed off**. Release 1.0 (RTL of commit e6a7a21) was
-laid out in run R6 and is described below. After it the RTL was changed, and
-the change has not yet been laid out to the end:
+## Status
 
-* The processes of the specification's Function section now follow the AVS2
-  standard as its public conforming decoders davs2 and uavs2d implement it:
-  2-D interpolation rounds its horizontal intermediate, bi-prediction
-  averages the two rounded 10-bit samples, the vector predictor takes the
-  standard's three-neighbor rule, every scaling multiplies by `16384 / d`
-  and rounds as the standard does, B-picture temporal direct has the
-  standard's formula and falls back to the spatial predictors on an intra
-  collocated block, a P-picture skip PU is temporal, and a skip or direct PU
-  of 32x32 or 64x64 is derived by quarters. The distances are the
-  standard's (9 bits, up to 511) with a 15-bit reciprocal per reference
-  (`DIST[n]`, `RECIP[n]`), and a collocated entry carries the reciprocal of
-  its distance.
-* A core reset no longer loses a commit whose acknowledge is on its way
-  back, a second commit waits until the first commit's picture has started,
-  and the Gray-coded picture count changes one bit at a time across a core
-  reset, with `STATUS` showing either the old count or 0.
-* Each tile reads only the lines of the tile plus the filter margin of the
-  fractional position in use.
+The block is **not signed off**. Run R13 laid out the RTL of commit 58682d8
+(the AVS2 processes of the Function section, the commit handshake and
+picture count across a core reset, and reads sized to each tile's fetch
+window) from synthesis through three ECO passes, the final stage, the GDS
+and the hand-off views. `make signoff` at commit 78a4acc on R13's build
+folder (every stage's content stamp unchanged but the final stage's) printed
 
-The testbench has a test for each of these faults, each seen to fail on the
-release 1.0 RTL (`doc/verification.rst`), and the plan's change had a design
-review (`doc/design_review.rst`, DR37 to DR46). The changed RTL (commit
-58682d8, unchanged since) passes the twelve testbench runs, coverage and
-the mutant draws. Its layout is run R13 (`make` at 58682d8 from an empty
-build folder, `runs/r13_avs2.rst`), which has passed global routing with no
-overflow, detailed routing and the first ECO pass with no router marker,
-and stopped after the second pass's plan. Layout and sign-off figures in the table below are
-therefore still R6's, on the release 1.0 RTL, and are not figures of the
-current RTL. The RTL change left the flow scripts as they were.
+    SIGNOFF FAIL inter (not signed off): 27 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    make signoff: failed: trunk-layers signoff
+
+Every timing, electrical, clock, power, deck, gate-level simulation and
+netlist check passes, at every corner and in both modes. The RTL match
+(`rtl`) fails: the final netlist is proved equal to the synthesized one
+(`equiv`), but synthesis recoded two state registers and tied five
+flip-flops without a reset to 1, so 44 next states and `axi_arlen[1:0]`
+have no partner in the RTL (design review DR47). The fix is in the sources
+after R13: synthesis keeps the RTL's state encoding (`flow/synth.tcl`,
+`-nofsm`) and the three registers have a reset (RTL commit 6ec2166, flow commit b1c28fd). It
+needs a new layout, run R14 (`runs/r14_rtl_match.rst`), which has not
+ended. On the synthesized netlist of the fixed sources, named as the final
+stage names it, `signoff run --only rtl,equiv` passes (every next state and
+output proved). The figures below are R13's, on the RTL of commit 58682d8.
+
+Two targets stay missed, each a row of `signoff/pending` (see Open items):
+a B-picture direct PU on an intra collocated block reaches its first cache
+lookup later than the 8 cycles of the requirements, and 781.7 um of clock
+trunk wire lies outside M6 and M7.
 
 ## Targets and results
 
-The column "Current RTL" gives what has been measured on the RTL of commit
-58682d8: the testbench and source checks, and the layout stages of run R13
-that have ended. "Not measured yet" marks what the rest of R13 and its
-sign-off run will give. The column "Release 1.0 (R6)" comes from run R6 on the RTL
-of commit e6a7a21: one `make signoff` from an empty build folder with the
-flow scripts of commit 4b80eb1, which runs `signoff run` on the final
-database and GDS beside the hand-off views and the project's own checks.
-The SRAM timing and power rest on the macros' typical-only Liberty with a
-10% derate, so every figure that involves an SRAM is an estimate.
+The column "R13" comes from run R13 (RTL 58682d8): the sign-off run of
+`make signoff`, which runs `signoff run --record` on the final database and
+GDS beside the hand-off views and the project's own checks, and
+`make block-time` for the two rows that name it. The SRAM timing and power
+rest on the macros' typical-only Liberty with a 10% derate, so every figure
+that involves an SRAM is an estimate. Figures of release 1.0 (run R6, RTL
+e6a7a21) are in the section "Release 1.0" and are marked there.
 
-| Target | Limit | Current RTL | Release 1.0 (R6) | Source |
-|---|---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), aged derates, 35 ps uncertainty | 1.176 ns, slack >= 0 | not signed off yet; +9.3 ps on the extracted database after the first ECO pass (R13; +12.7 ps before it) | setup +3.9 ps at SS (+219.3 at TT, +307.8 at FF), met in both modes | `signoff run`, slack |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | not signed off yet; -6.6 ps on 50 pins after the first ECO pass, which the second pass pads (R13; -7.9 ps on 82 pins before it) | +5.3 ps at FF (+14.4 at TT, +27.3 at SS), met in both modes | `signoff run`, slack |
-| APB clock, scan shift | 100 MHz each | not measured yet | met | `signoff run`, slack |
-| Throughput, bi-predicted 16x16 on cache hits | <= 200 cycles | 185 cycles | 186 cycles | bench `workload`, goal `bench_bi_block_cycles` |
-| Dual-hypothesis blocks at equal distances, warm cache | <= 200 cycles | 185.0 cycles | not measured apart from symmetric blocks | `make block-time` |
-| Symmetric 16x16 blocks (their two windows move apart, so they are not cache hits and the limit does not apply) | stated, no limit | 186.1 cycles with the first window held, 216.8 with both windows moving at the vector (13, 7), 185.1 with zero vectors | not measured apart from dual-hypothesis blocks | `make block-time` |
-| 32x32 bi-predicted unit, warm cache | stated, no limit | 917 cycles | 915 cycles | bench `large` |
-| Direct PU to first lookup | <= 8 cycles (C8), every B-picture direct PU and P-picture skip PU | **missed** for a B-picture direct PU on an intra collocated block (the standard's spatial fallback): first lookup in C17, and in C25 to C34 as the first PU of an LCU (`axi_arvalid` 20, 28, 36 and 37 edges after the PU at the ports); met with C7 by every other direct PU and every P-picture skip PU (10 edges) | lookup at C6 (assertion), AR within 10 edges at the ports | bench `direct`, bound checks |
-| Planned size | about 50,000 placed cells, limit 100,000 | 91,203 synthesized cells at `LANES` = 4 (R13, `signoff run --only size` passes) | 87,836 synthesized cells (planned size corrected in the specification); 103,210 placed, 118,577 final | `signoff run`, size; `make utilization` |
-| Filter lanes | 4 planned, 2 to 8 accepted | 4 | 4 | RTL parameter `LANES` |
-| Clock insertion delay | <= 350 ps at SS and FF | not measured yet | 263.8 to 306.1 ps at SS, 179.6 to 210.1 ps at FF (`apb_clk` 172.9 and 113.3 ps) | `make clock-tree` on the final database |
-| Clock skew | <= 80 ps | not measured yet | 42.3 ps at SS, 30.6 ps at FF (`apb_clk` 19.4 and 13.5 ps) | `make clock-tree` |
-| Max transition, clock | 50 ps at both corners | not measured yet | 43.1 ps at SS, 41.7 ps at FF (`apb_clk` 32.3 and 30.2 ps) | `make clock-tree`; `signoff run` clocks passes |
-| Max transition, data | 80 ps at both corners | not measured yet | **1 pin over at SS** (`wire60083/A`, 82.1 ps) in both modes, none at TT or FF; none over after the third ECO pass on R10's rebuild of this database (R11, worst 72.9 ps at SS) | `signoff run`, electrical |
-| Clock trunk layers | M6 and M7 above the final buffer level | not measured yet | **820.3 um** outside M6 and M7 on 351 nets (worst `clk_branch_181_out`, 28.6 um) | `make trunk-layers` |
-| SLVT share | <= 25% of cells | not measured yet | 8.0% | `make vt-share` |
-| Outline and utilization | 1.6:1 at 52%, fixed at RTL freeze | 274.752 x 171.72 um (the outline of the first freeze), 52.81% placed (R13; `scripts/utilization.py` passes on the placed database) | 274.752 x 171.72 um (1.6:1, 47,181 um2), 51.9% placed, 57.0% final | `make utilization`, `signoff run` |
-| Pin edges | PU, APB, test west; clk southwest; AXI north; outputs east | as required (`make check-floorplan` and `signoff run --early` pass on R13's placed database) | as required | `make check-floorplan` |
-| Scan | full scan, 16 chains, flushed | not measured yet | 16 chains, stitched leaf by leaf after the tree, every chain flushed at gate level on the final database | `make scan-flush` |
-| Four-state reset simulation | no control output unknown after reset | passes (Icarus) | passes (Icarus) | `make four-state`, in CI |
-| Static IR drop | <= 3% per rail, fed at the bumps | not measured yet | 1.79% on VDD (12.5 mV), 1.99% on VSS (13.9 mV), at 81.6 mW of the testbench workload (estimate: SRAM power from Liberty) | `signoff run`, ir and power |
-| Layers | M1 to M7 signals, M8 and M9 power | no wire on M1, M8 or M9 after detailed routing (R13) | no signal wire on M1, M8 or M9 | `signoff run`, routing figures |
-| DRC and LVS | no error class beyond a stock block's | no router marker after detailed routing and the first ECO pass (R13); DRC and LVS not run yet | none beyond a stock block's on the 101 of 504 windows that the deck ran; no router marker; LVS passes | `signoff run`, routing, drc, lvs |
-| Testbench | all runs pass | 12 of 12 on the RTL; netlists not yet simulated | 12 of 12 on the RTL, on the synthesized and on the final netlist (24 of 24 gate-level items) | `signoff run`, bench and gatesim |
-| Equivalence, RTL match, crossings | proved | not run yet | final netlist equal to the synthesized one and to the RTL with `scan_en` at 0; every crossing listed | `signoff run`, equiv, rtl, structure, crossings |
-| Coverage | 90% lines and branches | passes (3 of 3 items) | passes (3 of 3 items) | `signoff run`, coverage; in CI |
-| Mutants | 26 of 30, 14 of 20 in control | passes: 29 of 30 caught with one proved equal, 20 of 20 in control; one survivor (`win_group[1]` of the luma filter, no output can change) | passes; the same survivor | `signoff run`, mutants; in CI |
+| Target | Limit | R13 | Source |
+|---|---|---|---|
+| Core clock at SS (0.63 V, 100 C), aged derates, 35 ps uncertainty | 1.176 ns, slack >= 0 | setup +4.0 ps at SS (+204.8 at TT, +289.0 at FF), met in both modes | `signoff run`, slack |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | +5.4 ps at FF (+14.3 at TT, +24.6 at SS), met in both modes | `signoff run`, slack |
+| APB clock, scan shift | 100 MHz each | met; shift mode setup +4,358 ps at SS | `signoff run`, slack |
+| Throughput, bi-predicted 16x16 on cache hits | <= 200 cycles | 185 cycles | bench `workload`, goal `bench_bi_block_cycles` |
+| Dual-hypothesis blocks at equal distances, warm cache | <= 200 cycles | 185.0 cycles | `make block-time` |
+| Symmetric 16x16 blocks (their two windows move apart, so they are not cache hits and the limit does not apply) | stated, no limit | 186.1 cycles with the first window held, 216.8 with both windows moving at the vector (13, 7), 185.1 with zero vectors | `make block-time` |
+| 32x32 bi-predicted unit, warm cache | stated, no limit | 918 cycles | bench `large` |
+| Direct PU to first lookup | <= 8 cycles (C8), every B-picture direct PU and P-picture skip PU | **missed** for a B-picture direct PU on an intra collocated block (the standard's spatial fallback): first lookup in C17, and in C25 to C34 as the first PU of an LCU (`axi_arvalid` 20, 28, 36 and 37 edges after the PU at the ports); met with C7 by every other direct PU and every P-picture skip PU (10 edges) | bench `direct`, bound checks |
+| Planned size | about 50,000 placed cells, limit 100,000 | 91,203 synthesized cells at `LANES` = 4, 85,472 without buffers and ties (planned size corrected in the specification); 115,460 cells in the final database without fillers, decaps and taps | `signoff run`, size and placement; `make vt-share` |
+| Filter lanes | 4 planned, 2 to 8 accepted | 4 | RTL parameter `LANES` |
+| Clock insertion delay | <= 350 ps at SS and FF | 268.9 to 318.5 ps at SS, 184.5 to 218.7 ps at FF (`apb_clk` 121.9 to 156.4 and 81.0 to 103.9 ps) | `make clock-tree` on the final database |
+| Clock skew | <= 80 ps | 49.6 ps at SS, 34.2 ps at FF (`apb_clk` 34.6 and 22.9 ps) | `make clock-tree` |
+| Max transition, clock | 50 ps at both corners | 44.0 ps at SS, 42.9 ps at FF (`apb_clk` 41.3 and 40.1 ps) | `make clock-tree`; `signoff run` clocks passes |
+| Max transition, data | 80 ps at both corners | none over at SS, TT or FF, in both modes | `signoff run`, electrical |
+| Clock trunk layers | M6 and M7 above the final buffer level | **781.7 um** outside M6 and M7 on 317 nets (worst `clk_branch_165_out`, 21.3 um) | `make trunk-layers` |
+| SLVT share | <= 25% of cells | 8.7% | `make vt-share` |
+| Outline and utilization | 1.6:1 at 52%, fixed at RTL freeze | 274.752 x 171.72 um (1.6:1, 47,180 um2), 52.81% placed, 57.88% final | `make utilization`, `signoff run` |
+| Pin edges | PU, APB, test west; clk southwest; AXI north; outputs east | as required | `make check-floorplan` |
+| Scan | full scan, 16 chains, flushed | 16 chains hold 17,724 of 17,724 scan flops, stitched leaf by leaf after the tree; every chain flushed at gate level on the final netlist | `make scan-flush` |
+| Four-state reset simulation | no control output unknown after reset | passes (Icarus) | `make four-state`, in CI |
+| Static IR drop | <= 3% per rail, fed at the bumps | 1.80% on VDD (12.6 mV), 2.00% on VSS (14.0 mV), at 80.9 mW of the testbench workload (estimate: SRAM power from Liberty) | `signoff run`, ir and power |
+| Layers | M1 to M7 signals, M8 and M9 power | no wire on M1, M8 or M9; 673,025 um of signal wire | `signoff run`, routing figures |
+| DRC and LVS | no error class beyond a stock block's | none beyond a stock block's on the 101 of 504 windows that the deck ran; no router marker; LVS passes | `signoff run`, routing, drc, lvs |
+| Testbench | all runs pass | 12 of 12 on the RTL, on the synthesized and on the final netlist (24 of 24 gate-level items) | `signoff run`, bench and gatesim |
+| Equivalence, RTL match, crossings | proved | final netlist equal to the synthesized one with `scan_en` at 0; every crossing listed (576); **RTL match fails** on 44 next states and `axi_arlen[1:0]` (DR47) | `signoff run`, equiv, rtl, structure, crossings |
+| Coverage | 90% lines and branches | 99.1% of lines, 98.7% of branches | `signoff run`, coverage; in CI |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30 caught with one proved equal, 20 of 20 in control; one survivor (`win_group[1]` of the luma filter, no output can change) | `signoff run`, mutants; in CI |
 
 Open items, each also a row of `signoff/pending` where a check stands for it:
 
 | Item | Best figure | What limits it |
 |---|---|---|
-| Layout of the current RTL | R13 through the first ECO pass, no router marker, setup +9.3 ps and hold -6.6 ps on 50 pins for the second pass (extracted) | Run R13 has to go on through the second and third ECO passes, the final stage, the hand-off views and the sign-off run, about three more hours on this machine. The second pass plans a repeater on an H-tree net (`clk_h2_6`), whose effect on the tree has to be read first. |
+| RTL match (`rtl`, no row: the check fails in R13 and is not a pending item) | R13: 44 next states and `axi_arlen[1:0]` without a partner, every other register and output proved | R13's synthesis recoded `seq_q` and `f_kind_q` and tied five flip-flops without a reset to 1 (DR47). The sources now keep the encoding and reset those registers (commits 6ec2166 and b1c28fd), and `rtl` passes on their synthesized netlist; run R14 has to lay them out and pass the whole sign-off again (about nine hours on this machine with the sign-off run). |
 | Direct PU on an intra collocated block (`direct-lookup`) | first lookup in C17, and C25 to C34 as the first PU of an LCU, which also waits for the LCU's start (bench `direct`, `seg7`) | The standard's fallback takes the spatial predictors `MVP(0, 0)` and `MVP(1, 0)` of the whole PU: six neighbor reads through one read port and six scalings. The three ways worked out to reach C8 need about 670 to 4,300 um2 of placed cells, and the fixed outline leaves about 90 um2 at 53% (DR39). Temporal direct and skip PUs meet the limit (C7). |
-| Clock trunk layers (`trunk-layers`) | 820.3 um outside M6 and M7 on 351 nets (R6) | Missed by three routed attempts (R3 rule and layer range, R4 new tree, R6 clock nets routed first). The detailed router joins close pins of one clock net on M2 to M4, which is shorter than two via stacks to M6, and held to M6 and M7 it finds no path from 303 pins. Trunk-only probes on R6's global route with M2 to M5 closed outside 0.3 um windows round the trunk pins left 33.0 um on 30 nets (W1), and 0.00 um with those 30 routed again on their own windows (W2) but one short between two clock nets; windows cut between every close pair (F1) left markers that stopped falling (`runs/t1_trunk_probe.rst`). The windows clock pass is in `flow/clock_route.tcl` for the probes but not yet in the flow or in a full run. |
-| Data slew (no longer a row of `signoff/pending`) | 1 pin at SS over 80 ps in R6 (`wire60083/A`, 82.1 ps); none in R11 | Missed by six routed attempts (R2 458 pins at SS, R3 105, R4 40, R5 4, R6 1, R7 2) and by R8, whose reroute broke other wiring. Cleared by the third ECO pass in the ECO-only run R11, which passes sign-off's electrical and slack checks; still to be shown in a full run. |
-| Run record (no longer a row of `signoff/pending`) | no `runs/signoff.csv` | `make signoff` writes it (`signoff run --record`); no full run has reached its sign-off step since. |
+| Clock trunk layers (`trunk-layers`) | 781.7 um outside M6 and M7 on 317 nets (R13); R6 820.3 um on 351 | Missed by three routed attempts (R3 rule and layer range, R4 new tree, R6 clock nets routed first). The detailed router joins close pins of one clock net on M2 to M4, which is shorter than two via stacks to M6, and held to M6 and M7 it finds no path from 303 pins. Trunk-only probes on R6's global route with M2 to M5 closed outside 0.3 um windows round the trunk pins left 33.0 um on 30 nets (W1), and 0.00 um with those 30 routed again on their own windows (W2) but one short between two clock nets; windows cut between every close pair (F1) left markers that stopped falling (`runs/t1_trunk_probe.rst`). The windows clock pass is in `flow/clock_route.tcl` for the probes (`make trunk-probe`) but not in the flow. |
 
 ## Release 1.0
 
-Release 1.0 is the commit that last changed this section (tagged
-`release-1.0` where the repository keeps tags). Its RTL is that of commit e6a7a21 and its
-flow scripts those of commit 4b80eb1. The commits after 4b80eb1 change
-documents, run records, `signoff/pending` and the CI targets, make the
-flow's call of ORFS serial (`-j1`, so that a parallel make cannot start the
-synthesis twice; the synthesis itself is unchanged), and change the ECO
-script for run R7 and restore it. `make signoff` at the release commit
-therefore runs R6's scripts, and every flow stage's content stamp,
-recomputed at the release inputs on R6's build folder, was unchanged, so
-`make` rebuilds nothing there. Run R6 was started at commit 49459ea.
-
-`make signoff` (run R6) printed:
+Release 1.0 is the RTL of commit e6a7a21 laid out by the flow scripts of
+commit 4b80eb1 in run R6 (`runs/r6_clock_first.rst`). `make signoff` (run
+R6) printed:
 
     SIGNOFF OPEN inter (not signed off): 27 passed; open: electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
     make signoff: failed: trunk-layers
@@ -127,13 +112,13 @@ and `signoff run --release`, run once on R6's final database, printed:
 
     SIGNOFF FAIL inter (not signed off): 27 passed; failed: electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Release 1.0 is therefore **not signed off**. It is handed over with the
-three open items above: one data pin 2.1 ps over the slew limit at SS, the
-clock wire off M6 and M7, and the run record. Its views (`make views`)
-pass the model check at both corners.
-
-The hand-off views are generated and not committed: `make views` builds them
-from the final database into `build/views` (see below).
+Release 1.0 is therefore **not signed off**. Its figures (release 1.0, R6):
+setup +3.9 ps at SS, hold +5.3 ps at FF, one data pin 2.1 ps over the slew
+limit at SS (`wire60083/A`), 820.3 um of clock trunk wire outside M6 and M7,
+87,836 synthesized cells, 51.9% placed. Its RTL has the faults that commit
+58682d8 mends (the processes of the Function section, the commit handshake
+and picture count across a core reset, the reads of each tile), so it is
+superseded by R13's layout.
 
 ## Using the repository
 
@@ -145,7 +130,7 @@ from the final database into `build/views` (see below).
 | `make model` | The Murphi models of the cache protocol (outside CI, about 5 minutes) |
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `make place` | Synthesis, floorplan, power grid, scan flops, taps, global and detailed placement |
-| `make cts`, `make route`, `make eco`, `make final`, `make gds` | Clock tree and repair, global and detailed routing, the two ECO passes on the routed database, final netlist and parasitics, GDS |
+| `make cts`, `make route`, `make eco`, `make final`, `make gds` | Clock tree and repair, global and detailed routing, the first ECO pass on the routed database, the clock arm stage (a clock net over the transition limit gets its loads behind one arm buffer), the second ECO pass, the final stage (register names, netlist, parasitics), GDS |
 | `make trim` | The third ECO pass on the second pass's database, which the final stage then takes (`FINAL_FROM=5_4_eco` leaves it out) |
 | `make wire-compare-check` | Moves one wire of a routed database (`WIRE_DB`) and sees the third pass's wire comparison name it |
 | `make trunk-probe` | Routes only the clock trunk nets on the global route into `build/probe` (`PROBE_METHOD=flow`, `windows` or `stack`) and runs the trunk-layer check on the result |
@@ -165,9 +150,20 @@ OpenROAD session of its own with one corner loaded, and the models take
 every arc from the block's own derated timing. The views are generated and
 not committed.
 
-`make signoff` ran as one uninterrupted command in R6, from an empty build
-folder on a clean checkout, with the thread counts pinned (8 for placement
-and the tree, 12 for routing). No script changed while it ran.
+The thread counts are pinned (8 for placement and the tree, 12 for
+routing), so a stage repeats exactly. Each stage is stamped by the content
+of its scripts and inputs, so `make` resumes a build folder at the first
+stage whose inputs changed. R13 ran as several `make` commands on one build
+folder, since the clock arm stage, the third pass's faster-Vt option and the
+register names were added while it ran; `make signoff` at commit 78a4acc
+found every stamp but the final stage's unchanged, so those scripts rebuild
+R13 from its build folder as it stands (`runs/r13_avs2.rst`).
+
+The final stage names the flip-flops of small arrays that synthesis turned
+into memories with widened words after the RTL's words
+(`scripts/register_names.py`), and `1_3_named.v`, the synthesized netlist
+under the same names, is the netlist that the sign-off compares with the
+final one (`doc/physical.rst`, "Register names").
 
 The documents are in `doc/`: the specification (`specification.rst`), the
 interface (`interface.rst`), the cache protocol, the physical design, the
