@@ -452,7 +452,8 @@ the README's table of open items.
        every load sets to 1 (``arlen_q[1:0]`` of the AXI master,
        ``last_row_q[1]`` of the luma reader, ``seq_last_column_q[2:1]`` of
        the derivation) are tied to 1 by synthesis. None has a partner of the
-       RTL's name, so 44 next states and ``axi_arlen[1:0]`` are not proved.
+       RTL's name, and 200 next states and ``axi_arlen[1:0]`` behind them
+       differ from the RTL's.
        Listing them under the check's ``[[retimed]]`` leaves them to random
        cycles that never reach them.
      - serious

@@ -37,8 +37,9 @@ Every timing, electrical, clock, power, deck, gate-level simulation and
 netlist check passes, at every corner and in both modes. The RTL match
 (`rtl`) fails: the final netlist is proved equal to the synthesized one
 (`equiv`), but synthesis recoded two state registers and tied five
-flip-flops without a reset to 1, so 44 next states and `axi_arlen[1:0]`
-have no partner in the RTL (design review DR47). The fix is in the sources
+flip-flops without a reset to 1, so 200 next states and `axi_arlen[1:0]`
+differ from the RTL's, all behind registers without a partner of the
+RTL's name (design review DR47). The fix is in the sources
 after R13: synthesis keeps the RTL's state encoding (`flow/synth.tcl`,
 `-nofsm`) and the three registers have a reset (RTL commit 6ec2166, flow commit b1c28fd). It
 needs a new layout, run R14 (`runs/r14_rtl_match.rst`), which has not
@@ -87,7 +88,7 @@ e6a7a21) are in the section "Release 1.0" and are marked there.
 | Layers | M1 to M7 signals, M8 and M9 power | no wire on M1, M8 or M9; 673,025 um of signal wire | `signoff run`, routing figures |
 | DRC and LVS | no error class beyond a stock block's | none beyond a stock block's on the 101 of 504 windows that the deck ran; no router marker; LVS passes | `signoff run`, routing, drc, lvs |
 | Testbench | all runs pass | 12 of 12 on the RTL, on the synthesized and on the final netlist (24 of 24 gate-level items) | `signoff run`, bench and gatesim |
-| Equivalence, RTL match, crossings | proved | final netlist equal to the synthesized one with `scan_en` at 0; every crossing listed (576); **RTL match fails** on 44 next states and `axi_arlen[1:0]` (DR47) | `signoff run`, equiv, rtl, structure, crossings |
+| Equivalence, RTL match, crossings | proved | final netlist equal to the synthesized one with `scan_en` at 0; every crossing listed (576); **RTL match fails** on 200 next states and `axi_arlen[1:0]` (DR47) | `signoff run`, equiv, rtl, structure, crossings |
 | Coverage | 90% lines and branches | 99.1% of lines, 98.7% of branches | `signoff run`, coverage; in CI |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30 caught with one proved equal, 20 of 20 in control; one survivor (`win_group[1]` of the luma filter, no output can change) | `signoff run`, mutants; in CI |
 
@@ -95,7 +96,7 @@ Open items, each also a row of `signoff/pending` where a check stands for it:
 
 | Item | Best figure | What limits it |
 |---|---|---|
-| RTL match (`rtl`, no row: the check fails in R13 and is not a pending item) | R13: 44 next states and `axi_arlen[1:0]` without a partner, every other register and output proved | R13's synthesis recoded `seq_q` and `f_kind_q` and tied five flip-flops without a reset to 1 (DR47). The sources now keep the encoding and reset those registers (commits 6ec2166 and b1c28fd), and `rtl` passes on their synthesized netlist; run R14 has to lay them out and pass the whole sign-off again (about nine hours on this machine with the sign-off run). |
+| RTL match (`rtl`; not a row of `signoff/pending`, since the specification lists no such open item) | R13: 200 next states and `axi_arlen[1:0]` differ, all behind the registers below; every other register and output proved | R13's synthesis recoded `seq_q` and `f_kind_q` and tied five flip-flops without a reset to 1 (DR47). The sources now keep the encoding and reset those registers (commits 6ec2166 and b1c28fd), and `rtl` passes on their synthesized netlist; run R14 has to lay them out and pass the whole sign-off again (about nine hours on this machine with the sign-off run). |
 | Direct PU on an intra collocated block (`direct-lookup`) | first lookup in C17, and C25 to C34 as the first PU of an LCU, which also waits for the LCU's start (bench `direct`, `seg7`) | The standard's fallback takes the spatial predictors `MVP(0, 0)` and `MVP(1, 0)` of the whole PU: six neighbor reads through one read port and six scalings. The three ways worked out to reach C8 need about 670 to 4,300 um2 of placed cells, and the fixed outline leaves about 90 um2 at 53% (DR39). Temporal direct and skip PUs meet the limit (C7). |
 | Clock trunk layers (`trunk-layers`) | 781.7 um outside M6 and M7 on 317 nets (R13); R6 820.3 um on 351 | Missed by three routed attempts (R3 rule and layer range, R4 new tree, R6 clock nets routed first). The detailed router joins close pins of one clock net on M2 to M4, which is shorter than two via stacks to M6, and held to M6 and M7 it finds no path from 303 pins. Trunk-only probes on R6's global route with M2 to M5 closed outside 0.3 um windows round the trunk pins left 33.0 um on 30 nets (W1), and 0.00 um with those 30 routed again on their own windows (W2) but one short between two clock nets; windows cut between every close pair (F1) left markers that stopped falling (`runs/t1_trunk_probe.rst`). The windows clock pass is in `flow/clock_route.tcl` for the probes (`make trunk-probe`) but not in the flow. |
 
