@@ -1307,7 +1307,8 @@ folder gives each mutant with its verdict and the run that caught it, and
      - Control logic
    * - default
      - 29 of 30 caught, 1 proved equivalent and replaced
-     - 20 of 20 caught, 1 proved equivalent and replaced
+     - 19 of 20 caught (RTL of commit 6ec2166, whose reset fix changed the
+       draw; 20 of 20 with 1 proved equivalent on the RTL of commit 58682d8)
    * - ``--seed 2``
      - 28 of 30 caught, 1 proved equivalent and replaced
      - 15 of 20 caught
@@ -1377,6 +1378,15 @@ send:
        and the end-of-tile flag, and both are used only with ``hs1_valid``,
        which is ``win_valid`` one cycle later. No output can change, but the
        sign-off proof runs out of time on the whole design.
+   * - ``inter_mv_derive``: the core reset left out of the clear of
+       ``waiting_q``, the flag of a direct PU that waits for its fallback
+       (default draw, control, RTL of commit 6ec2166)
+     - The flag acts only through ``take_fallback``, which also needs
+       ``fallback_ready_q``. That register is cleared by the core reset and
+       set again only by the fallback of a PU taken after it, and taking a
+       PU clears the flag. So a flag kept over a core reset is cleared
+       before it can act. This rests on reading the RTL; it was not proved,
+       and the sign-off draw found no run that fails.
    * - ``inter_fifo`` of the luma filter: ``in_ready`` stuck at 1
        (``--seed 2``)
      - The vertical pass issues only against free places of that FIFO, so
