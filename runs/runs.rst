@@ -209,6 +209,17 @@ Utilization counts cells, taps and macros over the core.
      - none beyond a stock block's (101 of 504 windows); LVS passes
      - 52.81% placed, 57.88% final, of 46,221 um2
      - :doc:`r13_avs2`
+   * - R14
+     - 6ec2166
+     - Layout for the RTL match (``make signoff`` at b1c28fd, synthesis with ``-nofsm``); stopped after detailed routing and the first ECO plan
+     - 92,010
+     - -0.5 after the global route repair (estimate)
+     - -0.0005
+     - +9.5 after the global route repair (estimate)
+     - 0
+     - 0 router markers after detailed routing
+     - 53.03% placed, 58.0% after the global route repair, of 46,221 um2
+     - :doc:`r14_rtl_match`
 
 Probes
 ------

@@ -1,0 +1,84 @@
+Run R14: the layout for the RTL match
+=====================================
+
+R14 lays out the sources of commit b1c28fd: the RTL of commit 58682d8 with
+the reset fix of commit 6ec2166, and the flow of run R13 with synthesis
+keeping the RTL's state encoding (``-nofsm``). Both fixes answer the RTL
+match that failed in R13's sign-off (design review DR47,
+:doc:`r13_avs2`). The flow scripts after synthesis are R13's.
+
+Synthesis and floorplan ran from 16:52 UTC in a working copy whose RTL and
+scripts equal commit b1c28fd's, as the stages' content stamps show: the
+clone at b1c28fd that continued on the same build folder found both stamps
+unchanged. ``make signoff`` in that clone started at 17:01 UTC, with the
+thread counts of R13 (8 for placement and the tree, 12 for routing).
+
+Check of the fix before the layout
+----------------------------------
+
+The synthesized netlist, renamed as the final stage names it and read from
+its floorplan database, was checked by ``signoff run --only rtl,equiv``
+(``-D results=`` on a folder with that database as ``6_final.odb`` and the
+named netlist):
+
+* ``equiv`` passes (76 s).
+* ``rtl`` passes: 6 of 6 items, every next state and output proved
+  (362 s). The RTL of commit 58682d8 synthesized with ``-nofsm`` alone had
+  left 44 next states and ``axi_arlen[1:0]`` unproved (699 s).
+
+Stages
+------
+
+Times in seconds; figures are OpenROAD's estimates at SS (setup) and FF
+(hold) before extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures
+   * - Synthesis
+     - 386
+     - 92,010 cells, 21,745 um2 (R13: 91,216 and 21,662). The difference
+       lies in ABC's mapping (more SLVT XNOR2, AO21 and OA21 cells, fewer
+       MAJ and XOR2), not in the few flip-flops of the fix.
+   * - Floorplan, grid, scan flops, taps
+     - 35 + 31 + 34 + 44
+     -
+   * - Global and detailed placement
+     - 1,057 + 141
+     - setup +7.1 ps (R13 +4.8), 15,341 um2 of cells, **53.03%**
+       (R13 52.81%): ``scripts/utilization.py`` fails the own band of 52%
+       +- 1 point by 0.03 points. CI's floorplan check (at most 60%)
+       passes.
+   * - Clock tree and its repair
+     - 195 + 501
+     - setup -112.7 ps, hold +5.0 ps, 57.3% (R13 -0.5 ps, +4.7 ps, 57.1%);
+       4,178 slew buffers, 982 hold buffers. The worst path ends at
+       ``scan_out[14]``: the last flop of chain 14,
+       ``u_col_prefetch.wr_data_q[13]`` at (83.4, 162.0) um, reaches the
+       port at (0, 10.8) um through 25 BUFx2 repeaters (R13's chain end,
+       ``wr_data_q[40]`` at (76.5, 160.9) um, had 8). The global route
+       repair below mended it.
+   * - Global route and its repair
+     - 3,823
+     - no overflow (M2 38.9%, M3 32.0%); setup -117.2 ps before the repair
+       and -0.5 ps after it, hold +9.5 ps, 58.0% (R13 -59.4, +0.5, +9.1,
+       57.8%)
+   * - Detailed route
+     - 5,702
+     - no marker: clock nets above the leaves first (709 nets, markers
+       1,057, 193, 86, 0), then the signal pass (32,846, 2,884, 1,638, 64,
+       20, 3, 0); 680,071 um of wire (R13 672,511 um)
+   * - First ECO pass, plan
+     - 278
+     - 58 drivers upsized, 14 outputs buffered, 17 repeaters (17 Vt swaps
+       for them), 76 hold pins padded (R13: 55, 14, 24, 82)
+
+The first pass's apply (``5_3_eco``) had started when R14 was stopped, at
+about 20:30 UTC, with the session. Its build folder holds every stage up to
+``5_3_eco_edits.tcl``, and ``make signoff`` in a clone of
+b1c28fd on that folder resumes at the next stage if the content stamps
+match. Not run yet: the first pass's apply, the later ECO passes, the clock arm stage, the final stage,
+the GDS, the views, the sign-off run and the own checks.
