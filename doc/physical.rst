@@ -480,10 +480,7 @@ the pass keeps its input as it is. The procedures that the three passes
 share (extraction, the row index, the far half of a net's loads, the
 repeater, the fill) are in ``flow/eco_common.tcl``. The
 final stage takes its database (``FINAL_FROM=5_4_eco`` leaves the pass
-out). On R6's final database, rebuilt in run R10, the pass resized the
-BUFx2 ``wire60086`` to a BUFx3 in place, which took ``wire60083/A`` from
-82.1 to 59.9 ps at SS, and sign-off's slew and slack checks then passed
-(run R11).
+out).
 
 Register names
 --------------
@@ -495,7 +492,7 @@ synthesized netlist's. Synthesis names each flip-flop after its signal
 ``dfflibmap``), except in a small array that Yosys turns into a memory whose
 ports all take several words at once: ``opt_mem_widen`` then widens the
 memory's words, and the flip-flops are named after the wide words. In the
-RTL of commit 58682d8 that holds for six arrays (``u_mv_derive.diagonal_q``,
+RTL as it stands that holds for six arrays (``u_mv_derive.diagonal_q``,
 ``row_last_q`` and ``column_last_q``, ``u_luma_filter.rows``,
 ``u_chroma_filter.lines`` and ``u_ref_cache.u_luma_tags.tag_q``); for
 example ``diagonal_q[1][418]_reg``, bit 418 of wide word 1, is bit 68 of RTL
@@ -515,8 +512,7 @@ which the sign-off configuration gives as the synthesized netlist. Only
 instance names change: cells, nets, placement and wiring stay as they are.
 A wrong mapping would show in ``rtl`` as registers whose next states differ
 from the RTL's; ``equiv`` compares two netlists named by the same table and
-would not see it. On R13's final database, before the renaming, ``rtl`` found 889 RTL
-registers without a partner and 475 next states that differed.
+would not see it.
 
 Libraries and settings
 ----------------------
@@ -543,8 +539,7 @@ Libraries and settings
    * - ``synth -nofsm`` (``flow/synth.tcl``)
      - state registers keep the RTL's encoding
      - A recoded state register has no flip-flop of the RTL's name, and the
-       sign-off's RTL match cannot pair it (DR47; run R13 was synthesized
-       with recoding)
+       sign-off's RTL match cannot pair it (DR47)
    * - ``CORNER``
      - ``WC``
      - Synthesis maps for the slow corner

@@ -14,18 +14,17 @@ The ports, formats, registers and ordering rules are in :doc:`interface`. The
 cache protocol is in :doc:`cache_protocol`, and the floorplan, power grid
 and clock tree in :doc:`physical`.
 
-The RTL of release 1.0 was frozen at commit e6a7a21, and the outline was
-fixed from the placed area of that RTL (274.752 x 171.72 um, 1.6:1, 51.9%
-after placement; see :doc:`physical`). The RTL was changed after it, at
-commit 58682d8, to follow the AVS2 standard in the processes below, to mend
-the commit handshake and the picture count crossing across a core reset,
-and to size each tile's reference reads to the tile and its filter margin.
-The outline stays, and the changed RTL fills it to 52.8% after placement
-(run R13). Commit 6ec2166 then gave three registers a reset, so that
-synthesis keeps them as flip-flops and the netlist can be proved against
-the RTL (design review DR47); nothing at the ports changes after their
-first load. A later RTL change needs a reason from a report, a review
-finding or a failing test, and is recorded in ``runs/``.
+The outline was fixed at RTL freeze from the placed area of the RTL of
+release 1.0 (274.752 x 171.72 um, 1.6:1; see :doc:`physical`), and it stays.
+The RTL as it stands follows the AVS2 standard in the processes below, keeps
+the commit handshake and the picture count's Gray code to the rules of
+:doc:`interface` across a core reset, and sizes each tile's reference reads
+to the tile and its filter margin; it fills the outline to 53.0% after
+placement (run R14). A register that every load sets to the same value has a
+reset, so that synthesis keeps it as a flip-flop and the netlist can be
+proved against the RTL (design review DR47). An RTL change needs a reason
+from a report, a review finding or a failing test, and is recorded in
+``runs/``.
 
 Function
 --------
@@ -718,11 +717,12 @@ comes from three places that the estimate did not carry:
   the same two cycles, so the vector derivation has four 16 x 24-bit scaling
   lanes, beside two 9 x 15-bit factor multipliers.
 
-The changed RTL of commit 58682d8 gives 91,203 synthesized cells and 15,240
-um2 of placed standard cells (run R13), against 87,836 cells for release
-1.0. The scaling lanes grew from 16 x 16 to 16 x 24 bits and the derivation
-takes quartered direct PUs, while the first-hypothesis SRAMs now take
-rounded 10-bit samples, which shrinks the averaging path.
+The RTL as it stands gives 92,010 synthesized cells and 15,341 um2 of
+placed standard cells (run R14), against 87,836 cells for release 1.0.
+Against that release, the scaling lanes are 16 x 24 bits rather than
+16 x 16 and the derivation takes quartered direct PUs, while the
+first-hypothesis SRAMs take rounded 10-bit samples, which shrinks the
+averaging path.
 
 The locked cell limit is a ceiling of 100,000, and the size check allows 1.5
 times that in the synthesized netlist, so the corrected size stays inside
