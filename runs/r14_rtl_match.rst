@@ -76,9 +76,30 @@ Times in seconds; figures are OpenROAD's estimates at SS (setup) and FF
      - 58 drivers upsized, 14 outputs buffered, 17 repeaters (17 Vt swaps
        for them), 76 hold pins padded (R13: 55, 14, 24, 82)
 
-The first pass's apply (``5_3_eco``) had started when R14 was stopped, at
-about 20:30 UTC, with the session. Its build folder holds every stage up to
-``5_3_eco_edits.tcl``, and ``make signoff`` in a clone of
-b1c28fd on that folder resumes at the next stage if the content stamps
-match. Not run yet: the first pass's apply, the later ECO passes, the clock arm stage, the final stage,
-the GDS, the views, the sign-off run and the own checks.
+   * - First ECO pass, apply
+     - 5,737
+     - 78 hold pads on 76 pins, 14 outputs buffered, 17 repeaters; 179 new
+       or resized cells placed, 9 moved more than 2 um; every wire removed
+       and routed again, markers 1,057, 193, 86, 0 (clock) and 33,065,
+       3,171, 1,940, 62, 7, 7, 0 (signal); 679,982 um
+   * - Clock arm stage, plan
+     - 255
+     - before it: setup +12.1 ps at SS, hold +1.4 ps at FF (extracted). One
+       clock net of 3,649 over 50 ps: the H-tree arm ``clk_h2_5_out``
+       (70.1/65.6/63.3 ps at SS/TT/FF), whose three loads (``clk_h4_6`` to
+       ``clk_h4_8``, arrival 201.2 to 201.3 ps at SS) get a new BUFx12f
+       (SLVT) at (65.6, 88.0) um. In R13 the arm was ``clk_h2_6_out``.
+   * - Clock arm stage, apply
+     - 2,772
+     - two nets routed again at 12 threads (2,168 s) with the 117,477 other
+       wires fixed, none of them changed; ``clk_h2_5_out`` 25.8/22.4/20.9 ps,
+       the new arm 40.6/36.7/34.7 ps; setup -0.3 ps, hold -5.4 ps, 11 data
+       pins over 80 ps, which the second pass takes
+
+The first pass's apply (``5_3_eco``) had started when R14 was stopped,
+at about 20:30 UTC. A clone of commit f873c43 (its
+scripts equal b1c28fd's) on the same build folder found every content
+stamp up to ``eco_apply`` unchanged, and ``make signoff`` there resumed at
+``5_3_eco`` at 21:29 UTC. It was stopped and started again at 23:58 UTC,
+36 s into the second pass's plan, to give the sign-off run ten jobs in
+place of six (``SIGNOFF_JOBS=10``). No stage's inputs change with it.
