@@ -95,6 +95,24 @@ Times in seconds; figures are OpenROAD's estimates at SS (setup) and FF
        wires fixed, none of them changed; ``clk_h2_5_out`` 25.8/22.4/20.9 ps,
        the new arm 40.6/36.7/34.7 ps; setup -0.3 ps, hold -5.4 ps, 11 data
        pins over 80 ps, which the second pass takes
+   * - Second ECO pass, plan
+     - 271
+     - 15 cells to a faster Vt for setup and 25 for repeaters, 13 drivers
+       upsized, 2 outputs buffered, 7 repeaters, 69 hold pins padded
+       (R13: 27, 2, 15, 59). The plan's own last estimate read -378.4 ps
+       of setup after its Vt trials (a trial in the first pass read -389.8
+       ps and recovered); the extracted figures of the next stage are the
+       ones to read
+   * - Second ECO pass, apply
+     - 5,663
+     - 126 new or resized cells placed, 9 moved more than 2 um; markers
+       1,049, 196, 86, 0 (clock) and 33,125, 2,964, 1,722, 70, 8, 6, 0
+       (signal); 680,798 um
+   * - Third pass, plan
+     - 298
+     - setup +12.7 ps at SS, hold +3.2 ps at FF (extracted); 13 pins over
+       78 ps at SS, TT or FF, 12 edits (BUFx2 hold pads to BUFx3, one
+       HB2xp67 to LVT), no net left
 
 The first pass's apply (``5_3_eco``) had started when R14 was stopped,
 at about 20:30 UTC. A clone of commit f873c43 (its
