@@ -101,8 +101,9 @@ Times in seconds; figures are OpenROAD's estimates at SS (setup) and FF
        upsized, 2 outputs buffered, 7 repeaters, 69 hold pins padded
        (R13: 27, 2, 15, 59). The plan's own last estimate read -378.4 ps
        of setup after its Vt trials (a trial in the first pass read -389.8
-       ps and recovered); the extracted figures of the next stage are the
-       ones to read
+       ps and recovered). Its cause was not read; the slow-corner path
+       report of the same plan gave +12.1 ps, and the next stage's
+       extracted figures agree
    * - Second ECO pass, apply
      - 5,663
      - 126 new or resized cells placed, 9 moved more than 2 um; markers
