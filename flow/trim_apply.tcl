@@ -141,6 +141,18 @@ foreach inst $edited {
     }
   }
 }
+# Add the nets whose pins had no access point in an earlier attempt
+set access_file $results_dir/${eco_to}_access_nets.txt
+if {[file exists $access_file]} {
+  set handle [open $access_file]
+  foreach name [split [string trim [read $handle]] "\n"] {
+    set net [$block findNet $name]
+    if {$name ne "" && $net ne "NULL"} {
+      dict set touched $name $net
+    }
+  }
+  close $handle
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -166,7 +178,39 @@ puts "trim: [dict size $touched] nets to route: [dict keys $touched]; [llength $
 set_thread_count $::env(ROUTE_THREADS)
 set start [clock seconds]
 set drc_report $results_dir/${eco_to}_drc.rpt
-detailed_route -output_drc $drc_report -droute_end_iter 5 -verbose 1
+# The router can stop on a pin without an access point (DRT-1231) on a
+# net that was not touched. Route that net again too, as many as five times,
+# and keep its name so that a new run of the stage starts with it.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 5 -verbose 1} message]} {
+    break
+  }
+  if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    error $message
+  }
+  set slash [string last / $pin_name]
+  set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "trim: no instance for $pin_name: $message"
+  }
+  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+  set name [$net getName]
+  puts "trim: $pin_name has no access point, net $name routed again"
+  set handle [open $access_file a]
+  puts $handle $name
+  close $handle
+  set_wire_type $net ROUTED
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  dict set touched $name $net
+  dict unset recorded $name
+  set fixed [lsearch -all -inline -not -exact $fixed $net]
+}
 puts "trim: detailed routing took [expr {[clock seconds] - $start}] s at $::env(ROUTE_THREADS) threads"
 foreach net $fixed {
   set_wire_type $net ROUTED
