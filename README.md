@@ -41,16 +41,25 @@ flip-flops without a reset to 1, so 200 next states and `axi_arlen[1:0]`
 differ from the RTL's, all behind registers without a partner of the
 RTL's name (design review DR47). The fix is in the sources
 after R13: synthesis keeps the RTL's state encoding (`flow/synth.tcl`,
-`-nofsm`) and the three registers have a reset (RTL commit 6ec2166, flow commit b1c28fd). It
-needs a new layout, run R14 (`runs/r14_rtl_match.rst`), which has not
-ended. On the synthesized netlist of the fixed sources, named as the final
-stage names it, `signoff run --only rtl,equiv` passes (every next state and
-output proved). The figures below are R13's, on the RTL of commit 58682d8.
+`-nofsm`) and the three registers have a reset (RTL commit 6ec2166, flow commit b1c28fd). Run R14
+lays out those sources (RTL 6ec2166, flow b1c28fd) and has not ended
+(`runs/r14_rtl_match.rst`). It passed both ECO passes and the clock arm stage
+with no router marker (setup +12.7 ps at SS and hold +3.2 ps at FF,
+extracted, before the third pass), and its third pass's apply stopped in
+detailed routing on a pin without an access point (DRT-1231) on a net that
+the pass had not touched. The apply now routes such a net again (commit
+c939e7a). Since the clock arm stage's apply runs the same script, R14 has
+to be laid out again from that stage. R14's placed utilization is 53.03%,
+0.03 points above the band of 52% and one point that `make utilization`
+holds (R13 52.81%). On the synthesized netlist of the fixed sources, named
+as the final stage names it, `signoff run --only rtl,equiv` passes (every
+next state and output proved). The figures below are R13's, on the RTL of commit 58682d8.
 
-Two targets stay missed, each a row of `signoff/pending` (see Open items):
-a B-picture direct PU on an intra collocated block reaches its first cache
-lookup later than the 8 cycles of the requirements, and 781.7 um of clock
-trunk wire lies outside M6 and M7.
+Three items stay open in `signoff/pending` (see Open items): R13's RTL
+match, a B-picture direct PU on an intra collocated block that reaches its
+first cache lookup later than the 8 cycles of the requirements, and 781.7
+um of clock trunk wire outside M6 and M7. R14's placed utilization is also
+open (see Open items).
 
 ## Targets and results
 
@@ -92,11 +101,12 @@ e6a7a21) are in the section "Release 1.0" and are marked there.
 | Coverage | 90% lines and branches | 99.1% of lines, 98.7% of branches | `signoff run`, coverage; in CI |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30 caught with one proved equal, 20 of 20 in control; one survivor (`win_group[1]` of the luma filter, no output can change) | `signoff run`, mutants; in CI |
 
-Open items, each also a row of `signoff/pending` where a check stands for it:
+Open items, each also a row of `signoff/pending` where a sign-off check stands for it:
 
 | Item | Best figure | What limits it |
 |---|---|---|
-| RTL match (`rtl`; not a row of `signoff/pending`, since the specification lists no such open item) | R13: 200 next states and `axi_arlen[1:0]` differ, all behind the registers below; every other register and output proved | R13's synthesis recoded `seq_q` and `f_kind_q` and tied five flip-flops without a reset to 1 (DR47). The sources now keep the encoding and reset those registers (commits 6ec2166 and b1c28fd), and `rtl` passes on their synthesized netlist; run R14 has to lay them out and pass the whole sign-off again (about nine hours on this machine with the sign-off run). |
+| RTL match (`inter:rtl`) | R13: 200 next states and `axi_arlen[1:0]` differ, all behind the registers below; every other register and output proved | R13's synthesis recoded `seq_q` and `f_kind_q` and tied five flip-flops without a reset to 1 (DR47). The sources now keep the encoding and reset those registers (commits 6ec2166 and b1c28fd), and `rtl` passes on their synthesized netlist; run R14 lays them out and has not ended. The row leaves `signoff/pending` once a layout of these sources passes. |
+| Placed utilization (`make utilization`) | R14: 53.03% (band 51% to 53%); R13 52.81% | The outline was fixed at RTL freeze. The sources of R14 synthesize 0.4% larger than R13's (92,010 cells and 21,745 um2 against 91,216 and 21,662), all in ABC's mapping, not in the registers that the reset fix adds. Not yet attempted. |
 | Direct PU on an intra collocated block (`direct-lookup`) | first lookup in C17, and C25 to C34 as the first PU of an LCU, which also waits for the LCU's start (bench `direct`, `seg7`) | The standard's fallback takes the spatial predictors `MVP(0, 0)` and `MVP(1, 0)` of the whole PU: six neighbor reads through one read port and six scalings. The three ways worked out to reach C8 need about 670 to 4,300 um2 of placed cells, and the fixed outline leaves about 90 um2 at 53% (DR39). Temporal direct and skip PUs meet the limit (C7). |
 | Clock trunk layers (`trunk-layers`) | 781.7 um outside M6 and M7 on 317 nets (R13); R6 820.3 um on 351 | Missed by three routed attempts (R3 rule and layer range, R4 new tree, R6 clock nets routed first). The detailed router joins close pins of one clock net on M2 to M4, which is shorter than two via stacks to M6, and held to M6 and M7 it finds no path from 303 pins. Trunk-only probes on R6's global route with M2 to M5 closed outside 0.3 um windows round the trunk pins left 33.0 um on 30 nets (W1), and 0.00 um with those 30 routed again on their own windows (W2) but one short between two clock nets; windows cut between every close pair (F1) left markers that stopped falling (`runs/t1_trunk_probe.rst`). The windows clock pass is in `flow/clock_route.tcl` for the probes (`make trunk-probe`) but not in the flow. |
 
@@ -159,6 +169,12 @@ folder, since the clock arm stage, the third pass's faster-Vt option and the
 register names were added while it ran; `make signoff` at commit 78a4acc
 found every stamp but the final stage's unchanged, so those scripts rebuild
 R13 from its build folder as it stands (`runs/r13_avs2.rst`).
+
+The trunk-only probes (`make trunk-probe`: `scripts/trunk_probe.tcl`,
+`scripts/trunk_access.tcl` and the windows pass `route_clock_trunks` of
+`flow/clock_route.tcl`) are outside the flow and CI. They ran at commit
+ad76026 on the global route of release 1.0 (flow 4b80eb1, rebuilt in run
+R10), and their results are in `runs/t1_trunk_probe.rst`.
 
 The final stage names the flip-flops of small arrays that synthesis turned
 into memories with widened words after the RTL's words
