@@ -114,6 +114,14 @@ Times in seconds; figures are OpenROAD's estimates at SS (setup) and FF
      - setup +12.7 ps at SS, hold +3.2 ps at FF (extracted); 13 pins over
        78 ps at SS, TT or FF, 12 edits (BUFx2 hold pads to BUFx3, one
        HB2xp67 to LVT), no net left
+   * - Third pass, apply
+     - stopped after about 1,800
+     - 12 cells resized in place or moved up to 3.0 um, 116,608 others
+       kept; 24 nets to route with 117,533 other wires fixed. Detailed
+       routing stopped 6 minutes in, at 70% of its first iteration with 43
+       markers, on ``[ERROR DRT-1231] Pin
+       u_out_packer.u_hold_fifo.store\[10\]\[32\]_reg/SE does not have
+       access point``, a pin of none of the 24 nets
 
 The first pass's apply (``5_3_eco``) had started when R14 was stopped,
 at about 20:30 UTC. A clone of commit f873c43 (its
@@ -122,3 +130,17 @@ stamp up to ``eco_apply`` unchanged, and ``make signoff`` there resumed at
 ``5_3_eco`` at 21:29 UTC. It was stopped and started again at 23:58 UTC,
 36 s into the second pass's plan, to give the sign-off run ten jobs in
 place of six (``SIGNOFF_JOBS=10``). No stage's inputs change with it.
+
+The third pass's apply ended the stage chain at 02:16 UTC. Its edits touch
+none of the scan enable's nets, and where the flip-flop stands against the
+edited cells was not read. The apply now catches DRT-1231, routes the named
+pin's net again with the others and tries again, up to five times, and
+writes the net's name to ``5_5_trim_access_nets.txt`` so that a new run of
+the stage starts with it (commit c939e7a). The clock arm stage's apply runs
+the same script, so its content stamp changes and ``make`` lays R14 out
+again from ``5_3_arm``: about 4.5 hours to the final stage on this machine,
+and an hour for the sign-off.
+
+The new script was started by hand at 02:26 UTC on a copy of the results
+folder (``5_4_eco.odb`` and the edits file) to see the retry. It had not reached the point of the failure when this
+record was written.

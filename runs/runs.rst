@@ -211,14 +211,14 @@ Utilization counts cells, taps and macros over the core.
      - :doc:`r13_avs2`
    * - R14
      - 6ec2166
-     - Layout for the RTL match (``make signoff`` at b1c28fd, synthesis with ``-nofsm``); stopped after detailed routing and the first ECO plan
+     - Layout for the RTL match (``make signoff`` at b1c28fd, synthesis with ``-nofsm``), resumed twice; both ECO passes and the clock arm stage done, the third pass's apply stopped in detailed routing on DRT-1231 (retry in c939e7a)
      - 92,010
-     - -0.5 after the global route repair (estimate)
-     - -0.0005
-     - +9.5 after the global route repair (estimate)
+     - +12.7 before the third pass (extracted)
+     - 0.0
+     - +3.2 before the third pass (extracted)
      - 0
-     - 0 router markers after detailed routing
-     - 53.03% placed, 58.0% after the global route repair, of 46,221 um2
+     - 0 router markers after detailed routing and after each ECO apply
+     - 53.03% placed, of 46,221 um2
      - :doc:`r14_rtl_match`
 
 Probes
