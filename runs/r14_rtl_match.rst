@@ -144,3 +144,22 @@ and an hour for the sign-off.
 The new script was started by hand at 02:26 UTC on a copy of the results
 folder (``5_4_eco.odb`` and the edits file) to see the retry. It had not reached the point of the failure when this
 record was written.
+
+The RTL match on the routed netlist
+-----------------------------------
+
+To read the fix on a routed netlist before the layout ends, the final stage
+was run by hand on ``5_4_eco`` (``FINAL_FROM=5_4_eco``) into a separate
+results folder, which left R14's build folder as it was. It renamed 4,340
+flip-flops of the six widened memories after the RTL's words, and its
+report gave setup +12.7 ps and hold +3.2 ps, with the 13 pins over the slew
+limit that the third pass takes. ``signoff run --only rtl,equiv`` on that
+folder (``-D results=``)::
+
+    PASS  equiv        6 of 6 items passed, 91 s
+    PASS  rtl          6 of 6 items passed, 339 s
+
+So R14's routed netlist matches the RTL of commit 6ec2166 at every register
+and output. The third pass only resizes cells. This database is not a
+hand-off: its slew misses fail ``electrical``, and no other check was run
+on it.
