@@ -51,9 +51,9 @@ the pass had not touched. The apply now routes such a net again (commit
 c939e7a). Since the clock arm stage's apply runs the same script, R14 has
 to be laid out again from that stage. R14's placed utilization is 53.03%,
 0.03 points above the band of 52% and one point that `make utilization`
-holds (R13 52.81%). On the synthesized netlist of the fixed sources, named
-as the final stage names it, `signoff run --only rtl,equiv` passes (every
-next state and output proved). The figures below are R13's, on the RTL of commit 58682d8.
+holds (R13 52.81%). `signoff run --only rtl,equiv` passes (every next
+state and output proved) on R14's routed netlist after the second ECO
+pass, taken through the final stage by hand outside the build folder. The figures below are R13's, on the RTL of commit 58682d8.
 
 Three items stay open in `signoff/pending` (see Open items): R13's RTL
 match, a B-picture direct PU on an intra collocated block that reaches its
@@ -105,7 +105,7 @@ Open items, each also a row of `signoff/pending` where a sign-off check stands f
 
 | Item | Best figure | What limits it |
 |---|---|---|
-| RTL match (`inter:rtl`) | R13: 200 next states and `axi_arlen[1:0]` differ, all behind the registers below; every other register and output proved | R13's synthesis recoded `seq_q` and `f_kind_q` and tied five flip-flops without a reset to 1 (DR47). The sources now keep the encoding and reset those registers (commits 6ec2166 and b1c28fd), and `rtl` passes on their synthesized netlist; run R14 lays them out and has not ended. The row leaves `signoff/pending` once a layout of these sources passes. |
+| RTL match (`inter:rtl`) | R13: 200 next states and `axi_arlen[1:0]` differ, all behind the registers below; every other register and output proved | R13's synthesis recoded `seq_q` and `f_kind_q` and tied five flip-flops without a reset to 1 (DR47). The sources now keep the encoding and reset those registers (commits 6ec2166 and b1c28fd), and `rtl` passes on their synthesized netlist and on R14's routed netlist before the third pass; R14 has not ended. The row leaves `signoff/pending` once a layout of these sources passes. |
 | Placed utilization (`make utilization`) | R14: 53.03% (band 51% to 53%); R13 52.81% | The outline was fixed at RTL freeze. The sources of R14 synthesize 0.4% larger than R13's (92,010 cells and 21,745 um2 against 91,216 and 21,662), all in ABC's mapping, not in the registers that the reset fix adds. Not yet attempted. |
 | Direct PU on an intra collocated block (`direct-lookup`) | first lookup in C17, and C25 to C34 as the first PU of an LCU, which also waits for the LCU's start (bench `direct`, `seg7`) | The standard's fallback takes the spatial predictors `MVP(0, 0)` and `MVP(1, 0)` of the whole PU: six neighbor reads through one read port and six scalings. The three ways worked out to reach C8 need about 670 to 4,300 um2 of placed cells, and the fixed outline leaves about 90 um2 at 53% (DR39). Temporal direct and skip PUs meet the limit (C7). |
 | Clock trunk layers (`trunk-layers`) | 781.7 um outside M6 and M7 on 317 nets (R13); R6 820.3 um on 351 | Missed by three routed attempts (R3 rule and layer range, R4 new tree, R6 clock nets routed first). The detailed router joins close pins of one clock net on M2 to M4, which is shorter than two via stacks to M6, and held to M6 and M7 it finds no path from 303 pins. Trunk-only probes on R6's global route with M2 to M5 closed outside 0.3 um windows round the trunk pins left 33.0 um on 30 nets (W1), and 0.00 um with those 30 routed again on their own windows (W2) but one short between two clock nets; windows cut between every close pair (F1) left markers that stopped falling (`runs/t1_trunk_probe.rst`). The windows clock pass is in `flow/clock_route.tcl` for the probes (`make trunk-probe`) but not in the flow. |
