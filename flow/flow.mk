@@ -49,6 +49,25 @@ define run_stage
 	echo "flow: $(1) took $$(( $$(date +%s) - start )) s"
 endef
 
+# Run a routed-database apply stage. The detailed router ends the run on a
+# pin without an access point (DRT-1231), even on a net that the stage does
+# not touch. List that pin for the stage, whose next attempt routes its net
+# again, up to three more times.
+define run_apply_stage
+	@mkdir -p $(FLOW_LOGS)
+	@echo "flow: $(2) -> $@"
+	@start=$$(date +%s); \
+	for attempt in 1 2 3 4; do \
+	  $(STAGE_ENV) $(3) openroad -no_init -exit -log $(FLOW_LOGS)/$(1).log $(FLOW_DIR)/$(2) > /dev/null && break; \
+	  pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(FLOW_LOGS)/$(1).log | head -n 1); \
+	  if [ -z "$$pin" ] || [ $$attempt = 4 ]; then tail -n 40 $(FLOW_LOGS)/$(1).log; exit 1; fi; \
+	  echo "flow: $(1): $$pin has no access point, attempt $$((attempt + 1)) routes its net again"; \
+	  printf '%s\n' "$$pin" >> $(FLOW_RESULTS)/$(1)_access_pins.txt; \
+	done; \
+	test -f $@ || { echo "flow: $(2) wrote no $@"; exit 1; }; \
+	echo "flow: $(1) took $$(( $$(date +%s) - start )) s"
+endef
+
 # Stamp a stage's inputs by content, so that a touched but unchanged file rebuilds nothing
 define content_stamp
 $(FLOW_STAMPS)/$(1).sha: FORCE
@@ -133,7 +152,7 @@ $(FLOW_RESULTS)/5_3_arm_edits.tcl: $(FLOW_RESULTS)/5_3_eco.odb $(FLOW_STAMPS)/cl
 	$(call run_stage,5_3_arm_edits,clock_arm.tcl,ECO_FROM=5_3_eco ECO_TO=5_3_arm)
 
 $(FLOW_RESULTS)/5_3_arm.odb: $(FLOW_RESULTS)/5_3_arm_edits.tcl $(FLOW_STAMPS)/trim_apply.sha
-	$(call run_stage,5_3_arm,trim_apply.tcl,ECO_FROM=5_3_eco ECO_TO=5_3_arm)
+	$(call run_apply_stage,5_3_arm,trim_apply.tcl,ECO_FROM=5_3_eco ECO_TO=5_3_arm)
 
 $(FLOW_RESULTS)/5_4_eco_edits.tcl: $(FLOW_RESULTS)/5_3_arm.odb $(FLOW_STAMPS)/eco.sha
 	$(call run_stage,5_4_eco_edits,eco.tcl,ECO_FROM=5_3_arm ECO_TO=5_4_eco)
@@ -149,7 +168,7 @@ $(FLOW_RESULTS)/5_5_trim_edits.tcl: $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_STAMPS)/t
 	$(call run_stage,5_5_trim_edits,trim.tcl,ECO_FROM=5_4_eco ECO_TO=5_5_trim)
 
 $(FLOW_RESULTS)/5_5_trim.odb: $(FLOW_RESULTS)/5_5_trim_edits.tcl $(FLOW_STAMPS)/trim_apply.sha
-	$(call run_stage,5_5_trim,trim_apply.tcl,ECO_FROM=5_4_eco ECO_TO=5_5_trim)
+	$(call run_apply_stage,5_5_trim,trim_apply.tcl,ECO_FROM=5_4_eco ECO_TO=5_5_trim)
 
 # The RTL's words of the memories that synthesis widened, for the final
 # stage's register names (the table is rewritten only when its content

@@ -141,15 +141,24 @@ foreach inst $edited {
     }
   }
 }
-# Add the nets whose pins had no access point in an earlier attempt
-set access_file $results_dir/${eco_to}_access_nets.txt
+# Route again the nets of pins that had no access point in an earlier
+# attempt (DRT-1231 ends the router, and flow/flow.mk runs the stage again)
+set access_file $results_dir/${eco_to}_access_pins.txt
 if {[file exists $access_file]} {
   set handle [open $access_file]
-  foreach name [split [string trim [read $handle]] "\n"] {
-    set net [$block findNet $name]
-    if {$name ne "" && $net ne "NULL"} {
-      dict set touched $name $net
+  foreach pin_name [split [string trim [read $handle]] "\n"] {
+    set slash [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
     }
+    if {$inst eq "NULL"} {
+      error "trim: no instance for $pin_name in $access_file"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    puts "trim: $pin_name had no access point, net [$net getName] routed again"
+    dict set touched [$net getName] $net
   }
   close $handle
 }
@@ -178,39 +187,7 @@ puts "trim: [dict size $touched] nets to route: [dict keys $touched]; [llength $
 set_thread_count $::env(ROUTE_THREADS)
 set start [clock seconds]
 set drc_report $results_dir/${eco_to}_drc.rpt
-# The router can stop on a pin without an access point (DRT-1231) on a
-# net that was not touched. Route that net again too, as many as five times,
-# and keep its name so that a new run of the stage starts with it.
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 5 -verbose 1} message]} {
-    break
-  }
-  if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
-    error $message
-  }
-  set slash [string last / $pin_name]
-  set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    error "trim: no instance for $pin_name: $message"
-  }
-  set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-  set name [$net getName]
-  puts "trim: $pin_name has no access point, net $name routed again"
-  set handle [open $access_file a]
-  puts $handle $name
-  close $handle
-  set_wire_type $net ROUTED
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  dict set touched $name $net
-  dict unset recorded $name
-  set fixed [lsearch -all -inline -not -exact $fixed $net]
-}
+detailed_route -output_drc $drc_report -droute_end_iter 5 -verbose 1
 puts "trim: detailed routing took [expr {[clock seconds] - $start}] s at $::env(ROUTE_THREADS) threads"
 foreach net $fixed {
   set_wire_type $net ROUTED
