@@ -133,17 +133,24 @@ place of six (``SIGNOFF_JOBS=10``). No stage's inputs change with it.
 
 The third pass's apply ended the stage chain at 02:16 UTC. Its edits touch
 none of the scan enable's nets, and where the flip-flop stands against the
-edited cells was not read. The apply now catches DRT-1231, routes the named
-pin's net again with the others and tries again, up to five times, and
-writes the net's name to ``5_5_trim_access_nets.txt`` so that a new run of
-the stage starts with it (commit c939e7a). The clock arm stage's apply runs
-the same script, so its content stamp changes and ``make`` lays R14 out
-again from ``5_3_arm``: about 4.5 hours to the final stage on this machine,
-and an hour for the sign-off.
+edited cells was not read. The clock arm stage's apply runs the same
+script, so any fix in it changes that stage's content stamp, and ``make``
+lays R14 out again from ``5_3_arm``: about 4.5 hours to the final stage on
+this machine, and an hour for the sign-off.
 
-The new script was started by hand at 02:26 UTC on a copy of the results
-folder (``5_4_eco.odb`` and the edits file) to see the retry. It had not reached the point of the failure when this
-record was written.
+A first fix (commit c939e7a) caught the error inside the script and routed
+the named pin's net again. Started by hand at 02:26 UTC on a copy of the
+results folder (``5_4_eco.odb`` and the edits file), the third pass stopped
+on the same pin at the same point (70% of the first iteration, 6 minutes
+into routing), and openroad ended without the retry: the error ends the
+process, and ``catch`` never sees it. In its place (commit 7b5d626)
+``flow/flow.mk`` runs the two apply stages through ``run_apply_stage``,
+which, when the log names a pin without an access point, appends the pin
+to ``<stage>_access_pins.txt`` and runs the stage again, up to three more
+times. ``flow/trim_apply.tcl`` reads that file and routes each listed pin's
+net again with the edited cells' nets. The loop was seen to list the pin and
+run again with a stand-in for openroad. The script's reading of the file has
+not been run in openroad.
 
 The RTL match on the routed netlist
 -----------------------------------

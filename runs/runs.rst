@@ -211,7 +211,7 @@ Utilization counts cells, taps and macros over the core.
      - :doc:`r13_avs2`
    * - R14
      - 6ec2166
-     - Layout for the RTL match (``make signoff`` at b1c28fd, synthesis with ``-nofsm``), resumed twice; both ECO passes and the clock arm stage done, the third pass's apply stopped in detailed routing on DRT-1231 (retry in c939e7a)
+     - Layout for the RTL match (``make signoff`` at b1c28fd, synthesis with ``-nofsm``), resumed twice; both ECO passes and the clock arm stage done, the third pass's apply stopped in detailed routing on DRT-1231 (rerun with the pin's net in 7b5d626, not yet run); rtl and equiv pass on its routed netlist before the third pass
      - 92,010
      - +12.7 before the third pass (extracted)
      - 0.0

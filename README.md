@@ -47,8 +47,8 @@ lays out those sources (RTL 6ec2166, flow b1c28fd) and has not ended
 with no router marker (setup +12.7 ps at SS and hold +3.2 ps at FF,
 extracted, before the third pass), and its third pass's apply stopped in
 detailed routing on a pin without an access point (DRT-1231) on a net that
-the pass had not touched. The apply now routes such a net again (commit
-c939e7a). Since the clock arm stage's apply runs the same script, R14 has
+the pass had not touched. The flow now runs such a stage again with that
+pin's net routed again (commit 7b5d626; not yet run in a layout). Since the clock arm stage's apply runs the same script, R14 has
 to be laid out again from that stage. R14's placed utilization is 53.03%,
 0.03 points above the band of 52% and one point that `make utilization`
 holds (R13 52.81%). `signoff run --only rtl,equiv` passes (every next
