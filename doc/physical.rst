@@ -473,7 +473,10 @@ open there. Before the reroute the apply script records every shape of
 every other net's wire (segments and vias with their layer and box, and
 the patch rectangles), and after it compares them net by net. The stage
 fails on any difference, and also on any marker that the router leaves,
-which it gets five iterations to clear. ``make wire-compare-check`` shows
+which it gets five iterations to clear. The router ends the whole run on a pin
+without an access point (DRT-1231), even on a net that the stage does not
+touch. ``flow/flow.mk`` then lists that pin for the stage and runs it again,
+and the script routes the listed pin's net with the edited ones. ``make wire-compare-check`` shows
 the comparison failing: it moves one wire of a routed database by 36 nm
 and expects the comparison to name that net alone. With nothing to edit,
 the pass keeps its input as it is. The procedures that the three passes
