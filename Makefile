@@ -29,7 +29,7 @@ function:
 # another's results, and so do the two checks of the placed database.
 ci:
 	$(MAKE) --no-print-directory -j4 model-test cases-check grade-check four-state function place flow-gate
-	$(MAKE) --no-print-directory -j2 early check-floorplan
+	$(MAKE) --no-print-directory -j2 early check-floorplan route-checks-probe
 
 # The whole level from the sources to GDS and the hand-off views, the
 # sign-off run and the project's own checks (outside CI). The sign-off run

@@ -52,17 +52,23 @@ endef
 # Run a routed-database apply stage. The detailed router ends the run on a
 # pin without an access point (DRT-1231), even on a net that the stage does
 # not touch. List that pin for the stage, whose next attempt routes its net
-# again, up to three more times.
+# again, up to three more times. The last pass also starts another attempt
+# when V1 corner pairs are left after its routing, which it lists itself.
 define run_apply_stage
 	@mkdir -p $(FLOW_LOGS)
 	@echo "flow: $(2) -> $@"
 	@start=$$(date +%s); \
+	rm -f $(FLOW_RESULTS)/$(1)_access_pins.txt $(FLOW_RESULTS)/$(1)_v1_pairs.txt; \
 	for attempt in 1 2 3 4; do \
 	  $(STAGE_ENV) $(3) openroad -no_init -exit -log $(FLOW_LOGS)/$(1).log $(FLOW_DIR)/$(2) > /dev/null && break; \
+	  if [ $$attempt = 4 ]; then tail -n 40 $(FLOW_LOGS)/$(1).log; exit 1; fi; \
 	  pin=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(FLOW_LOGS)/$(1).log | head -n 1); \
-	  if [ -z "$$pin" ] || [ $$attempt = 4 ]; then tail -n 40 $(FLOW_LOGS)/$(1).log; exit 1; fi; \
-	  echo "flow: $(1): $$pin has no access point, attempt $$((attempt + 1)) routes its net again"; \
-	  printf '%s\n' "$$pin" >> $(FLOW_RESULTS)/$(1)_access_pins.txt; \
+	  if [ -n "$$pin" ]; then \
+	    echo "flow: $(1): $$pin has no access point, attempt $$((attempt + 1)) routes its net again"; \
+	    printf '%s\n' "$$pin" >> $(FLOW_RESULTS)/$(1)_access_pins.txt; \
+	  elif grep -q 'V1 corner pairs under 0.023 um after routing, listed' $(FLOW_LOGS)/$(1).log; then \
+	    echo "flow: $(1): V1 corner pairs left, attempt $$((attempt + 1)) routes their nets again"; \
+	  else tail -n 40 $(FLOW_LOGS)/$(1).log; exit 1; fi; \
 	done; \
 	test -f $@ || { echo "flow: $(2) wrote no $@"; exit 1; }; \
 	echo "flow: $(1) took $$(( $$(date +%s) - start )) s"
@@ -92,6 +98,7 @@ $(eval $(call content_stamp,eco_apply,$(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco_com
 $(eval $(call content_stamp,clock_arm,$(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/clock_arm.tcl $(CONSTRAINT_FILES)))
 $(eval $(call content_stamp,trim,$(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/trim.tcl $(CONSTRAINT_FILES)))
 $(eval $(call content_stamp,trim_apply,$(FLOW_DIR)/common.tcl $(FLOW_DIR)/eco_common.tcl $(FLOW_DIR)/wire_type.tcl $(FLOW_DIR)/trim_apply.tcl,$(ROUTE_THREADS)))
+$(eval $(call content_stamp,last_pass,$(FLOW_DIR)/route_checks.tcl))
 $(eval $(call content_stamp,final,$(FLOW_DIR)/common.tcl $(FLOW_DIR)/physical_cells.tcl $(FLOW_DIR)/final.tcl $(CONSTRAINT_FILES) $(FLOW_REGISTER_NAMES),$(FINAL_FROM)))
 $(FLOW_STAMPS)/final.sha: $(FLOW_REGISTER_NAMES)
 
@@ -167,8 +174,8 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_4_eco_edits.tcl $(FLOW_STAMPS)/ec
 $(FLOW_RESULTS)/5_5_trim_edits.tcl: $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_STAMPS)/trim.sha
 	$(call run_stage,5_5_trim_edits,trim.tcl,ECO_FROM=5_4_eco ECO_TO=5_5_trim)
 
-$(FLOW_RESULTS)/5_5_trim.odb: $(FLOW_RESULTS)/5_5_trim_edits.tcl $(FLOW_STAMPS)/trim_apply.sha
-	$(call run_apply_stage,5_5_trim,trim_apply.tcl,ECO_FROM=5_4_eco ECO_TO=5_5_trim)
+$(FLOW_RESULTS)/5_5_trim.odb: $(FLOW_RESULTS)/5_5_trim_edits.tcl $(FLOW_STAMPS)/trim_apply.sha $(FLOW_STAMPS)/last_pass.sha
+	$(call run_apply_stage,5_5_trim,trim_apply.tcl,ECO_FROM=5_4_eco ECO_TO=5_5_trim LAST_PASS=1)
 
 # The RTL's words of the memories that synthesis widened, for the final
 # stage's register names (the table is rewritten only when its content
@@ -192,7 +199,7 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
 	@$(ORFS) do-gds > $(FLOW_LOGS)/6_gds.log 2>&1 || { tail -n 40 $(FLOW_LOGS)/6_gds.log; exit 1; }
 	@test -f $@
 
-.PHONY: synth floorplan global-place place cts route eco trim final gds views early check-floorplan flow-gate layout-image layout-picture trunk-probe grade grade-check feed-points FORCE
+.PHONY: synth floorplan global-place place cts route eco trim final gds views early check-floorplan route-checks-probe flow-gate layout-image layout-picture trunk-probe grade grade-check feed-points FORCE
 FORCE:
 
 synth: $(FLOW_RESULTS)/1_synth.odb
@@ -231,6 +238,14 @@ views: $(FLOW_RESULTS)/6_final.gds
 # Constraints and taps on the placed block
 early: $(FLOW_PLACED)
 	signoff run signoff/inter.toml --early $(FLOW_PLACED) --out $(FLOW_EARLY)
+
+# The last pass's keep-out and check procedures on drawn bad and good
+# inputs, in a floorplan database that is not written back
+route-checks-probe: $(FLOW_RESULTS)/2_1_floorplan.odb
+	@mkdir -p $(FLOW_LOGS)
+	@PROBE_DB=$(FLOW_RESULTS)/2_1_floorplan.odb openroad -no_init -exit -log $(FLOW_LOGS)/route_checks_probe.log \
+	  tests/cases/route_checks_probe.tcl > /dev/null || { tail -n 20 $(FLOW_LOGS)/route_checks_probe.log; exit 1; }
+	@grep "^probe:" $(FLOW_LOGS)/route_checks_probe.log
 
 check-floorplan: $(FLOW_PLACED)
 	python3 scripts/check_floorplan.py $(FLOW_PLACED)

@@ -7,11 +7,20 @@
 # other net's wire is fixed meanwhile, so that the router cannot rip up and
 # reroute wiring far from the edit (R8: the router's repair of the old
 # wiring at (111.9, 135) um left two clock nets open).
+#
+# With LAST_PASS=1 (the third pass, whose wires reach the layout) the
+# stage also keeps the clock_trunk rule's spacing from the fixed wide
+# wires, which the router reads at the default width, and mends the V1
+# corner pairs that the router's rules allow and the kit's deck does not
+# (flow/route_checks.tcl). The arm stage's wires are all routed again by
+# the second pass, so it runs without them.
 
 source flow/common.tcl
 source flow/eco_common.tcl
 source flow/wire_type.tcl
+source flow/route_checks.tcl
 set ::clock_tree_built 1
+set last_pass [expr {[info exists ::env(LAST_PASS)] && $::env(LAST_PASS)}]
 set eco_from $::env(ECO_FROM)
 set eco_to $::env(ECO_TO)
 open_stage $eco_from {slow SS typical TT fast FF}
@@ -49,7 +58,24 @@ foreach inst [$block getInsts] {
   dict set places [$inst getName] [$inst getLocation]
 }
 source $results_dir/${eco_to}_edits.tcl
-if {[llength $edited] + [llength $repeats] + [llength $arms] == 0} {
+
+# V1 corner pairs of the routed input, and those that an earlier attempt
+# left (listed by net and obstruction box, see below)
+set v1_pairs {}
+set v1_listed {}
+set v1_file $results_dir/${eco_to}_v1_pairs.txt
+if {$last_pass} {
+  set start [clock seconds]
+  set v1_pairs [v1_corner_pairs]
+  puts "trim: [llength $v1_pairs] V1 corner pairs under 0.023 um in $eco_from, searched in [expr {[clock seconds] - $start}] s"
+  if {[file exists $v1_file]} {
+    set handle [open $v1_file]
+    set v1_listed [split [string trim [read $handle]] "\n"]
+    close $handle
+    puts "trim: [llength $v1_listed] V1 corner pairs listed by an earlier attempt"
+  }
+}
+if {[llength $edited] + [llength $repeats] + [llength $arms] + [llength $v1_pairs] + [llength $v1_listed] == 0} {
   puts "trim: no edits, $eco_from kept as $eco_to"
   save_stage $eco_to
   exit
@@ -162,6 +188,25 @@ if {[file exists $access_file]} {
   }
   close $handle
 }
+# Nets of V1 corner pairs, each routed again with an obstruction round
+# the other cut
+set keepouts {}
+if {$last_pass} {
+  lassign [v1_pair_repairs $v1_pairs] v1_nets keepouts
+  foreach line $v1_listed {
+    lassign $line name x0 y0 x1 y1
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "trim: no net $name of $v1_file"
+    }
+    dict set v1_nets $name $net
+    lappend keepouts [odb::dbObstruction_create $block [[$db getTech] findLayer V1] $x0 $y0 $x1 $y1]
+    puts "trim: $name routed again with a V1 obstruction at $x0 $y0 $x1 $y1, listed by an earlier attempt"
+  }
+  dict for {name net} $v1_nets {
+    dict set touched $name $net
+  }
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -179,6 +224,13 @@ foreach net $fixed {
   set_wire_type $net FIXED
 }
 puts "trim: [dict size $touched] nets to route: [dict keys $touched]; [llength $fixed] other wires recorded and fixed in [expr {[clock seconds] - $start}] s"
+set rule_nets [dict create]
+if {$last_pass} {
+  set rule_nets [rule_nets $fixed]
+  set rule_keepouts [rule_net_keepouts $rule_nets]
+  puts "trim: [dict size $rule_nets] fixed nets on a non-default rule covered by [llength $rule_keepouts] obstructions"
+  lappend keepouts {*}$rule_keepouts
+}
 
 # A few nets are routed, so the markers are gone within an iteration or
 # two (one in the trial on R10). Stop after five rather than thirty, and
@@ -192,6 +244,7 @@ puts "trim: detailed routing took [expr {[clock seconds] - $start}] s at $::env(
 foreach net $fixed {
   set_wire_type $net ROUTED
 }
+remove_keepouts $keepouts
 dict for {name net} $touched {
   if {[$net getWire] eq "NULL"} {
     error "trim: $name has no wire after detailed routing"
@@ -199,6 +252,32 @@ dict for {name net} $touched {
 }
 if {[file size $drc_report] > 0} {
   error "trim: the router left markers, see $drc_report"
+}
+
+# The routed nets against the drawn wide wires, and the V1 corners of the
+# whole layout again. A pair left is listed for the next attempt, which
+# flow/flow.mk starts, with its net and the obstruction to route it with.
+if {$last_pass} {
+  set misses [rule_spacing_misses [dict values $touched] $rule_nets]
+  foreach miss $misses {
+    puts [format "trim: %s within %.4f um of %s on %s at %.3f %.3f um" \
+      [lindex $miss 0] [lindex $miss 5] [lindex $miss 1] [lindex $miss 2] [lindex $miss 3] [lindex $miss 4]]
+  }
+  if {[llength $misses]} {
+    error "trim: [llength $misses] wires closer to a non-default rule wire than its spacing"
+  }
+  puts "trim: no routed wire within a non-default rule's spacing of [dict size $rule_nets] fixed nets"
+  set v1_left [v1_corner_pairs]
+  if {[llength $v1_left]} {
+    set repairs [lindex [v1_pair_repairs $v1_left] 2]
+    set handle [open $v1_file a]
+    foreach repair $repairs {
+      puts $handle $repair
+    }
+    close $handle
+    error "trim: [llength $v1_left] V1 corner pairs under 0.023 um after routing, listed in $v1_file for the next attempt"
+  }
+  puts "trim: no V1 corner pair under 0.023 um after routing"
 }
 
 # Every other wire must be as it was, shape by shape

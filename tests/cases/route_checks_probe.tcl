@@ -1,0 +1,78 @@
+# Bad and good inputs for the last routing pass's checks
+# (flow/route_checks.tcl), drawn on new nets in an empty corner of a flow
+# database (PROBE_DB), which is not written back. Each check must report
+# exactly the bad inputs; the probe fails otherwise. Run by
+# `make route-checks-probe`.
+
+source flow/wire_type.tcl
+source flow/route_checks.tcl
+read_db $::env(PROBE_DB)
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set failures 0
+proc expect {what got want} {
+  global failures
+  if {$got == $want} {
+    puts "probe: $what: $got found, as expected"
+  } else {
+    puts "probe: $what: $got found, $want expected"
+    incr failures
+  }
+}
+
+# The probe draws in the die's lower left corner, below the core
+set die [$block getDieArea]
+set x [expr {[$die xMin] + 200}]
+set y [expr {[$die yMin] + 100}]
+
+# V1: two cuts 10 nm apart in x and in y (14 nm corner to corner, bad),
+# two 17 nm apart in each (24 nm, good), and two side by side on one track
+# 20 nm apart (not a corner pair). Cuts on special nets are read as on
+# signal wires' vias.
+set via [$tech findVia VIA12]
+set net [odb::dbNet_create $block probe_v1]
+$net setSpecial
+set swire [odb::dbSWire_create $net ROUTED]
+foreach {dx dy} {0 0 28 28 400 0 435 35 800 0 838 0} {
+  odb::dbSBox_create $swire $via [expr {$x + $dx}] [expr {$y + $dy}] NONE
+}
+set pairs [v1_corner_pairs]
+expect "V1 corner pairs" [llength $pairs] 1
+foreach pair $pairs {
+  puts "probe: V1 pair $pair"
+}
+
+# A 0.16 um wide M6 wire on a rule with 0.08 um spacing, one default wire
+# 0.032 um from its edge (bad) and one 0.104 um from it (good)
+set m6 [$tech findLayer M6]
+create_ndr -name probe_rule -width {M6 0.16} -spacing {M6 0.08}
+set rule [$block findNonDefaultRule probe_rule]
+set wide [odb::dbNet_create $block probe_wide]
+$wide setNonDefaultRule $rule
+set wy [expr {$y + 2000}]
+set encoder [odb::dbWireEncoder]
+$encoder begin [odb::dbWire_create $wide]
+$encoder newPath $m6 ROUTED [$rule getLayerRule $m6]
+$encoder addPoint $x $wy
+$encoder addPoint [expr {$x + 3000}] $wy
+$encoder end
+set nets {}
+foreach {name offset} {probe_near 128 probe_far 200} {
+  set net [odb::dbNet_create $block $name]
+  $encoder begin [odb::dbWire_create $net]
+  $encoder newPath $m6 ROUTED
+  $encoder addPoint $x [expr {$wy + $offset}]
+  $encoder addPoint [expr {$x + 3000}] [expr {$wy + $offset}]
+  $encoder end
+  lappend nets $net
+}
+set misses [rule_spacing_misses $nets [rule_nets [list $wide]]]
+expect "wires within a rule's spacing" [llength $misses] 1
+foreach miss $misses {
+  puts "probe: rule spacing miss $miss"
+}
+
+if {$failures} {
+  error "probe: $failures checks gave other results than expected"
+}
+puts "probe: every check found its bad input and passed its good ones"
