@@ -244,7 +244,7 @@ early: $(FLOW_PLACED)
 route-checks-probe: $(FLOW_RESULTS)/2_1_floorplan.odb
 	@mkdir -p $(FLOW_LOGS)
 	@PROBE_DB=$(FLOW_RESULTS)/2_1_floorplan.odb openroad -no_init -exit -log $(FLOW_LOGS)/route_checks_probe.log \
-	  tests/cases/route_checks_probe.tcl > /dev/null || { tail -n 20 $(FLOW_LOGS)/route_checks_probe.log; exit 1; }
+	  scripts/route_checks_probe.tcl > /dev/null || { tail -n 20 $(FLOW_LOGS)/route_checks_probe.log; exit 1; }
 	@grep "^probe:" $(FLOW_LOGS)/route_checks_probe.log
 
 check-floorplan: $(FLOW_PLACED)
