@@ -477,11 +477,37 @@ which it gets five iterations to clear. The router ends the whole run on a pin
 without an access point (DRT-1231), even on a net that the stage does not
 touch. ``flow/flow.mk`` then lists that pin for the stage and runs it again,
 and the script routes the listed pin's net with the edited ones (run R15:
-one pin, routed clean on the second attempt). The router does not hold a
-new wire to the wider spacing that a fixed wide neighbour needs. In run R15
-four hold-pad nets of the pass ran on M6 0.032 um from 0.16 um wide clock
-wires, and the sign-off's routing check found six violations where the
-router had reported none. ``make wire-compare-check`` shows
+one pin, routed clean on the second attempt).
+
+The detailed router reads a wire that is already routed at its layer's
+default width: it does not read the non-default rule of the wire's paths,
+so a fixed ``clock_trunk`` wire, 0.16 um wide, stands in its model as a
+0.032 um one. The third pass (``LAST_PASS=1`` in ``flow/flow.mk``; the
+procedures are in ``flow/route_checks.tcl``) therefore covers every fixed
+wire of a net with a non-default rule, on each layer where the rule is
+wider or wider spaced than the layer's default (M6 and M7 for
+``clock_trunk``), with an obstruction grown by the rule's spacing less the
+layer's (0.048 um), and removes the obstructions after routing. It then
+measures every routed net against the drawn wide wires, corner to corner
+measured straight, and fails on any wire within the rule's spacing
+(0.08 um). The router also knows only the technology LEF's V1 spacing of
+0.018 um, while the kit's deck wants 0.023 um corner to corner between two
+V1 cuts that both have a 5 nm M2 end-cap (V1.S.2), as every via of the
+kit's V1 definitions has. Before routing, the pass finds every pair of V1
+cuts of the whole layout with a signal cut in it (the supply's cuts are
+the rails' rows, 0.27 um apart) whose cuts lie apart in x, not side by
+side on one M2 track, closer than 0.023 um measured straight, and routes
+one net of each pair again (a signal
+net before a supply net, a net without a non-default rule before one with,
+then the one with fewer pins) with a V1 obstruction round the other cut,
+6 nm wider on each side. After routing it searches the whole layout again;
+a pair left is listed with its net and obstruction, and ``flow/flow.mk``
+runs the stage again with it, as for a pin without an access point. ``make
+route-checks-probe`` (in ``make ci``) draws bad and good inputs for both
+checks on new nets of a floorplan database and fails unless each check
+finds exactly the bad ones. The clock arm stage runs the same script
+without these steps, since the second pass routes all of its wires
+again. ``make wire-compare-check`` shows
 the comparison failing: it moves one wire of a routed database by 36 nm
 and expects the comparison to name that net alone. With nothing to edit,
 the pass keeps its input as it is. The procedures that the three passes

@@ -219,26 +219,31 @@ proc rule_spacing_misses {nets rule_nets} {
   return $misses
 }
 
-# Every V1 cut of the layout, signal and supply, as {box owner} with the
-# owner's net name
+# Every V1 cut of the layout, signal and supply, as {box owner special}
+# with the owner's net name and whether it is a supply net
 proc v1_cuts {} {
   set cuts {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
+    set special [$net isSpecial]
+    if {$special} {
       set boxes [special_boxes $net V1]
     } else {
       set boxes [wire_boxes $net V1]
     }
     foreach box $boxes {
-      lappend cuts [list $box [$net getName]]
+      lappend cuts [list $box [$net getName] $special]
     }
   }
   return $cuts
 }
 
-# Pairs of V1 cuts that lie corner to corner (apart in both x and y) closer
-# than the deck's V1.S.2 spacing, as {net_a box_a net_b box_b gap_um}, each
-# pair once
+# Pairs of V1 cuts that lie corner to corner closer than the deck's V1.S.2
+# spacing, as {net_a box_a net_b box_b gap_um}, each pair once. A pair
+# counts where the cuts lie apart in x (the end-cap edges face each other,
+# M2 being horizontal) and not side by side on one track (same y range),
+# measured straight between the nearest points. Pairs of two supply cuts
+# are not searched: the supply's V1 cuts are the rails' rows of cuts, 0.27
+# um apart in y. Each signal cut is compared with every cut near it.
 proc v1_corner_pairs {{cuts {}}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set limit [expr {round(0.023 * $dbu)}]
@@ -250,7 +255,10 @@ proc v1_corner_pairs {{cuts {}}} {
   set pairs {}
   set seen [dict create]
   foreach cut $cuts {
-    lassign $cut box owner
+    lassign $cut box owner special
+    if {$special} {
+      continue
+    }
     lassign $box layer x0 y0 x1 y1
     for {set cx [expr {($x0 - $limit) / $cell}]} {$cx <= ($x1 + $limit) / $cell} {incr cx} {
       for {set cy [expr {($y0 - $limit) / $cell}]} {$cy <= ($y1 + $limit) / $cell} {incr cy} {
@@ -261,8 +269,10 @@ proc v1_corner_pairs {{cuts {}}} {
           if {$other eq $cut} {
             continue
           }
-          lassign [box_gaps $box [lindex $other 0]] gx gy
-          if {$gx > 0 && $gy > 0 && $gx * $gx + $gy * $gy < $limit * $limit} {
+          set other_box [lindex $other 0]
+          lassign [box_gaps $box $other_box] gx gy
+          set one_track [expr {[lindex $other_box 2] == $y0 && [lindex $other_box 4] == $y1}]
+          if {$gx > 0 && !$one_track && $gx * $gx + $gy * $gy < $limit * $limit} {
             set key [lsort [list $cut $other]]
             if {![dict exists $seen $key]} {
               dict set seen $key 1

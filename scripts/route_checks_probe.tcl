@@ -25,15 +25,25 @@ set die [$block getDieArea]
 set x [expr {[$die xMin] + 200}]
 set y [expr {[$die yMin] + 100}]
 
-# V1: two cuts 10 nm apart in x and in y (14 nm corner to corner, bad),
-# two 17 nm apart in each (24 nm, good), and two side by side on one track
-# 20 nm apart (not a corner pair). Cuts on special nets are read as on
-# signal wires' vias.
+# V1: a signal cut 10 nm from a supply cut in x and in y (14 nm corner to
+# corner, bad), two signal cuts 17 nm apart in each (24 nm, good), two
+# side by side on one track 20 nm apart (good), and two supply cuts 10 nm
+# apart in each (not searched)
 set via [$tech findVia VIA12]
-set net [odb::dbNet_create $block probe_v1]
-$net setSpecial
-set swire [odb::dbSWire_create $net ROUTED]
-foreach {dx dy} {0 0 28 28 400 0 435 35 800 0 838 0} {
+set m1 [$tech findLayer M1]
+set supply [odb::dbNet_create $block probe_supply]
+$supply setSpecial
+set swire [odb::dbSWire_create $supply ROUTED]
+set encoder [odb::dbWireEncoder]
+foreach {name dx dy} {probe_v1_a 0 0 probe_v1_b 400 0 probe_v1_c 435 35 probe_v1_d 800 0 probe_v1_e 838 0} {
+  set net [odb::dbNet_create $block $name]
+  $encoder begin [odb::dbWire_create $net]
+  $encoder newPath $m1 ROUTED
+  $encoder addPoint [expr {$x + $dx}] [expr {$y + $dy}]
+  $encoder addTechVia $via
+  $encoder end
+}
+foreach {dx dy} {28 28 1200 0 1228 28} {
   odb::dbSBox_create $swire $via [expr {$x + $dx}] [expr {$y + $dy}] NONE
 }
 set pairs [v1_corner_pairs]
@@ -50,7 +60,6 @@ set rule [$block findNonDefaultRule probe_rule]
 set wide [odb::dbNet_create $block probe_wide]
 $wide setNonDefaultRule $rule
 set wy [expr {$y + 2000}]
-set encoder [odb::dbWireEncoder]
 $encoder begin [odb::dbWire_create $wide]
 $encoder newPath $m6 ROUTED [$rule getLayerRule $m6]
 $encoder addPoint $x $wy

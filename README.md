@@ -137,7 +137,7 @@ superseded by R15's layout.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (CI runs it through `.ci/run`): model unit tests, case check, grade check, four-state simulation, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the flow gate, `signoff run --early` on the placed database and the floorplan check |
+| `make ci` | The test command (CI runs it through `.ci/run`): model unit tests, case check, grade check, four-state simulation, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, the flow gate, `signoff run --early` on the placed database, the floorplan check and the route-checks probe |
 | `make bench` | The twelve testbench runs on the RTL (Verilator) |
 | `make block-time` | Block time of dual-hypothesis and symmetric 16x16 blocks, each variant a picture of its own on the bench |
 | `make model` | The Murphi models of the cache protocol (outside CI, about 5 minutes) |
@@ -146,6 +146,7 @@ superseded by R15's layout.
 | `make cts`, `make route`, `make eco`, `make final`, `make gds` | Clock tree and repair, global and detailed routing, the first ECO pass on the routed database, the clock arm stage (a clock net over the transition limit gets its loads behind one arm buffer), the second ECO pass, the final stage (register names, netlist, parasitics), GDS |
 | `make trim` | The third ECO pass on the second pass's database, which the final stage then takes (`FINAL_FROM=5_4_eco` leaves it out) |
 | `make wire-compare-check` | Moves one wire of a routed database (`WIRE_DB`) and sees the third pass's wire comparison name it |
+| `make route-checks-probe` | Draws bad and good inputs on new nets of the floorplan database and sees the third pass's wide-wire spacing and V1 corner checks (`flow/route_checks.tcl`) find exactly the bad ones |
 | `make trunk-probe` | Routes only the clock trunk nets on the global route into `build/probe` (`PROBE_METHOD=flow`, `windows` or `stack`) and runs the trunk-layer check on the result |
 | `make views` | Hand-off views in `build/views` (see below) |
 | `make model-check` | Reads the views' timing models back in OpenSTA and compares them with the block within 5 ps |
