@@ -219,11 +219,59 @@ proc rule_spacing_misses {nets rule_nets} {
   return $misses
 }
 
-# Every V1 cut of the layout, signal and supply, as {box owner special}
-# with the owner's net name and whether it is a supply net
+# V1 boxes of a standard cell's pins and obstructions in its own
+# coordinates. The kit's flip-flops, latches and clock gates have V1 cuts
+# inside (in their layout and, as pin or obstruction shapes, in their LEF).
+proc master_v1_boxes {master} {
+  set boxes {}
+  set shapes [$master getObstructions]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      lappend shapes {*}[$mpin getGeometry]
+    }
+  }
+  foreach box $shapes {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getName] eq "V1"} {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+
+# A cell's box placed by its instance's location and orientation
+proc placed_box {inst box} {
+  lassign [$inst getLocation] lx ly
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  lassign $box x0 y0 x1 y1
+  switch -- [$inst getOrient] {
+    R0 {}
+    MX {
+      lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+    }
+    MY {
+      lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+    }
+    R180 {
+      lassign [list [expr {$width - $x1}] [expr {$width - $x0}] [expr {$height - $y1}] [expr {$height - $y0}]] x0 x1 y0 y1
+    }
+    default {
+      error "route checks: [$inst getName] has orientation [$inst getOrient]"
+    }
+  }
+  return [list V1 [expr {$lx + $x0}] [expr {$ly + $y0}] [expr {$lx + $x1}] [expr {$ly + $y1}]]
+}
+
+# Every V1 cut of the layout as {box owner fixed}: the signal wires' cuts
+# with their net's name, the supply wires' cuts with theirs, and the cuts
+# inside placed standard cells with the instance's name, the last two
+# marked fixed (SRAM macros are left out: their LEF has no cuts to place)
 proc v1_cuts {} {
   set cuts {}
-  foreach net [[ord::get_db_block] getNets] {
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
     set special [$net isSpecial]
     if {$special} {
       set boxes [special_boxes $net V1]
@@ -234,6 +282,20 @@ proc v1_cuts {} {
       lappend cuts [list $box [$net getName] $special]
     }
   }
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set name [$master getName]
+    if {![dict exists $masters $name]} {
+      dict set masters $name [master_v1_boxes $master]
+    }
+    foreach box [dict get $masters $name] {
+      lappend cuts [list [placed_box $inst $box] "cell [$inst getName]" 1]
+    }
+  }
   return $cuts
 }
 
@@ -241,9 +303,10 @@ proc v1_cuts {} {
 # spacing, as {net_a box_a net_b box_b gap_um}, each pair once. A pair
 # counts where the cuts lie apart in x (the end-cap edges face each other,
 # M2 being horizontal) and not side by side on one track (same y range),
-# measured straight between the nearest points. Pairs of two supply cuts
-# are not searched: the supply's V1 cuts are the rails' rows of cuts, 0.27
-# um apart in y. Each signal cut is compared with every cut near it.
+# measured straight between the nearest points. Pairs of two fixed cuts
+# (supply and cell cuts) are not searched: the supply's V1 cuts are the
+# rails' rows, 0.27 um apart in y, and the cells' own cuts are the kit's.
+# Each signal cut is compared with every cut near it.
 proc v1_corner_pairs {{cuts {}}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set limit [expr {round(0.023 * $dbu)}]
@@ -307,13 +370,16 @@ proc v1_pair_repairs {pairs} {
     lassign $pair name_a box_a name_b box_b gap
     set ranked {}
     foreach name [list $name_a $name_b] box [list $box_b $box_a] {
+      if {[string match "cell *" $name]} {
+        continue
+      }
       set net [$block findNet $name]
       set rank [list [$net isSpecial] [expr {[$net getNonDefaultRule] ne "NULL"}] [llength [$net getITerms]]]
       lappend ranked [list $rank $net $box]
     }
     lassign [lindex [lsort -index 0 -dictionary $ranked] 0] rank net box
     if {[$net isSpecial]} {
-      error "route checks: V1 cuts of $name_a and $name_b $gap um apart corner to corner, both on supply nets"
+      error "route checks: V1 cuts of $name_a and $name_b $gap um apart corner to corner, neither on a signal net"
     }
     dict set nets [$net getName] $net
     lassign $box - x0 y0 x1 y1

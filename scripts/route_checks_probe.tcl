@@ -27,8 +27,8 @@ set y [expr {[$die yMin] + 100}]
 
 # V1: a signal cut 10 nm from a supply cut in x and in y (14 nm corner to
 # corner, bad), two signal cuts 17 nm apart in each (24 nm, good), two
-# side by side on one track 20 nm apart (good), and two supply cuts 10 nm
-# apart in each (not searched)
+# side by side on one track 20 nm apart (good), two supply cuts 10 nm
+# apart in each (not searched),
 set via [$tech findVia VIA12]
 set m1 [$tech findLayer M1]
 set supply [odb::dbNet_create $block probe_supply]
@@ -46,8 +46,20 @@ foreach {name dx dy} {probe_v1_a 0 0 probe_v1_b 400 0 probe_v1_c 435 35 probe_v1
 foreach {dx dy} {28 28 1200 0 1228 28} {
   odb::dbSBox_create $swire $via [expr {$x + $dx}] [expr {$y + $dy}] NONE
 }
+# and a signal cut 4 nm left of and 18 nm below a scan flop's own V1 cut
+# (18.4 nm corner to corner, bad)
+set flop [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx4_ASAP7_75t_R] probe_flop]
+$flop setLocation [expr {$x + 2000}] $y
+$flop setPlacementStatus PLACED
+lassign [placed_box $flop [lindex [master_v1_boxes [$flop getMaster]] 0]] - fx0 fy0
+set net [odb::dbNet_create $block probe_v1_f]
+$encoder begin [odb::dbWire_create $net]
+$encoder newPath $m1 ROUTED
+$encoder addPoint [expr {$fx0 - 4 - 9}] [expr {$fy0 - 18 - 9}]
+$encoder addTechVia $via
+$encoder end
 set pairs [v1_corner_pairs]
-expect "V1 corner pairs" [llength $pairs] 1
+expect "V1 corner pairs" [llength $pairs] 2
 foreach pair $pairs {
   puts "probe: V1 pair $pair"
 }
