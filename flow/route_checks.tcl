@@ -18,44 +18,45 @@
 # nets is routed again with an obstruction round the other cut, and the
 # whole layout is searched again afterwards.
 
+# A via's boxes on the named layers, moved by its origin
+proc via_boxes {via dx dy layers} {
+  set boxes {}
+  foreach box [$via getBoxes] {
+    set layer [[$box getTechLayer] getName]
+    if {$layer in $layers} {
+      lappend boxes [list $layer [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+        [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+    }
+  }
+  return $boxes
+}
+
 # Boxes of a net's wire on the named layers, as {layer x0 y0 x1 y1} in
 # database units at their drawn widths: segments as the wire's paths give
-# them (with their rule's width), via layers from the via's own boxes. The
-# patch rectangles of the wire are not read.
+# them (with their rule's width, read by wire_shapes of flow/wire_type.tcl),
+# via layers from the via's own boxes. The patch rectangles of the wire are
+# not read.
 proc wire_boxes {net layers} {
+  global route_checks_vias
   set boxes {}
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return $boxes
-  }
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set bbox [$via getBBox]
-        set dx [expr {[$shape xMin] - [$bbox xMin]}]
-        set dy [expr {[$shape yMin] - [$bbox yMin]}]
-        foreach box [$via getBoxes] {
-          set layer [[$box getTechLayer] getName]
-          if {$layer in $layers} {
-            lappend boxes [list $layer [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
-              [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
-          }
-        }
-      } else {
-        set layer [[$shape getTechLayer] getName]
-        if {$layer in $layers} {
-          lappend boxes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        }
+  foreach shape [wire_shapes $net] {
+    lassign $shape name x0 y0
+    if {$name eq "patch"} {
+      continue
+    }
+    if {![info exists route_checks_vias($name)]} {
+      set via [[[ord::get_db] getTech] findVia $name]
+      if {$via eq "NULL"} {
+        set via [[ord::get_db_block] findVia $name]
       }
+      set route_checks_vias($name) $via
+    }
+    set via $route_checks_vias($name)
+    if {$via ne "NULL"} {
+      set bbox [$via getBBox]
+      lappend boxes {*}[via_boxes $via [expr {$x0 - [$bbox xMin]}] [expr {$y0 - [$bbox yMin]}] $layers]
+    } elseif {$name in $layers} {
+      lappend boxes $shape
     }
   }
   return $boxes
@@ -71,19 +72,9 @@ proc special_boxes {net layers} {
         if {$via eq "NULL"} {
           set via [$sbox getBlockVia]
         }
-        lassign [$sbox getViaXY] dx dy
-        foreach box [$via getBoxes] {
-          set layer [[$box getTechLayer] getName]
-          if {$layer in $layers} {
-            lappend boxes [list $layer [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
-              [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
-          }
-        }
-      } else {
-        set layer [[$sbox getTechLayer] getName]
-        if {$layer in $layers} {
-          lappend boxes [list $layer [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
-        }
+        lappend boxes {*}[via_boxes $via {*}[$sbox getViaXY] $layers]
+      } elseif {[set layer [[$sbox getTechLayer] getName]] in $layers} {
+        lappend boxes [list $layer [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
       }
     }
   }
