@@ -489,32 +489,34 @@ wider or wider spaced than the layer's default (M6 and M7 for
 ``clock_trunk``), with an obstruction grown by the rule's spacing less the
 layer's (0.048 um), and removes the obstructions after routing. It then
 measures every routed net against the drawn wide wires, corner to corner
-measured straight, and fails on any wire within the rule's spacing
-(0.08 um). The router also knows only the technology LEF's V1 spacing of
-0.018 um, while the kit's deck wants 0.023 um corner to corner between two
-V1 cuts that both have a 5 nm M2 end-cap (V1.S.2), as every via of the
-kit's V1 definitions has. Before routing, the pass finds every pair of V1
-cuts of the whole layout with a signal cut in it (the supply's cuts are
-the rails' rows, 0.27 um apart) whose cuts lie apart in x, not side by
-side on one M2 track, closer than 0.023 um measured straight, and routes
-one net of each pair again (a signal
-net before a supply net, a net without a non-default rule before one with,
-then the one with fewer pins) with a V1 obstruction round the other cut,
-6 nm wider on each side. After routing it searches the whole layout again;
-a pair left is listed with its net and obstruction, and ``flow/flow.mk``
-runs the stage again with it, as for a pin without an access point. ``make
+measured straight, and fails on any wire within the rule's spacing (0.08
+um). The router also knows only the technology LEF's V1 spacing of 0.018
+um, while the kit's deck wants 0.023 um corner to corner between two V1
+cuts that both have a 5 nm M2 end-cap (V1.S.2), as every via of the kit's
+V1 definitions has. The kit's flip-flops, latches and clock gates also
+carry V1 cuts of their own (in their layout, and as pin and obstruction
+shapes in their LEF), from which the router keeps the same 0.018 um. Before
+routing, the pass finds every pair of V1 cuts of the whole layout (signal
+wires, supply wires and the cells' own cuts placed by each instance) with a
+signal cut in it whose cuts lie apart in x, not side by side on one M2
+track, closer than 0.023 um measured straight; pairs of two supply or cell
+cuts are not searched. It routes the signal net of each pair again (of two
+signal nets, a net without a non-default rule before one with, then the one
+with fewer pins) with a V1 obstruction round the other cut, 6 nm wider on
+each side. After routing it searches the whole layout again; a pair left is
+listed with its net and obstruction, and ``flow/flow.mk`` runs the stage
+again with it, as for a pin without an access point. ``make
 route-checks-probe`` (in ``make ci``) draws bad and good inputs for both
 checks on new nets of a floorplan database and fails unless each check
 finds exactly the bad ones. The clock arm stage runs the same script
-without these steps, since the second pass routes all of its wires
-again. ``make wire-compare-check`` shows
-the comparison failing: it moves one wire of a routed database by 36 nm
-and expects the comparison to name that net alone. With nothing to edit,
-the pass keeps its input as it is. The procedures that the three passes
-share (extraction, the row index, the far half of a net's loads, the
-repeater, the fill) are in ``flow/eco_common.tcl``. The
-final stage takes its database (``FINAL_FROM=5_4_eco`` leaves the pass
-out).
+without these steps, since the second pass routes all of its wires again.
+``make wire-compare-check`` shows the comparison failing: it moves one wire
+of a routed database by 36 nm and expects the comparison to name that net
+alone. With nothing to edit and no V1 pair, the pass keeps its input as it
+is. The procedures that the three passes share (extraction, the row index,
+the far half of a net's loads, the repeater, the fill) are in
+``flow/eco_common.tcl``. The final stage takes its database
+(``FINAL_FROM=5_4_eco`` leaves the pass out).
 
 Register names
 --------------

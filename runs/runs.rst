@@ -231,6 +231,17 @@ Utilization counts cells, taps and macros over the core.
      - one V1.S.2 marker beyond a stock block's (101 of 504 windows); six M6 spacing violations in the routing check, none from the router; LVS passes
      - 53.03% placed, 58.07% final, of 46,221 um2
      - :doc:`r15_repaired_rtl`
+   * - R16
+     - 6ec2166
+     - Layout of the repaired RTL with the third pass's wide-wire keep-outs and V1 corner repair (from an empty build folder, bf8a743 to 2f254a9); R15's figures at every stage finished, through the second ECO pass and the third pass's plan; stopped in the third pass's routing when the session ended; trial T3 of the new pass on a copy of its first ECO pass found R15's V1 pair and routed it clean
+     - 91,997
+     - +12.7 before the third pass (extracted)
+     - 0.0
+     - +3.2 before the third pass (extracted)
+     - 0
+     - 0 router markers after detailed routing and after each ECO apply finished
+     - 53.03% placed, of 46,221 um2
+     - :doc:`r16_route_checks`
 
 Probes
 ------

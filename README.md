@@ -23,34 +23,47 @@ and the first-hypothesis SRAMs in the east.*
 
 ## Status
 
-The block is **not signed off**. Run R15 laid out the RTL of commit 6ec2166
-with the flow scripts of commit a8f1cbb, from an empty build folder through
-three ECO passes, the final stage, the GDS and the hand-off views, in one
-`make signoff` (`runs/r15_repaired_rtl.rst`). The sign-off run printed
+The block is **not signed off**. The last complete layout is run R15 (the
+RTL of commit 6ec2166 with the flow scripts of commit a8f1cbb,
+`runs/r15_repaired_rtl.rst`), whose `make signoff` printed
 
     SIGNOFF FAIL inter (not signed off): 24 passed; failed: rtl, structure, routing, drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
     make signoff: failed: trunk-layers signoff
 
-Two of the four failures were in the configuration, not in the layout, and
-are mended at commit bc170b0: `rtl` proved every next state and output of
-the final netlist against the RTL and failed only because the pending row
-for the RTL match was still listed, and `structure` failed only on two
-allowed constant outputs (`axi_arlen[1:0]`) that the netlist no longer
-holds constant. `signoff run --only lock,structure,rtl` with the mended
-configuration on R15's database passes. Two failures are in the layout:
+`rtl` and `structure` failed only on the configuration, mended at commit
+bc170b0 (`signoff run --only lock,structure,rtl` with it on R15's database
+passes). `routing` and `drc` failed on R15's layout:
 
-* `routing`: six M6 spacing violations between four hold-pad nets that the
-  third ECO pass routed again (`5_4_eco_hold_24`, `_34`, `_48` and `_51`)
-  and the wide wires of four clock nets (`clk_tap_24_out`,
-  `clk_tap_25_out`, `clk_h1_1_out`, `clk_h2_15_out`), 0.032 um from a
-  0.16 um wide clock wire. The pass routes its nets with every other wire
-  fixed, and its router reported no marker.
-* `drc`: one V1.S.2 marker (corner-to-corner spacing of two V1 vias) at
-  (196.34, 81.71) um, at a via of the clock net `clk_branch_288_out`, far
-  from the third pass's edits.
+* `routing`: six M6 spacing violations between four hold-pad nets that
+  the third ECO pass routed again and 0.16 um wide clock_trunk wires,
+  0.032 um away. The detailed router reads a fixed wire at its layer's
+  default width, not at its rule's, so it saw no violation.
+* `drc`: one V1.S.2 marker at (196.34, 81.71) um, between a V1 cut of the
+  clock net `clk_branch_288_out` and a V1 cut inside the flip-flop
+  `_157893__copy26`, 18.4 nm corner to corner, where the deck wants 23 nm
+  and the router keeps the LEF's 18 nm.
+
+The third ECO pass now carries a repair for each (`doc/physical.rst`,
+"ECO passes"; `flow/route_checks.tcl`): while it routes, it covers the
+fixed rule wires with obstructions grown to the rule's spacing, and it
+measures its nets against the drawn wires after; and it finds every V1
+corner pair under 23 nm, the cells' own cuts included, and routes the
+signal net of each again round the other cut. Run R16
+(`runs/r16_route_checks.rst`) lays the same RTL out again with it from an
+empty build folder. It gave R15's figures at every stage that it finished,
+through the second ECO pass and the third pass's plan. Its third pass
+found the same V1 pair on the second pass's database and covered 213 rule
+nets with 4,682 obstructions before routing its 25 nets, among them the
+four hold-pad nets of R15's violations; the run was stopped in that
+routing, before the stage ended. Trial T3 ran the new pass on a copy of
+R16's first ECO pass: it found the one V1 pair above and routed
+`clk_branch_288_out` again with no router marker, no wire within a rule's
+spacing, no V1 pair left and no other wire changed. **Whether the
+sign-off's routing and drc checks pass with the new pass is not yet
+known**: no layout has reached the GDS with it.
 
 Every timing, electrical, clock, power, gate-level simulation, netlist and
-LVS check passes, at every corner and in both modes, and so do the
+LVS check passed on R15, at every corner and in both modes, and so did the
 project's own checks except the clock trunk layers (`make utilization` on
 the placed database also fails its band, see Open items). The figures below
 are R15's.
@@ -107,8 +120,8 @@ Open items, each also a row of `signoff/pending` where a sign-off check stands f
 | Item | Best figure | What limits it |
 |---|---|---|
 | Placed utilization (`make utilization CHECK_ODB=build/flow/results/asap7/inter/base/3_2_detail_place.odb`) | R15: 53.03% (band 51% to 53%); R13 52.81% | The outline was fixed at RTL freeze. The sources of R15 synthesize 0.4% larger than R13's (21,745 um2 against 21,662), all in ABC's mapping, not in the registers that the reset fix adds. `make signoff` runs the check on the final database, where it holds only the outline and reports the growth. Not yet attempted. |
-| M6 spacing after the third ECO pass (`signoff run`, routing) | six violations, 0.032 um between four hold-pad nets and 0.16 um wide clock wires on M6 (R15) | The third pass routes only its edited cells' nets, with every other wire fixed, and the router reported no marker, so it does not hold a new wire to the wide-wire spacing of a fixed neighbour. Two trials on a copy of the database (the stage's whole range lowered to M5, and only its global route lowered) did not move the nets off M6 (`runs/r15_repaired_rtl.rst`); the flow is unchanged. Not a pending row: the locked list has none for `routing`. |
-| V1 corner spacing (`signoff run`, drc) | one V1.S.2 marker at (196.34, 81.71) um, at a via of `clk_branch_288_out` (R15) | The detailed router reported no marker there, and the marker lies away from every ECO edit. Whether the router's rules hold this one was not read. Not yet attempted. Not a pending row: the locked list has none for `drc`. |
+| M6 spacing after the third ECO pass (`signoff run`, routing) | six violations, 0.032 um between four hold-pad nets and 0.16 um wide clock wires on M6 (R15) | The detailed router reads a fixed wire at its layer's default width, not at its non-default rule's, so the third pass held its new wires only to the minimum spacing from the fixed 0.16 um clock wires. The pass now covers those wires with obstructions grown to the rule's spacing while it routes and fails on any routed wire within that spacing of a drawn one (commit f2bcded); trial T3 ran it without a miss, but on an input with no hold-pad net to route. Not yet shown by a sign-off run: R16 had not reached the third pass's routing when it stopped. Not a pending row: the locked list has none for `routing`. |
+| V1 corner spacing (`signoff run`, drc) | one V1.S.2 marker at (196.34, 81.71) um (R15): a cut of `clk_branch_288_out` 18.4 nm corner to corner from a cut inside the flip-flop `_157893__copy26` | The router keeps the LEF's 0.018 um V1 spacing, also from the V1 cuts inside the kit's flip-flops, and the deck wants 0.023 um. The third pass now finds such pairs on the whole layout and routes the signal net of each again around the other cut (commits f2bcded to 2f254a9). On R16's first ECO pass it found exactly this pair, and trial T3 routed the net clean with no pair left. Not yet shown by a sign-off run. Not a pending row: the locked list has none for `drc`. |
 | Direct PU on an intra collocated block (`direct-lookup`) | first lookup in C17, and C25 to C34 as the first PU of an LCU, which also waits for the LCU's start (bench `direct`, `seg7`) | The standard's fallback takes the spatial predictors `MVP(0, 0)` and `MVP(1, 0)` of the whole PU: six neighbor reads through one read port and six scalings. The three ways worked out to reach C8 need about 670 to 4,300 um2 of placed cells, and the fixed outline leaves about 90 um2 at 53% (DR39). Temporal direct and skip PUs meet the limit (C7). |
 | Clock trunk layers (`trunk-layers`) | 761.9 um outside M6 and M7 on 310 nets (R15); R13 781.7 um on 317, R6 820.3 um on 351 | Missed by three routed attempts (R3 rule and layer range, R4 new tree, R6 clock nets routed first). The detailed router joins close pins of one clock net on M2 to M4, which is shorter than two via stacks to M6, and held to M6 and M7 it finds no path from 303 pins. Trunk-only probes on R6's global route with M2 to M5 closed outside 0.3 um windows round the trunk pins left 33.0 um on 30 nets (W1), and 0.00 um with those 30 routed again on their own windows (W2) but one short between two clock nets; windows cut between every close pair (F1) left markers that stopped falling (`runs/t1_trunk_probe.rst`). The windows clock pass is in `flow/clock_route.tcl` for the probes (`make trunk-probe`) but not in the flow. |
 
@@ -171,7 +184,9 @@ stage whose inputs changed. R15 ran as one `make signoff` from an empty
 build folder and gave R14's figures at every stage that both reached, up to
 the third pass's plan (`runs/r15_repaired_rtl.rst`). It took about 4.2
 hours to the GDS on 15 cores, and the sign-off run, the views and the own
-checks another 21 minutes.
+checks another 21 minutes. R16, on a slower machine and with other runs
+beside it at times, took about 5.2 hours from an empty build folder to the
+end of the second pass (`runs/r16_route_checks.rst`).
 
 The trunk-only probes (`make trunk-probe`: `scripts/trunk_probe.tcl`,
 `scripts/trunk_access.tcl` and the windows pass `route_clock_trunks` of
