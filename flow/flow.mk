@@ -14,7 +14,7 @@ FLOW_PLACED   = $(FLOW_RESULTS)/3_2_detail_place.odb
 FLOW_IMAGE   ?= runs/inter_layout.png
 FLOW_IMAGE_STAGE ?= 4_2_cts_repair
 FLOW_EARLY   ?= build/early
-FINAL_FROM   ?= 5_5_trim
+FINAL_FROM   ?= 5_6_trim
 FLOW_REGISTER_NAMES = $(FLOW_RESULTS)/register_names.tsv
 
 # The platform sets its own list, so DFFHQx4 (no scan twin) goes on the command line
@@ -170,12 +170,22 @@ $(FLOW_RESULTS)/5_4_eco.odb: $(FLOW_RESULTS)/5_4_eco_edits.tcl $(FLOW_STAMPS)/ec
 # A third pass resizes the drivers of the pins still over the slew limit on
 # the second pass's routed wires, and routes only their nets again, with
 # every other wire fixed and compared shape by shape afterwards.
-# FINAL_FROM=5_4_eco leaves it out of the chain.
+# FINAL_FROM=5_4_eco leaves it and the fourth pass out of the chain.
 $(FLOW_RESULTS)/5_5_trim_edits.tcl: $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_STAMPS)/trim.sha
 	$(call run_stage,5_5_trim_edits,trim.tcl,ECO_FROM=5_4_eco ECO_TO=5_5_trim)
 
 $(FLOW_RESULTS)/5_5_trim.odb: $(FLOW_RESULTS)/5_5_trim_edits.tcl $(FLOW_STAMPS)/trim_apply.sha $(FLOW_STAMPS)/last_pass.sha
 	$(call run_apply_stage,5_5_trim,trim_apply.tcl,ECO_FROM=5_4_eco ECO_TO=5_5_trim LAST_PASS=1)
+
+# The same pass again on its own output: a net that the third pass routes
+# again can run beside a wire that it leaves, and the coupling can take
+# that wire's driver over the limit. With nothing to repair it keeps its
+# input.
+$(FLOW_RESULTS)/5_6_trim_edits.tcl: $(FLOW_RESULTS)/5_5_trim.odb $(FLOW_STAMPS)/trim.sha
+	$(call run_stage,5_6_trim_edits,trim.tcl,ECO_FROM=5_5_trim ECO_TO=5_6_trim)
+
+$(FLOW_RESULTS)/5_6_trim.odb: $(FLOW_RESULTS)/5_6_trim_edits.tcl $(FLOW_STAMPS)/trim_apply.sha $(FLOW_STAMPS)/last_pass.sha
+	$(call run_apply_stage,5_6_trim,trim_apply.tcl,ECO_FROM=5_5_trim ECO_TO=5_6_trim LAST_PASS=1)
 
 # The RTL's words of the memories that synthesis widened, for the final
 # stage's register names (the table is rewritten only when its content
@@ -209,7 +219,7 @@ place: $(FLOW_PLACED)
 cts: $(FLOW_RESULTS)/4_2_cts_repair.odb
 route: $(FLOW_RESULTS)/5_2_route.odb
 eco: $(FLOW_RESULTS)/5_4_eco.odb
-trim: $(FLOW_RESULTS)/5_5_trim.odb
+trim: $(FLOW_RESULTS)/5_6_trim.odb
 final: $(FLOW_RESULTS)/6_final.odb
 gds: $(FLOW_RESULTS)/6_final.gds
 
