@@ -6,9 +6,9 @@ decoder and the reconstruction partition. The block is 274.752 x 171.72 um,
 uses M1 to M7 for signals and M8 and M9 for power, and has its pins on the
 west, north and east edges.
 
-The figures on this page come from the final database of run R15, built
-from an empty build folder with the RTL of commit 6ec2166 and the flow
-scripts of commit a8f1cbb (``make signoff``). Each table names its source,
+The figures on this page come from the final database of run R16, built
+with the RTL of commit 6ec2166 and the flow scripts of commit 0a83b30
+(``make signoff``). Each table names its source,
 so that the tables can be replaced together after the next run.
 
 Hand-off views
@@ -109,8 +109,8 @@ Layers
 The abstract marks M1 to M9 as obstructed over the whole outline, so the top
 can route no wire over the block. The supply pins are the block's own M9
 straps: VDD and VSS, 1.6 um wide, 7.2 um apart for each rail, from y = 1.07
-to 170.65 um. The clock nets above the leaves run on M6 and M7. In run R15
-the trunk-layer report of the views still finds 761.85 um of such wiring on
+to 170.65 um. The clock nets above the leaves run on M6 and M7. In run R16
+the trunk-layer report of the views still finds 761.90 um of such wiring on
 lower layers, on 310 nets, so this target is open. Of these, 246 are branch
 nets where leaf drivers a few um apart are joined, 172 of them on M3 alone.
 The others are 46 tap nets, 17 nets of the H-tree arms and one net that the
@@ -130,7 +130,7 @@ edge at the register or SRAM clock pin, skew is the largest minus the
 smallest insertion delay, and transition is the worst slew on any pin of the
 clock network.
 
-.. list-table:: Clock trees (run R15, RTL 6ec2166, flow a8f1cbb, ``make signoff``)
+.. list-table:: Clock trees (run R16, RTL 6ec2166, flow 0a83b30, ``make signoff``)
    :header-rows: 1
 
    * - Clock
@@ -168,7 +168,7 @@ Port budgets count from the mean clock arrival at the block's registers,
 which ``signoff`` measures at the midpoint of the early and late arrival of
 each register:
 
-.. list-table:: Mean clock arrival and port skew (run R15, RTL 6ec2166, flow a8f1cbb, ``signoff run``)
+.. list-table:: Mean clock arrival and port skew (run R16, RTL 6ec2166, flow 0a83b30, ``signoff run``)
    :header-rows: 1
 
    * - Clock
@@ -195,7 +195,7 @@ what the block leaves at each interface in the functional mode, with the
 budgets as input and output delays: setup at SS with the aged derates, and
 hold at FF.
 
-.. list-table:: Port budgets and interface slack (run R15, RTL 6ec2166, flow a8f1cbb, ``make views``)
+.. list-table:: Port budgets and interface slack (run R16, RTL 6ec2166, flow 0a83b30, ``make views``)
    :header-rows: 1
 
    * - Ports
@@ -208,38 +208,38 @@ hold at FF.
      - ``clk``
      - 470 ps
      - 5 ns
-     - 358.5
-     - 12.8
+     - 358.1
+     - 12.4
    * - ``pu_ready``
      - ``clk``
      - 470 ps
      - 5 ns
-     - 299.6
-     - 93.2
+     - 300.0
+     - 93.6
    * - ``axi_*`` inputs
      - ``clk``
      - 640 ps
      - 5 ns
-     - 171.1
-     - 16.6
+     - 170.7
+     - 16.1
    * - ``axi_*`` outputs
      - ``clk``
      - 640 ps
      - 5 ns
-     - 251.3
-     - 50.0
+     - 251.7
+     - 50.4
    * - ``pred_ready``, ``mv_ready``
      - ``clk``
      - 530 ps
      - 5 ns
-     - 34.4
-     - 20.4
+     - 34.0
+     - 20.0
    * - ``pred_valid``, ``pred_data``, ``mv_valid``, ``mv_data``
      - ``clk``
      - 530 ps
      - 5 ns
-     - 157.0
-     - 44.6
+     - 157.4
+     - 45.0
    * - ``apb_p*`` inputs
      - ``apb_clk``
      - 5 ns
@@ -256,8 +256,8 @@ hold at FF.
      - ``clk``, and ``apb_clk`` for chain 15
      - half the period (588 ps), 5 ns for chain 15
      - 5 ns
-     - 17.1
-     - 14.9
+     - 17.6
+     - 14.4
 
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output sees 4 fF. The
 resets have no budget: a ``set_max_delay`` of one period of their own clock
@@ -279,8 +279,8 @@ timing models contain that path.
 Every input is registered before any logic, except ``pred_ready``,
 ``mv_ready`` and ``axi_arready``. These drive the load enables of their
 output registers, and so reach clock gate enables and FIFO counters before a
-register. In run R15, ``pred_ready`` and ``mv_ready`` leave the least setup
-slack of the block's inputs (34.4 and 43.6 ps at SS). The enable path behind
+register. In run R16, ``pred_ready`` and ``mv_ready`` leave the least setup
+slack of the block's inputs (34.0 and 43.2 ps at SS). The enable path behind
 ``axi_arready`` is short, and its arc lies among those of the registered
 inputs.
 
@@ -369,7 +369,7 @@ Note the following when you use the models:
 * The slow model gives the latest clock-to-output and the fast model the
   earliest, because the top checks hold with the fast model. Setup at FF
   through a block output is therefore optimistic by the spread between the
-  two (up to 169.3 ps in run R15, see below).
+  two (up to 169.3 ps in run R16, see below).
 * Time the models with propagated clocks. With ideal clocks OpenSTA moves the
   model's clock pin earlier by its clock tree arc, as if the block's
   registers sat at the leaves of the top's tree.
@@ -387,7 +387,7 @@ an arc that the other lacks, or when a session does not finish. It takes the
 views from ``build/views`` (``MODEL_VIEWS``) and about 4 minutes a corner
 (run R15).
 
-.. list-table:: Model check, largest difference, model minus block (run R15, RTL 6ec2166, flow a8f1cbb, ``make model-check``)
+.. list-table:: Model check, largest difference, model minus block (run R16, RTL 6ec2166, flow 0a83b30, ``make model-check``)
    :header-rows: 1
 
    * - Ports
@@ -471,7 +471,7 @@ the sign-off configuration's ``[power]`` table takes. The static drop inside
 the block is judged from these points, so a bump pattern that moves them
 must be run again.
 
-.. list-table:: Power and static drop (run R15, RTL 6ec2166, flow a8f1cbb, ``signoff run``)
+.. list-table:: Power and static drop (run R16, RTL 6ec2166, flow 0a83b30, ``signoff run``)
    :header-rows: 1
 
    * - Figure
@@ -490,7 +490,7 @@ bumps, the package and the SoC's own grid. Each figure that involves an SRAM
 is an estimate. The SRAMs have typical-only Liberty views, and their power is
 what those views state. That is more than the partition hand-off
 requirements assume for IR (section SRAMs: 19.5 mW for the 13 macros), so
-the drop was computed on the larger figure. Of R15's 80.5 mW, the SRAMs take
+the drop was computed on the larger figure. Of R16's 80.5 mW, the SRAMs take
 51.0 mW and the clock network 17.7 mW, and 2.1 mW is leakage.
 
 Resets
@@ -518,7 +518,7 @@ Scan
 The block has 16 chains, each from ``scan_in[n]`` to ``scan_out[n]``, with
 their ports, ``scan_en`` and ``test_mode`` on the west edge. Chains 0 to 14
 hold the ``clk`` registers and are balanced to within one flop. Chain 15
-holds the ``apb_clk`` registers and is shorter. In run R15 the 16 chains hold
+holds the ``apb_clk`` registers and is shorter. In run R16 the 16 chains hold
 17,728 scan flops. Shift both clocks at 100 MHz with ``scan_en`` and
 ``test_mode`` high (``constraints/shift.sdc``). The data inverts at every
 flop. In the functional mode ``scan_in[14:0]`` and ``scan_out[14:0]`` have

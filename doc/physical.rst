@@ -370,6 +370,9 @@ ps of hold slack from the global-route estimates. The resizer's hold repair
 is not used there, because it routes the design again after every buffer
 (it ran for over an hour in run R3 without ending).
 
+ECO passes
+~~~~~~~~~~
+
 Misses left on the routed database go to the ECO, which runs twice: the
 first pass works on ``5_2_route`` and writes ``5_3_eco``, and the second
 works on ``5_3_arm`` (below) and writes ``5_4_eco``, because each pass routes every
@@ -513,10 +516,19 @@ without these steps, since the second pass routes all of its wires again.
 ``make wire-compare-check`` shows the comparison failing: it moves one wire
 of a routed database by 36 nm and expects the comparison to name that net
 alone. With nothing to edit and no V1 pair, the pass keeps its input as it
-is. The procedures that the three passes share (extraction, the row index,
-the far half of a net's loads, the repeater, the fill) are in
-``flow/eco_common.tcl``. The final stage takes its database
-(``FINAL_FROM=5_4_eco`` leaves the pass out).
+is.
+
+A fourth pass (stage ``5_6_trim``) runs the same plan and apply on the
+third pass's database, with the same checks. A net that the third pass
+routes again can run beside a wire that it leaves, and the coupling can
+take that wire's driver over the limit: in run R16 the rerouted output of
+one hold pad ran beside the output of another (2.44 fF of coupling at SS,
+0.07 fF before), and the second pad's output reached 81.6 ps at SS. The
+fourth pass resized that pad to BUFx3 in place. The procedures that the
+passes share (extraction, the row index, the far half of a net's loads,
+the repeater, the fill) are in ``flow/eco_common.tcl``. The final stage
+takes the fourth pass's database (``FINAL_FROM=5_4_eco`` leaves the third
+and fourth passes out).
 
 Register names
 --------------

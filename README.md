@@ -12,8 +12,8 @@ SRAM macros.
 
 ![The routed block](runs/inter_layout.png)
 
-*The routed block of run R15 (RTL of commit 6ec2166, flow scripts of commit
-a8f1cbb), 274.752 x 171.72 um, drawn from its final database
+*The routed block of run R16 (RTL of commit 6ec2166, flow scripts of commit
+0a83b30), 274.752 x 171.72 um, drawn from its final database
 (`make layout-picture`), with the SRAMs dark, the cells shaded by unit (most
 of them by the unit of the cells that they connect to) and the clock trunks
 on M6 and M7 in red: the above-row SRAMs at the south-west, the collocated
@@ -23,60 +23,43 @@ and the first-hypothesis SRAMs in the east.*
 
 ## Status
 
-The block is **not signed off**. The last complete layout is run R15 (the
-RTL of commit 6ec2166 with the flow scripts of commit a8f1cbb,
-`runs/r15_repaired_rtl.rst`), whose `make signoff` printed
+The block is **not signed off**: the sign-off command passes, but three
+targets stay open (see Open items). The last complete layout is run R16 (the RTL of commit 6ec2166
+with the flow scripts of commit 0a83b30, `runs/r16_route_checks.rst`),
+whose `make signoff` printed
 
-    SIGNOFF FAIL inter (not signed off): 24 passed; failed: rtl, structure, routing, drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    make signoff: failed: trunk-layers signoff
+    SIGNOFF PASS inter: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    make signoff: failed: trunk-layers
 
-`rtl` and `structure` failed only on the configuration, mended at commit
-bc170b0 (`signoff run --only lock,structure,rtl` with it on R15's database
-passes). `routing` and `drc` failed on R15's layout:
+Every check of the sign-off command passed on R16, at every corner and in
+both modes: timing, electrical, clocks, power and static drop, gate-level
+simulation, netlist, equivalence, RTL match, routing, DRC and LVS. So did
+the project's own checks, except the clock trunk layers (`make utilization`
+on the placed database also fails its band).
 
-* `routing`: six M6 spacing violations between four hold-pad nets that
-  the third ECO pass routed again and 0.16 um wide clock_trunk wires,
-  0.032 um away. The detailed router reads a fixed wire at its layer's
-  default width, not at its rule's, so it saw no violation.
-* `drc`: one V1.S.2 marker at (196.34, 81.71) um, between a V1 cut of the
-  clock net `clk_branch_288_out` and a V1 cut inside the flip-flop
-  `_157893__copy26`, 18.4 nm corner to corner, where the deck wants 23 nm
-  and the router keeps the LEF's 18 nm.
+The last two ECO passes route a few nets with every other wire fixed, and
+they mend two limits of the detailed router there (`doc/physical.rst`,
+"ECO passes"; `flow/route_checks.tcl`). The router reads a fixed wire at
+its layer's default width, so the passes cover the fixed 0.16 um
+clock_trunk wires with obstructions grown to the rule's spacing while they
+route, and measure their nets against the drawn wires afterwards. The
+router keeps the LEF's 18 nm between V1 cuts, also from the cuts inside the
+kit's flip-flops, where the deck wants 23 nm corner to corner, so the
+passes find every such pair on the whole layout and route the signal net
+of each again round the other cut. The fourth pass repeats the third on
+its output, because a net that the third routes again can couple onto a
+wire that it leaves: in R16 that took one hold pad's output to 81.6 ps at
+SS, and the fourth pass resized the pad.
 
-The third ECO pass now carries a repair for each (`doc/physical.rst`,
-"ECO passes"; `flow/route_checks.tcl`): while it routes, it covers the
-fixed rule wires with obstructions grown to the rule's spacing, and it
-measures its nets against the drawn wires after; and it finds every V1
-corner pair under 23 nm, the cells' own cuts included, and routes the
-signal net of each again round the other cut. Run R16
-(`runs/r16_route_checks.rst`) lays the same RTL out again with it from an
-empty build folder. It gave R15's figures at every stage that it finished,
-through the second ECO pass and the third pass's plan. Its third pass
-found the same V1 pair on the second pass's database and covered 213 rule
-nets with 4,682 obstructions before routing its 25 nets, among them the
-four hold-pad nets of R15's violations; the run was stopped in that
-routing, before the stage ended. Trial T3 ran the new pass on a copy of
-R16's first ECO pass: it found the one V1 pair above and routed
-`clk_branch_288_out` again with no router marker, no wire within a rule's
-spacing, no V1 pair left and no other wire changed. **Whether the
-sign-off's routing and drc checks pass with the new pass is not yet
-known**: no layout has reached the GDS with it.
-
-Every timing, electrical, clock, power, gate-level simulation, netlist and
-LVS check passed on R15, at every corner and in both modes, and so did the
-project's own checks except the clock trunk layers (`make utilization` on
-the placed database also fails its band, see Open items). The figures below
-are R15's.
-
-Two items stay open in `signoff/pending` (see Open items): a B-picture
-direct PU on an intra collocated block that reaches its first cache lookup
-later than the 8 cycles of the requirements, and 761.9 um of clock trunk
-wire outside M6 and M7. R15's placed utilization and the two layout
-failures above are also open (see Open items).
+Two of them stand in `signoff/pending`: a B-picture direct PU on an intra
+collocated block that reaches its first cache lookup later than the 8
+cycles of the requirements, and 761.9 um of clock trunk wire outside M6
+and M7. The third is the placed utilization, 0.03 points over the own
+check's band.
 
 ## Targets and results
 
-The column "R15" comes from run R15 (RTL 6ec2166, flow a8f1cbb): the
+The column "R16" comes from run R16 (RTL 6ec2166, flow 0a83b30): the
 sign-off run of `make signoff`, which runs `signoff run --record` on the
 final database and GDS beside the hand-off views and the project's own
 checks, and `make block-time` on the RTL of commit 6ec2166 for the two rows
@@ -85,9 +68,9 @@ rest on the macros' typical-only Liberty with a 10% derate, so every figure
 that involves an SRAM is an estimate. Figures of release 1.0 (run R6, RTL
 e6a7a21) are in the section "Release 1.0" and are marked there.
 
-| Target | Limit | R15 | Source |
+| Target | Limit | R16 | Source |
 |---|---|---|---|
-| Core clock at SS (0.63 V, 100 C), aged derates, 35 ps uncertainty | 1.176 ns, slack >= 0 | setup +12.7 ps at SS (+188.3 at TT, +263.1 at FF), met in both modes | `signoff run`, slack |
+| Core clock at SS (0.63 V, 100 C), aged derates, 35 ps uncertainty | 1.176 ns, slack >= 0 | setup +12.7 ps at SS (+188.8 at TT, +263.6 at FF), met in both modes | `signoff run`, slack |
 | Hold at FF, 10 ps uncertainty | slack >= 0 | +4.6 ps at FF (+13.2 at TT, +25.4 at SS), met in both modes | `signoff run`, slack |
 | APB clock, scan shift | 100 MHz each | met; shift mode setup +4,388 ps at SS | `signoff run`, slack |
 | Throughput, bi-predicted 16x16 on cache hits | <= 200 cycles | 185 cycles | bench `workload`, goal `bench_bi_block_cycles` |
@@ -109,7 +92,7 @@ e6a7a21) are in the section "Release 1.0" and are marked there.
 | Four-state reset simulation | no control output unknown after reset | passes (Icarus) | `make four-state`, in CI |
 | Static IR drop | <= 3% per rail, fed at the bumps | 1.80% on VDD (12.6 mV), 2.00% on VSS (14.0 mV), at 80.5 mW of the testbench workload (estimate: SRAM power from Liberty) | `signoff run`, ir and power |
 | Layers | M1 to M7 signals, M8 and M9 power | no wire on M1, M8 or M9; 680,808 um of signal wire | `signoff run`, routing figures |
-| DRC and LVS | no error class beyond a stock block's | **one V1.S.2 marker** beyond a stock block's on the 101 of 504 windows that the deck ran; **six M6 spacing violations** in the routing check, where the router reported none; LVS passes | `signoff run`, routing, drc, lvs |
+| DRC and LVS | no error class beyond a stock block's | no marker beyond a stock block's on the 101 of 504 windows that the deck ran; no violation, short or open in the routing check; LVS passes | `signoff run`, routing, drc, lvs |
 | Testbench | all runs pass | 12 of 12 on the RTL, on the synthesized and on the final netlist (24 of 24 gate-level items) | `signoff run`, bench and gatesim |
 | Equivalence, RTL match, crossings | proved | final netlist equal to the synthesized one with `scan_en` at 0; every crossing listed (576); RTL match proves every next state and output | `signoff run`, equiv, rtl, structure, crossings |
 | Coverage | 90% lines and branches | 99.1% of lines, 98.7% of branches | `signoff run`, coverage; in CI |
@@ -119,11 +102,9 @@ Open items, each also a row of `signoff/pending` where a sign-off check stands f
 
 | Item | Best figure | What limits it |
 |---|---|---|
-| Placed utilization (`make utilization CHECK_ODB=build/flow/results/asap7/inter/base/3_2_detail_place.odb`) | R15: 53.03% (band 51% to 53%); R13 52.81% | The outline was fixed at RTL freeze. The sources of R15 synthesize 0.4% larger than R13's (21,745 um2 against 21,662), all in ABC's mapping, not in the registers that the reset fix adds. `make signoff` runs the check on the final database, where it holds only the outline and reports the growth. Not yet attempted. |
-| M6 spacing after the third ECO pass (`signoff run`, routing) | six violations, 0.032 um between four hold-pad nets and 0.16 um wide clock wires on M6 (R15) | The detailed router reads a fixed wire at its layer's default width, not at its non-default rule's, so the third pass held its new wires only to the minimum spacing from the fixed 0.16 um clock wires. The pass now covers those wires with obstructions grown to the rule's spacing while it routes and fails on any routed wire within that spacing of a drawn one (commit f2bcded); trial T3 ran it without a miss, but on an input with no hold-pad net to route. Not yet shown by a sign-off run: R16 had not reached the third pass's routing when it stopped. Not a pending row: the locked list has none for `routing`. |
-| V1 corner spacing (`signoff run`, drc) | one V1.S.2 marker at (196.34, 81.71) um (R15): a cut of `clk_branch_288_out` 18.4 nm corner to corner from a cut inside the flip-flop `_157893__copy26` | The router keeps the LEF's 0.018 um V1 spacing, also from the V1 cuts inside the kit's flip-flops, and the deck wants 0.023 um. The third pass now finds such pairs on the whole layout and routes the signal net of each again around the other cut (commits f2bcded to 2f254a9). On R16's first ECO pass it found exactly this pair, and trial T3 routed the net clean with no pair left. Not yet shown by a sign-off run. Not a pending row: the locked list has none for `drc`. |
+| Placed utilization (`make utilization CHECK_ODB=build/flow/results/asap7/inter/base/3_2_detail_place.odb`) | R16 and R15: 53.03% (band 51% to 53%); R13 52.81% | The outline was fixed at RTL freeze. The sources of R15 and R16 synthesize 0.4% larger than R13's (21,745 um2 against 21,662), all in ABC's mapping, not in the registers that the reset fix adds. `make signoff` runs the check on the final database, where it holds only the outline and reports the growth. Not yet attempted. |
 | Direct PU on an intra collocated block (`direct-lookup`) | first lookup in C17, and C25 to C34 as the first PU of an LCU, which also waits for the LCU's start (bench `direct`, `seg7`) | The standard's fallback takes the spatial predictors `MVP(0, 0)` and `MVP(1, 0)` of the whole PU: six neighbor reads through one read port and six scalings. The three ways worked out to reach C8 need about 670 to 4,300 um2 of placed cells, and the fixed outline leaves about 90 um2 at 53% (DR39). Temporal direct and skip PUs meet the limit (C7). |
-| Clock trunk layers (`trunk-layers`) | 761.9 um outside M6 and M7 on 310 nets (R15); R13 781.7 um on 317, R6 820.3 um on 351 | Missed by three routed attempts (R3 rule and layer range, R4 new tree, R6 clock nets routed first). The detailed router joins close pins of one clock net on M2 to M4, which is shorter than two via stacks to M6, and held to M6 and M7 it finds no path from 303 pins. Trunk-only probes on R6's global route with M2 to M5 closed outside 0.3 um windows round the trunk pins left 33.0 um on 30 nets (W1), and 0.00 um with those 30 routed again on their own windows (W2) but one short between two clock nets; windows cut between every close pair (F1) left markers that stopped falling (`runs/t1_trunk_probe.rst`). The windows clock pass is in `flow/clock_route.tcl` for the probes (`make trunk-probe`) but not in the flow. |
+| Clock trunk layers (`trunk-layers`) | 761.9 um outside M6 and M7 on 310 nets (R16, as R15); R13 781.7 um on 317, R6 820.3 um on 351 | Missed by three routed attempts (R3 rule and layer range, R4 new tree, R6 clock nets routed first). The detailed router joins close pins of one clock net on M2 to M4, which is shorter than two via stacks to M6, and held to M6 and M7 it finds no path from 303 pins. Trunk-only probes on R6's global route with M2 to M5 closed outside 0.3 um windows round the trunk pins left 33.0 um on 30 nets (W1), and 0.00 um with those 30 routed again on their own windows (W2) but one short between two clock nets; windows cut between every close pair (F1) left markers that stopped falling (`runs/t1_trunk_probe.rst`). The windows clock pass is in `flow/clock_route.tcl` for the probes (`make trunk-probe`) but not in the flow. |
 
 ## Release 1.0
 
@@ -144,7 +125,7 @@ limit at SS (`wire60083/A`), 820.3 um of clock trunk wire outside M6 and M7,
 87,836 synthesized cells, 51.9% placed. Its RTL has the faults that commit
 58682d8 mends (the processes of the Function section, the commit handshake
 and picture count across a core reset, the reads of each tile), so it is
-superseded by R15's layout.
+superseded by R16's layout.
 
 ## Using the repository
 
@@ -157,7 +138,7 @@ superseded by R15's layout.
 | `make cases` | Regenerates `tests/cases` from the reference model |
 | `make place` | Synthesis, floorplan, power grid, scan flops, taps, global and detailed placement |
 | `make cts`, `make route`, `make eco`, `make final`, `make gds` | Clock tree and repair, global and detailed routing, the first ECO pass on the routed database, the clock arm stage (a clock net over the transition limit gets its loads behind one arm buffer), the second ECO pass, the final stage (register names, netlist, parasitics), GDS |
-| `make trim` | The third ECO pass on the second pass's database, which the final stage then takes (`FINAL_FROM=5_4_eco` leaves it out) |
+| `make trim` | The third ECO pass on the second pass's database and the fourth on the third's, which the final stage then takes (`FINAL_FROM=5_4_eco` leaves both out) |
 | `make wire-compare-check` | Moves one wire of a routed database (`WIRE_DB`) and sees the third pass's wire comparison name it |
 | `make route-checks-probe` | Draws bad and good inputs on new nets of the floorplan database and sees the third pass's wide-wire spacing and V1 corner checks (`flow/route_checks.tcl`) find exactly the bad ones |
 | `make trunk-probe` | Routes only the clock trunk nets on the global route into `build/probe` (`PROBE_METHOD=flow`, `windows` or `stack`) and runs the trunk-layer check on the result |
@@ -186,7 +167,10 @@ the third pass's plan (`runs/r15_repaired_rtl.rst`). It took about 4.2
 hours to the GDS on 15 cores, and the sign-off run, the views and the own
 checks another 21 minutes. R16, on a slower machine and with other runs
 beside it at times, took about 5.2 hours from an empty build folder to the
-end of the second pass (`runs/r16_route_checks.rst`).
+end of the second pass, and the third and fourth passes, the final stage,
+the GDS and two sign-off runs another 3.3 hours. It ran in one build
+folder, resumed twice, and every stage's inputs at commit 0a83b30 are the
+content that the stage ran with (`runs/r16_route_checks.rst`).
 
 The trunk-only probes (`make trunk-probe`: `scripts/trunk_probe.tcl`,
 `scripts/trunk_access.tcl` and the windows pass `route_clock_trunks` of
