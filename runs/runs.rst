@@ -233,14 +233,14 @@ Utilization counts cells, taps and macros over the core.
      - :doc:`r15_repaired_rtl`
    * - R16
      - 6ec2166
-     - Layout of the repaired RTL with the third pass's wide-wire keep-outs and V1 corner repair (from an empty build folder, bf8a743 to 2f254a9); R15's figures at every stage finished, through the second ECO pass and the third pass's plan; stopped in the third pass's routing when the session ended; trial T3 of the new pass on a copy of its first ECO pass found R15's V1 pair and routed it clean
+     - Layout of the repaired RTL with the third pass's wide-wire keep-outs and V1 corner repair, and a fourth pass (one build folder from empty, resumed twice, flow bf8a743 to 0a83b30); R15's figures through the third pass's plan; first ``make signoff`` after the third pass: SIGNOFF FAIL on electrical only (one pin at 81.6 ps, coupled to a rerouted net), routing and drc pass; the fourth pass resized that pad; second ``make signoff``: SIGNOFF PASS, 28 passed, own checks pass except trunk-layers
      - 91,997
-     - +12.7 before the third pass (extracted)
+     - +12.7 (sign-off)
      - 0.0
-     - +3.2 before the third pass (extracted)
+     - +4.6 (sign-off)
      - 0
-     - 0 router markers after detailed routing and after each ECO apply finished
-     - 53.03% placed, of 46,221 um2
+     - no marker beyond a stock block's (101 of 504 windows); no violation in the routing check; LVS passes
+     - 53.03% placed, 58.07% final, of 46,221 um2
      - :doc:`r16_route_checks`
 
 Probes
