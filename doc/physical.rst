@@ -524,7 +524,10 @@ routes again can run beside a wire that it leaves, and the coupling can
 take that wire's driver over the limit: in run R16 the rerouted output of
 one hold pad ran beside the output of another (2.44 fF of coupling at SS,
 0.07 fF before), and the second pad's output reached 81.6 ps at SS. The
-fourth pass resized that pad to BUFx3 in place. The procedures that the
+fourth pass resized that pad to BUFx3 in place. Its own reroute can do
+the same to another wire, which nothing repairs: it lists every pin over
+the limit after routing, and the sign-off's electrical check fails on it.
+The procedures that the
 passes share (extraction, the row index, the far half of a net's loads,
 the repeater, the fill) are in ``flow/eco_common.tcl``. The final stage
 takes the fourth pass's database (``FINAL_FROM=5_4_eco`` leaves the third

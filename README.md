@@ -24,9 +24,9 @@ and the first-hypothesis SRAMs in the east.*
 ## Status
 
 The block is **not signed off**: the sign-off command passes, but three
-targets stay open (see Open items). The last complete layout is run R16 (the RTL of commit 6ec2166
-with the flow scripts of commit 0a83b30, `runs/r16_route_checks.rst`),
-whose `make signoff` printed
+targets stay open (see Open items). The last complete layout is run R16
+(the RTL of commit 6ec2166 with the flow scripts of commit 0a83b30,
+`runs/r16_route_checks.rst`), whose `make signoff` printed
 
     SIGNOFF PASS inter: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     make signoff: failed: trunk-layers
